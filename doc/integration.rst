@@ -57,7 +57,9 @@ Test
 
 In scan shift, scan_en and test_mode are 1 and all three clocks run at 20 MHz. Chains 0 to 4 are clocked by
 rx_clk, chains 5 and 6 by tx_clk and chain 7 by ring_clk, on scan_in[i] and scan_out[i]. A chip-level test
-controller must hold scan_en and test_mode at 0 in functional mode. The SRAMs are not accessed during shift
+controller must hold scan_en and test_mode at 0 in functional mode. With test_mode at 1 the reset
+synchronizers are bypassed, so rx_rst_n, tx_rst_n and ring_rst_n reach every flop's asynchronous reset
+directly and must be held inactive (high) while the chains shift. The SRAMs are not accessed during shift
 and have no built-in self-test in this block.
 
 Views

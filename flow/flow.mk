@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco final gds flow-ci flow-check flow-check-fault synth-trials flow-picture flow-congestion
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -118,7 +118,7 @@ detail: global
 place: detail
 
 cts: detail
-	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
+	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
 
 global-route: cts
 	$(call run_stage,global-route,$(FLOW_BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
@@ -126,14 +126,13 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
-final: route
-	$(call run_stage,final,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+final: eco
+	$(call run_stage,final,$(FLOW_BUILD)/8_3_eco.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
-# Repair round on the routed database with sign-off's parasitics. Its
-# output is not yet taken up by the final stage.
-ECO_PARASITICS ?= $(RPTR_ROOT)/build/signoff/route/parasitics
+# Repair round on the routed database with its own extracted parasitics:
+# clock latency, slew, capacitance, hold and antennas.
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,ECO_PARASITICS=$(ECO_PARASITICS) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream
@@ -167,6 +166,10 @@ CHECK_RUN  = RPTR_ROOT=$(RPTR_ROOT) CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorpla
 	$(OPENROAD) -exit -no_init -no_splash $(RPTR_ROOT)/scripts/floorplan_check.tcl
 
 flow-check: detail
+	CHECK_ODB=$(CHECK_ODB) $(CHECK_RUN)
+
+# The same check on the databases as they stand, without the flow's stamps
+floorplan-check:
 	CHECK_ODB=$(CHECK_ODB) $(CHECK_RUN)
 
 # Each fault is planted in a copy of the placed database, and the check must

@@ -2,7 +2,7 @@
 # rptr.toml : sign-off configuration of the rptr level
 # ==============================================================================
 
-include = "signoff/rptr.limits.toml"
+include = ["signoff/rptr.limits.toml", "signoff/rptr.crossings.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -57,19 +57,22 @@ reason = "the flow replaces every flop by its scan twin and stitches eight chain
 [[fault]]
 name    = "floorplan_orientation"
 build   = "FAULT=orientation FAULT_SOURCE=build/flow/6_detail.odb FAULT_ODB=build/flow/6_detail.odb openroad -exit -no_init flow/inject_fault.tcl"
-command = "make flow-check"
+command = "make floorplan-check"
+needs   = ["build/flow/2_floorplan.odb", "build/flow/6_detail.odb"]
 says    = "FAIL  macros/orientation"
 
 [[fault]]
 name    = "floorplan_reserved_track"
 build   = "FAULT=reserved_track FAULT_SOURCE=build/flow/6_detail.odb FAULT_ODB=build/flow/6_detail.odb openroad -exit -no_init flow/inject_fault.tcl"
-command = "make flow-check"
+command = "make floorplan-check"
+needs   = ["build/flow/2_floorplan.odb", "build/flow/6_detail.odb"]
 says    = "FAIL  tracks/reserved"
 
 [[fault]]
 name    = "floorplan_padding"
 build   = "FAULT=padding FAULT_SOURCE=build/flow/6_detail.odb FAULT_ODB=build/flow/6_detail.odb openroad -exit -no_init flow/inject_fault.tcl"
-command = "make flow-check"
+command = "make floorplan-check"
+needs   = ["build/flow/2_floorplan.odb", "build/flow/6_detail.odb"]
 says    = "FAIL  padding/placed"
 
 # ------------------------------------------------------------------------------
