@@ -14,7 +14,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 CI_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model unit unit-decoder unit-rxfront unit-tx unit-ring function early cases
-.PHONY: reset-check reset-check-fault rules-report rules-report-faults skew-report views signoff
+.PHONY: reset-check reset-check-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault views signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -79,10 +79,19 @@ rules-report:
 rules-report-faults:
 	bash $(ROOT)/scripts/rules_report.sh --faults $(FLOW_BUILD)/6_detail.odb
 
-SKEW_ODB ?= $(FLOW_BUILD)/6_final.odb
+SKEW_ODB  ?= $(FLOW_BUILD)/6_final.odb
+SKEW_SPEF ?=
 
 skew-report:
-	bash $(ROOT)/scripts/skew_report.sh $(SKEW_ODB)
+	bash $(ROOT)/scripts/skew_report.sh $(SKEW_ODB) $(SKEW_SPEF)
+
+SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
+
+scan-flush:
+	bash $(ROOT)/scripts/scan_flush.sh $(SCAN_NETLIST)
+
+scan-flush-fault:
+	bash $(ROOT)/scripts/scan_flush.sh --fault $(SCAN_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -98,6 +107,13 @@ views: gds
 	done
 	ls -l $(FLOW_BUILD)/views_out
 
+# The project's own reports run even when the sign-off fails, and the skew
+# report reads the parasitics that the sign-off extracted.
+SIGNOFF_SPEF = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_OUT)/rptr/parasitics/$(corner).spef)
+
 signoff: views
-	$(SIGNOFF) run signoff/rptr.toml --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES)
-	$(MAKE) --no-print-directory rules-report skew-report reset-check
+	status=0; \
+	$(SIGNOFF) run signoff/rptr.toml --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k rules-report skew-report reset-check scan-flush \
+	  SKEW_SPEF="$(SIGNOFF_SPEF)" || status=1; \
+	exit $$status

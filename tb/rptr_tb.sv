@@ -81,6 +81,7 @@ module rptr_tb;
   localparam int PLAN_START_2BIT    = 1 << 9;
   localparam int PLAN_MARKED        = 1 << 10;
   localparam int PLAN_SYNC16_EARLY  = 1 << 11;
+  localparam int PLAN_SYNC16_GROUP  = 1 << 12;
   localparam int PLAN_LINE_ONLY     = PLAN_HEADER | PLAN_BURST | PLAN_WINDOW_A | PLAN_WINDOW_B;
 
   localparam int FRAME_NEW       = 0;
@@ -540,6 +541,7 @@ module rptr_tb;
     if (lane == 0 && (plan & PLAN_SYNC15)) for (int m = 100; m < 115; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16)) for (int m = 100; m < 116; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16_EARLY)) for (int m = 5; m < 21; m++) line_mask[0][m][38] ^= 1'b1;
+    if (lane == 0 && (plan & PLAN_SYNC16_GROUP)) for (int m = 114; m < 130; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_1BIT)) line_mask[1][START_POS][35] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_2BIT)) line_mask[1][START_POS][35:33] ^= 3'b101;
   endfunction
@@ -2104,6 +2106,20 @@ module rptr_tb;
     wait_delivered(s + 1);
     error_mode = ERRORS_RANDOM;
     wait_frames(2);
+
+    // Lane 0 loses lock at its word 129, as lane 1 sends its word 69. The frame is
+    // broken off at the start of group 1, which is dropped, so the largest decode
+    // latency stays that of the groups sent.
+    go_clean();
+    s = frames_generated + 1;
+    frame_plan[s] = PLAN_SYNC16_GROUP;
+    frame_word_limit[s] = groups_out_before(129 - lane_delay[1]);
+    mark_droppable(s - 1, s);
+    expect_lock_loss[0]++;
+    wait_delivered(s + 1);
+    expect_register(REG_DECODE_LATENCY, DECODE_LATENCY, "DECODE_LATENCY after a frame broken off in group 1");
+    error_mode = ERRORS_RANDOM;
+    wait_frames(1);
 
     // Lane 0 loses lock at its word 20, before lane 1 has sent word 0 of the same
     // frame. Lane 0 had written word 255 of the frame before, so that frame is not
