@@ -139,11 +139,11 @@ global_connect
 # --------------------------------------------------------------------------
 
 # Nets behind a clock gate get a tree only when listed. A gate with a few
-# registers drives them itself at its largest size instead, because a tree
-# of two levels for eight flops made the back-channel buffer the latest
-# and most crowded corner of tx_clk. ring_clk is small enough for one
-# tool-built tree from its north pin.
-set small_gate_sinks 16
+# registers drives them itself at its largest size instead. Eight flops
+# on one sdlclkp_4 already gave 174 ps of clock-pin slew at tt, so only
+# gates of four or fewer do. ring_clk is small enough for one tool-built
+# tree from its north pin.
+set small_gate_sinks 4
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set gated_nets {}
 set small_gates 0
@@ -164,8 +164,10 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 $ring_net setSigType CLOCK
 set tree_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets [list [$ring_net getName]]]
 
+# Leaf clusters of 20 to 25 flops on a clkbuf_8 reached 167 ps of clock-pin
+# slew at tt against 150, so clusters are kept to 12 within 40 um.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $leaf_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
-    -sink_clustering_enable
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40
 global_connect
 
 # --------------------------------------------------------------------------
@@ -192,91 +194,7 @@ set delay_step   0.25
 set balance_tolerance 0.08
 set delay_count  0
 
-proc clock_input {inst} {
-    foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin lib_pin_name] in {A CLK}} { return $pin }
-    }
-    return ""
-}
-
-# Arrival at the slow corner in ns of every sink of the named clocks,
-# registers and macros, midway between early and late.
-proc sink_arrivals {clocks} {
-    set arrivals [dict create]
-    set found [::clock_arrival::latencies {}]
-    foreach clock $clocks {
-        if {![dict exists $found $clock]} continue
-        dict for {pin corners} [dict get $found $clock] {
-            dict set arrivals $pin [expr {[dict get $corners $::slow_corner] * 1e9}]
-        }
-    }
-    return $arrivals
-}
-
-# Tree above every sink: for each branch pin its net, depth and sinks.
-proc clock_branches {sinks} {
-    set branches [dict create]
-    foreach sink $sinks {
-        set pin $sink
-        set path {}
-        while 1 {
-            set net [$pin net]
-            lappend path $pin $net
-            set driver [lindex [sta::net_driver_pins $net] 0]
-            if {$driver eq "" || [$driver instance] eq [sta::top_instance]} break
-            set pin [clock_input [$driver instance]]
-            if {$pin eq ""} break
-        }
-        set depth [expr {[llength $path] / 2}]
-        foreach {pin net} $path {
-            dict set branches $pin net $net
-            dict set branches $pin depth $depth
-            dict lappend branches $pin sinks $sink
-            incr depth -1
-        }
-    }
-    return $branches
-}
-
-proc balance_clock {clocks} {
-    global delay_cell delay_step balance_tolerance delay_count
-    set arrivals [sink_arrivals $clocks]
-    set branches [clock_branches [dict keys $arrivals]]
-    set deepest 0
-    dict for {pin branch} $branches { set deepest [expr {max($deepest, [dict get $branch depth])}] }
-
-    for {set depth $deepest} {$depth >= 1} {incr depth -1} {
-        set nets [dict create]
-        dict for {pin branch} $branches {
-            if {[dict get $branch depth] != $depth} continue
-            set times [lmap sink [lsort -unique [dict get $branch sinks]] {dict get $arrivals $sink}]
-            dict lappend nets [dict get $branch net] [list $pin [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-        }
-        set inserted 0
-        dict for {net loads} $nets {
-            set latest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
-            foreach load $loads {
-                lassign $load pin mean
-                set count [expr {int(($latest - $mean) / $delay_step)}]
-                if {$latest - $mean < $balance_tolerance} continue
-                if {$count == 0} { set count 1 }
-                for {set i 0} {$i < $count} {incr i} {
-                    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-                        -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
-                    incr delay_count
-                    incr inserted
-                }
-            }
-        }
-        if {$inserted} { set arrivals [sink_arrivals $clocks] }
-    }
-}
-
-proc latency_spread {clocks} {
-    set arrivals [sink_arrivals $clocks]
-    set times [dict values $arrivals]
-    return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
+source $::env(RPTR_ROOT)/flow/clock_balance.tcl
 
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.20

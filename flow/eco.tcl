@@ -11,85 +11,76 @@ set db [ord::get_db]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
 
-# Parasitics of the routed layout, one file a corner
-foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
-}
-
-# Where every cell stands before the edits
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
+file mkdir $::env(FLOW_BUILD)/reports
+set report $::env(FLOW_BUILD)/reports/eco
 
 # --------------------------------------------------------------------------
-# Clock pin slew
+# Parasitics of the routed layout
 # --------------------------------------------------------------------------
 
-# A gate that drives its registers directly gets a buffer behind it, and a
-# leaf buffer whose sinks see more than the slew limit goes up one size.
-set clock_slew_limit 0.25
-set gate_buffer sky130_fd_sc_hd__clkbuf_8
-set gate_buffers 0
-foreach gate [get_cells -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4" *] {
-    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-    insert_buffer -buffer_cell $gate_buffer -net $net \
-        -buffer_name gate_clock_buffer_$gate_buffers -net_name gate_clock_net_$gate_buffers
-    incr gate_buffers
+source $::env(RPTR_ROOT)/flow/eco_common.tcl
+extract_corners eco_before
+
+report_state $report.before.txt
+
+# --------------------------------------------------------------------------
+# Clock latency on extracted wires
+# --------------------------------------------------------------------------
+
+# The tree was balanced on global-route estimates. On the routed wires the
+# early branches get delay buffers once more, numbered apart from the
+# tree's own.
+set delay_count 5000
+unset_dont_touch [get_cells {*_root* *_tap*_buffer}]
+foreach clock {rx_clk tx_clk} {
+    balance_clock $clock
 }
-
-set upsized 0
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
-    set driver [lindex [sta::net_driver_pins [$pin net]] 0]
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
-        $inst swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-        incr upsized
-    }
-}
-utl::info FLW 701 "$gate_buffers gate buffers inserted, $upsized leaf buffers upsized."
+utl::info FLW 801 "[expr {$delay_count - 5000}] clock delay buffers added."
 
 # --------------------------------------------------------------------------
-# Slew, capacitance and antennas
+# Slew, capacitance and timing
 # --------------------------------------------------------------------------
 
-repair_design
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 30
+set hold_margin 0.03
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 global_connect
-
-# --------------------------------------------------------------------------
-# Legalization and reroute of what moved
-# --------------------------------------------------------------------------
-
 apply_padding
 detailed_placement
 check_placement -verbose
 
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
-}
-utl::info FLW 702 "$touched routed nets cleared for rerouting."
+# --------------------------------------------------------------------------
+# Route again
+# --------------------------------------------------------------------------
 
-global_route -end_incremental -allow_congestion
+# Patching the routed wires left non-orthogonal jogs that the detailed
+# router refuses (DRT-1010), so every wire is routed anew.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
+
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 30
+global_connect
+apply_padding
+detailed_placement
+
+source $::env(RPTR_ROOT)/flow/guides.tcl
+route_guides $report.congestion
 
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
-detailed_route -output_drc $::env(FLOW_BUILD)/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(FLOW_BUILD)/reports/eco.antenna.txt
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report.antenna.txt
 
+# Extraction drops the router's patches, so the database is written first.
 mark_stage eco
 write_db $::env(FLOW_BUILD)/8_3_eco.odb
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+extract_corners eco_after
+report_state $report.after.txt

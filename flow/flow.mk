@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -121,18 +121,23 @@ cts: detail
 	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
 
 global-route: cts
-	$(call run_stage,global-route,$(FLOW_BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
+	$(call run_stage,global-route,$(FLOW_BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
 
 route: global-route
 	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
-final: eco
-	$(call run_stage,final,$(FLOW_BUILD)/8_3_eco.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+final: eco-fix
+	$(call run_stage,final,$(FLOW_BUILD)/8_4_eco_fix.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
 # clock latency, slew, capacitance, hold and antennas.
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
+
+# Second round on the first one's routing: slew, capacitance, hold and
+# clock latency, with only the changed nets routed again.
+eco-fix: eco
+	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_4_eco_fix.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream

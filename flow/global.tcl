@@ -99,6 +99,32 @@ proc flop_output {inst} {
     return $net
 }
 
+# Removes an unloaded net with its buffer and tie cells, back to the
+# first net that still has other loads.
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {__(buf|conb)_} [[$inst getMaster] getName]]} return
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ni [list NULL $net]} return
+        }
+    }
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { remove_dead_driver $input }
+}
+
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [$inst findITerm SCD] eq "NULL"} continue
@@ -165,10 +191,14 @@ dict for {clock ports} $scan_chains {
             set previous [flop_output $inst]
         }
 
-        # scan_out is tied low in the RTL until this point.
+        # scan_out is tied low in the RTL until this point. The old net keeps
+        # the port's name, and the netlist writer would join it to the port
+        # again as a second driver, so its tie logic goes with it.
         set scan_out [$block findBTerm "scan_out\[$port\]"]
+        set tie_net [$scan_out getNet]
         $scan_out disconnect
         $scan_out connect $previous
+        if {$tie_net ne "NULL"} { remove_dead_driver $tie_net }
         lappend chain_lengths $clock $port [llength $order]
     }
 }

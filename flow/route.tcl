@@ -16,9 +16,9 @@ set report $::env(FLOW_BUILD)/reports/route
 # Global route
 # --------------------------------------------------------------------------
 
-# Clock nets above the leaves take met4 and met5. Note that the global
-# router then lets some signal nets onto met5 as well, which the layer
-# report of the final stage counts.
+# Clock nets above the leaves take met4 and met5, signals met1 to met4.
+# Incremental rerouting does not keep signals off the clock layers, so
+# every step that changes nets is followed by a full global route.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
 
 # Capacity held back per layer. The locator transfer crosses the macro row
@@ -29,8 +29,24 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.00
 
-global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
-estimate_parasitics -global_routing
+# The tree's non-default rules made the 3D maze router stop with a heap
+# underflow (GRT-0183), so the clock nets route with the default rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+proc route_all {name} {
+    global_route -congestion_report_file $::report.$name.rpt -critical_nets_percentage 0 -verbose
+    estimate_parasitics -global_routing
+}
+
+proc legalize {} {
+    global_connect
+    apply_padding
+    detailed_placement
+}
+
+route_all congestion
 
 sta::redirect_file_begin $report.global.txt
 report_worst_slack -max -digits 3
@@ -44,15 +60,11 @@ sta::redirect_file_end
 # --------------------------------------------------------------------------
 
 set hold_margin 0.03
-global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-global_connect
-apply_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
-estimate_parasitics -global_routing
+legalize
+route_all congestion_repair
 
 # --------------------------------------------------------------------------
 # Antennas
@@ -60,17 +72,12 @@ estimate_parasitics -global_routing
 
 # Diodes only, because a jumper over a met4 segment lands on met5, which
 # signals must not use. Diodes may land on the trunks too, so those nets
-# leave dont_touch now that timing repair is over.
+# leave dont_touch now that timing repair is over. Nets that collect
+# several diodes are buffered in the repair round after routing.
 unset_dont_touch [get_nets {rx_clk tx_clk *_spine*}]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
-global_connect
-
-# The diodes are set beside their pins without regard to padding, so the
-# cells are legalized again and the moved nets rerouted.
-global_route -start_incremental
-apply_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_antenna.rpt
+legalize
+global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
 check_placement -verbose
 check_antennas -report_file $report.antenna_global.txt
 
@@ -81,6 +88,14 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_design_area
 sta::redirect_file_end
+
+# --------------------------------------------------------------------------
+# Guides for detailed routing
+# --------------------------------------------------------------------------
+
+# The trunks and the signals are routed apart, so that no signal takes met5.
+source $::env(RPTR_ROOT)/flow/guides.tcl
+route_guides $report.congestion
 
 mark_stage global_route
 write_guides $::env(FLOW_BUILD)/route.guide

@@ -1,0 +1,138 @@
+# ==========================================================================
+# eco_fix.tcl  Second repair round, rerouting only what changed
+# ==========================================================================
+
+source $::env(RPTR_ROOT)/flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(FLOW_BUILD)/8_3_eco.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
+
+file mkdir $::env(FLOW_BUILD)/reports
+set report $::env(FLOW_BUILD)/reports/eco_fix
+
+# --------------------------------------------------------------------------
+# Parasitics of the routed layout
+# --------------------------------------------------------------------------
+
+source $::env(RPTR_ROOT)/flow/eco_common.tcl
+set balance_tolerance 0.05
+
+# Extraction would drop the router's patches from every wire of this
+# session, so the first round's own extraction is read instead.
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $::env(FLOW_BUILD)/reports/eco_after.$corner.spef
+}
+
+report_state $report.before.txt
+
+# Cells as they stand before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Clock-pin slew
+# --------------------------------------------------------------------------
+
+# The limit is 150 ps at the typical corner, which the slow corner reads
+# about 1.6 times larger. A driver whose registers see more goes up a size.
+set clock_slew_slow 0.22
+set larger {
+    sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1  sky130_fd_sc_hd__sdlclkp_4
+    sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_4
+}
+set upsized {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_slow} continue
+    set driver [lindex [sta::net_driver_pins [$pin net]] 0]
+    if {$driver eq "" || [$driver instance] eq [sta::top_instance]} continue
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $upsized $inst] >= 0 || ![dict exists $larger $master]} continue
+    $inst swapMaster [$db findMaster [dict get $larger $master]]
+    lappend upsized $inst
+}
+utl::info FLW 810 "[llength $upsized] clock drivers upsized for clock-pin slew."
+
+# --------------------------------------------------------------------------
+# Clock latency
+# --------------------------------------------------------------------------
+
+set delay_count 6000
+foreach clock {rx_clk tx_clk} {
+    balance_clock $clock
+}
+utl::info FLW 811 "[expr {$delay_count - 6000}] clock delay buffers added."
+
+# --------------------------------------------------------------------------
+# Slew, capacitance and hold
+# --------------------------------------------------------------------------
+
+# Nets that carry many antenna diodes are buffered, with the same margins
+# as a fresh repair. Hold gets a wider margin than before, since the first
+# round's 30 ps left three endpoints short after routing.
+set hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# --------------------------------------------------------------------------
+# Legalization and reroute of what changed
+# --------------------------------------------------------------------------
+
+# Unchanged cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+apply_padding
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+utl::info FLW 812 "$touched routed nets cleared for rerouting."
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+
+# The router needs met5 in its range for the trunks, as in detail_route.tcl.
+set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report.antenna.txt
+
+# Extraction drops the router's patches, so the database is written first.
+mark_stage eco_fix
+write_db $::env(FLOW_BUILD)/8_4_eco_fix.odb
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+extract_corners fix_after
+report_state $report.after.txt
