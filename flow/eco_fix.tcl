@@ -1,18 +1,20 @@
 # ==========================================================================
-# eco_fix.tcl  Second repair round, rerouting only what changed
+# eco_fix.tcl  Repair round that reroutes only what changed
 # ==========================================================================
 
 source $::env(RPTR_ROOT)/flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/8_3_eco.odb
+# Each round names its input, the parasitics of that input, and its output.
+set round $::env(FIX_ROUND)
+load_stage $::env(FLOW_BUILD)/$::env(FIX_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
 
 file mkdir $::env(FLOW_BUILD)/reports
-set report $::env(FLOW_BUILD)/reports/eco_fix
+set report $::env(FLOW_BUILD)/reports/$round
 
 # --------------------------------------------------------------------------
 # Parasitics of the routed layout
@@ -22,9 +24,9 @@ source $::env(RPTR_ROOT)/flow/eco_common.tcl
 set balance_tolerance 0.05
 
 # Extraction would drop the router's patches from every wire of this
-# session, so the first round's own extraction is read instead.
+# session, so the previous round's own extraction is read instead.
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $::env(FLOW_BUILD)/reports/eco_after.$corner.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/reports/$::env(FIX_PARASITICS).$corner.spef
 }
 
 report_state $report.before.txt
@@ -68,20 +70,20 @@ utl::info FLW 810 "[llength $upsized] clock drivers upsized for clock-pin slew."
 # Clock latency
 # --------------------------------------------------------------------------
 
-set delay_count 6000
-foreach clock {rx_clk tx_clk} {
-    balance_clock $clock
+set delay_count [expr {$::env(FIX_BALANCE) ? 6000 : 0}]
+if {$::env(FIX_BALANCE)} {
+    foreach clock {rx_clk tx_clk} { balance_clock $clock }
 }
-utl::info FLW 811 "[expr {$delay_count - 6000}] clock delay buffers added."
+utl::info FLW 811 "[expr {$delay_count ? $delay_count - 6000 : 0}] clock delay buffers added."
 
 # --------------------------------------------------------------------------
 # Slew, capacitance and hold
 # --------------------------------------------------------------------------
 
 # Nets that carry many antenna diodes are buffered, with the same margins
-# as a fresh repair. Hold gets a wider margin than before, since the first
-# round's 30 ps left three endpoints short after routing.
-set hold_margin 0.05
+# as a fresh repair. Each round takes a wider hold margin, because the
+# clock wires that are routed after the repair move the capture edges.
+set hold_margin $::env(FIX_HOLD_MARGIN)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
@@ -127,12 +129,12 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report.antenna.txt
 
 # Extraction drops the router's patches, so the database is written first.
-mark_stage eco_fix
-write_db $::env(FLOW_BUILD)/8_4_eco_fix.odb
+mark_stage $round
+write_db $::env(FLOW_BUILD)/$::env(FIX_OUTPUT)
 
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
-extract_corners fix_after
+extract_corners ${round}_after
 report_state $report.after.txt

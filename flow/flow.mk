@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -126,18 +126,25 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
-final: eco-fix
-	$(call run_stage,final,$(FLOW_BUILD)/8_4_eco_fix.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+final: eco-hold
+	$(call run_stage,final,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
 # clock latency, slew, capacitance, hold and antennas.
 eco: route
 	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
 
-# Second round on the first one's routing: slew, capacitance, hold and
-# clock latency, with only the changed nets routed again.
+# Further rounds on the previous one's routing, with only the changed nets
+# routed again: clock-pin slew, slew, capacitance and hold, and in the
+# first of them clock latency.
+FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON)
+FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_BALANCE=$(5) FIX_HOLD_MARGIN=$(6)
+
 eco-fix: eco
-	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_4_eco_fix.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
+	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FIX_INPUTS),$(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05),$(FLOW_BUILD)/8_4_eco_fix.odb,$(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
+
+eco-hold: eco-fix
+	$(call run_stage,eco-hold,$(FLOW_BUILD)/8_4_eco_fix.odb $(FIX_INPUTS),$(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10),$(FLOW_BUILD)/8_5_eco_hold.odb,$(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream
