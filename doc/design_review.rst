@@ -35,12 +35,12 @@ R6     After an even number of configuration writes, a one-domain   serious   A 
        reset leaves the request toggle equal to its copy, so rx               ring node reloads it, and the ring node        ``+test=txreset``,
        runs on defaults while the ring reads back the written                 pushes its defaults after its own reset        ``+test=ringreset``
        values
-R7     The Chien evaluators would fill 59% of the band under the    serious   Evaluators spread under the DLY and RFM        record r02 (unit map)
-       DLY macros alone                                                       macros, BM moves to the north band over DLY
-R8     The RFM read-address pins face south and east, away from     minor     Address flops at the channel mouths, tx_clk    record r02 (RFM read paths)
-       the transmit logic                                                     reaches the east channel of each RFM
-R9     A count of signal inputs skips scan flops, which have four   minor     Every input pin is counted, the clock too      floorplan check on the placed
-       inputs with the clock                                                                                                 database; routed report open
+R7     The Chien evaluators would fill 59% of the band under the    serious   Evaluators spread under the DLY and RFM        record r02 (unit map), record
+       DLY macros alone                                                       macros, BM moves to the north band over DLY    r05 (routed congestion)
+R8     The RFM read-address pins face south and east, away from     minor     Address flops at the channel mouths, tx_clk    records r02 and r05 (RFM read
+       the transmit logic                                                     reaches the east channel of each RFM           paths)
+R9     A count of signal inputs skips scan flops, which have four   minor     Every input pin is counted, the clock too      floorplan check, rules report
+       inputs with the clock                                                                                                 on r05 and its scan flop fault
 R10    The outline left out taps and halos                          minor     Taps and halos are part of the derivation      floorplan check, record r02
 =====  ===========================================================  ========  =============================================  ==============================
 

@@ -12,6 +12,8 @@ Run    Commit      Depth     Stage reached           WNS (ns)  TNS (ns)  Hold   
 r01    435d941     2, 4, 8   synthesis               n/a       n/a       n/a       n/a       n/a     278,376 (D4)
 r02    435d941     4         detailed placement      +3.388    0.000     ideal     0         n/a     1,458,588
 r03    514313d     4         detailed route, GDS     +2.065    0.000     +0.011    0         0       1,531,365
+r04    f48ce43     4         repair round, sign-off  +2.307    0.000     -0.010    0         627     1,518,105
+r05    e7212db     4         repair rounds, sign-off +2.659    0.000     +0.097    0         0       1,523,529
 =====  ==========  ========  ======================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -20,5 +22,9 @@ first floorplan for r02. The records are:
 - r01_trial_synthesis.rst: cell counts at interleave depths 2, 4 and 8 and the depth chosen.
 - r02_first_placement.rst: the first floorplan and placement on the designed floorplan.
 - r03_clock_tree_and_routing.rst: the designed clock tree, routing, GDS and the first sign-off of the layout.
+- r04_layers_and_first_full_signoff.rst: signals kept off met5, the scan_out fix, the first repair round and
+  the first full sign-off run.
+- r05_repair_rounds.rst: two more repair rounds that reroute only what changed, and the second full run.
 
-For r03 the area is all instance area over the core after routing, and WNS, hold and DRC are sign-off's.
+From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
+area), and WNS, hold and DRC are sign-off's. The figures of the last full run stand in runs/signoff.csv, written by ``signoff run --record``.

@@ -110,9 +110,10 @@ if {[info exists ::env(RULES_PLANT)]} {
             draw_wire [first_signal_net] [list met3 [expr {$x + 20000}] $y met3 [expr {$x + 40000}] $y]
         }
         padding {
-            # The right neighbour of a padded cell is moved up against it
+            # The right neighbour of a padded scan flop is moved up against it
             set done 0
             foreach inst [$block getInsts] {
+                if {[$inst findITerm SCD] eq "NULL"} continue
                 set inputs 0
                 foreach mterm [[$inst getMaster] getMTerms] {
                     if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} { incr inputs }
@@ -131,7 +132,7 @@ if {[info exists ::env(RULES_PLANT)]} {
                 set done 1
                 break
             }
-            if {!$done} { utl::error RPT 4 "No padded cell with a movable neighbour." }
+            if {!$done} { utl::error RPT 4 "No padded scan flop with a movable neighbour." }
         }
         clock_bad -
         clock_good {
