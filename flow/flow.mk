@@ -139,12 +139,14 @@ eco: route
 # first of them clock latency.
 FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON)
 FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_BALANCE=$(5) FIX_HOLD_MARGIN=$(6)
+ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05)
+ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10)
 
 eco-fix: eco
-	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FIX_INPUTS),$(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05),$(FLOW_BUILD)/8_4_eco_fix.odb,$(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
+	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FIX_INPUTS),$(ECO_FIX),$(FLOW_BUILD)/8_4_eco_fix.odb,$(ECO_FIX) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
 
 eco-hold: eco-fix
-	$(call run_stage,eco-hold,$(FLOW_BUILD)/8_4_eco_fix.odb $(FIX_INPUTS),$(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10),$(FLOW_BUILD)/8_5_eco_hold.odb,$(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
+	$(call run_stage,eco-hold,$(FLOW_BUILD)/8_4_eco_fix.odb $(FIX_INPUTS),$(ECO_HOLD),$(FLOW_BUILD)/8_5_eco_hold.odb,$(ECO_HOLD) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream

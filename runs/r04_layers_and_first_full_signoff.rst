@@ -4,7 +4,10 @@ r04 Routing layers, repair round and full sign-off
 
 The RTL is that of commit 7c74c3b, synthesized again because the r03 netlist predated the framer's restart
 fix (gate simulation of the abandon run failed on it). The flow took the fixes below from the scan stage
-on, and ``signoff run signoff/rptr.toml`` then ran in full, with every check, for the first time.
+on, and ``signoff run signoff/rptr.toml`` then ran in full, with every check, for the first time. The
+scripts are those of commit f48ce43, except that r04's repair round still extracted the design before
+writing its database (see Sign-off below); the route stage ran with its two global passes written inline,
+which f48ce43 moved unchanged into flow/guides.tcl.
 
 Scan ports
 ==========
