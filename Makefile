@@ -14,13 +14,13 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 CI_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model unit unit-decoder unit-rxfront unit-tx unit-ring function early cases
-.PHONY: reset-check reset-check-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault views signoff
+.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault views signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model unit function reset-check reset-check-fault flow-ci flow-check-fault early
+test: model unit function reset-check reset-check-fault flow-ci reset-check-netlist reset-check-netlist-fault flow-check-fault early
 	@echo "test: every stage passed"
 
 # ------------------------------------------------------------------------------
@@ -71,6 +71,14 @@ reset-check:
 reset-check-fault:
 	bash $(ROOT)/scripts/reset_check.sh --fault
 
+RESET_NETLIST ?= $(ORFS_RESULTS)/1_2_yosys.v
+
+reset-check-netlist:
+	bash $(ROOT)/scripts/reset_check.sh --netlist $(RESET_NETLIST)
+
+reset-check-netlist-fault: $(SRAM_LEF) $(SRAM_LIB)
+	bash $(ROOT)/scripts/reset_check.sh --netlist-fault
+
 RULES_ODB ?= $(FLOW_BUILD)/6_final.odb
 
 rules-report:
@@ -113,7 +121,8 @@ SIGNOFF_SPEF = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_OUT)/rptr/pa
 
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/rptr.toml --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
+	$(SIGNOFF) run signoff/rptr.toml --record --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k rules-report skew-report reset-check scan-flush \
+	  reset-check-netlist RESET_NETLIST=$(FLOW_BUILD)/6_final.v \
 	  SKEW_SPEF="$(SIGNOFF_SPEF)" || status=1; \
 	exit $$status

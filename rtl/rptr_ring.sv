@@ -65,6 +65,10 @@ module rptr_ring #(
   localparam logic        CORRECT_EN_RESET       = 1'b1;
   localparam logic [1:0]  FILL_SEL_RESET         = 2'd1;
 
+  // Longest request synchronizer plus the cycle in which the acknowledge
+  // takes its output
+  localparam logic [2:0]  SETTLE_CYCLES          = 3'd4;
+
   // ---------------------------------------------------------------------------
   // Counter arithmetic
   // ---------------------------------------------------------------------------
@@ -232,6 +236,20 @@ module rptr_ring #(
   end
 
   // ---------------------------------------------------------------------------
+  // Reset flag
+  // ---------------------------------------------------------------------------
+
+  logic ring_in_reset;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_in_reset <= 1'b1;
+    end else begin
+      ring_in_reset <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // CONFIG register
   // ---------------------------------------------------------------------------
 
@@ -345,9 +363,10 @@ module rptr_ring #(
   // Snapshots from rx and tx
   // ---------------------------------------------------------------------------
 
-  // Snapshots are requested continuously. While a domain is seen in reset its
-  // copy takes zeros instead of the holding register, which can change at any
-  // time then, so its counters and status read 0.
+  // Snapshots are requested continuously. A holding register changes only in
+  // answer to a request, and its valid flag falls with its domain's reset and
+  // rises with the first copy after it. While the flag is seen low the copy
+  // takes zeros, so the counters and status read 0.
   rx_snapshot_t rx_holding;
   rx_snapshot_t rx_snapshot;
   logic         tx_holding_framing;
@@ -355,6 +374,8 @@ module rptr_ring #(
 
   logic         rx_in_reset;
   logic         rx_in_reset_seen;
+  logic         rx_holding_valid;
+  logic         rx_holding_valid_seen;
   logic         rx_snapshot_ack;
   logic         rx_snapshot_request;
   logic         rx_snapshot_done;
@@ -362,6 +383,8 @@ module rptr_ring #(
   logic         rx_snapshot_clk;
   logic         tx_in_reset;
   logic         tx_in_reset_seen;
+  logic         tx_holding_valid;
+  logic         tx_holding_valid_seen;
   logic         tx_snapshot_ack;
   logic         tx_snapshot_request;
   logic         tx_snapshot_done;
@@ -381,6 +404,15 @@ module rptr_ring #(
     .data_out (rx_snapshot_done)
   );
 
+  // The valid flags are synchronized through a ring reset too, so the first
+  // snapshot after it already knows whether the holding register is valid.
+  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_rx_holding_valid_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .data_in  (rx_holding_valid),
+    .data_out (rx_holding_valid_seen)
+  );
+
   rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_tx_reset_flag_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
@@ -393,6 +425,13 @@ module rptr_ring #(
     .rst_n    (ring_rst_n),
     .data_in  (tx_snapshot_ack),
     .data_out (tx_snapshot_done)
+  );
+
+  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_tx_holding_valid_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .data_in  (tx_holding_valid),
+    .data_out (tx_holding_valid_seen)
   );
 
   assign rx_snapshot_take = (rx_snapshot_request == rx_snapshot_done);
@@ -410,7 +449,7 @@ module rptr_ring #(
 
   rptr_clock_gate u_rx_snapshot_gate (
     .clk       (ring_clk),
-    .enable    (rx_snapshot_take || rx_in_reset_seen || !ring_rst_n),
+    .enable    (rx_snapshot_take || !rx_holding_valid_seen || !ring_rst_n),
     .scan_en   (scan_en),
     .gated_clk (rx_snapshot_clk)
   );
@@ -419,15 +458,15 @@ module rptr_ring #(
     if (!ring_rst_n) begin
       rx_snapshot <= '0;
     end else begin
-      rx_snapshot <= rx_in_reset_seen ? '0 : rx_holding;
+      rx_snapshot <= rx_holding_valid_seen ? rx_holding : '0;
     end
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       tx_snapshot_framing <= 1'b0;
-    end else if (tx_snapshot_take || tx_in_reset_seen) begin
-      tx_snapshot_framing <= tx_holding_framing && !tx_in_reset_seen;
+    end else if (tx_snapshot_take || !tx_holding_valid_seen) begin
+      tx_snapshot_framing <= tx_holding_framing && tx_holding_valid_seen;
     end
   end
 
@@ -491,25 +530,38 @@ module rptr_ring #(
   // Configuration shadow
   // ---------------------------------------------------------------------------
 
-  // For three cycles after a reset the acknowledge only follows the request
-  // and nothing is loaded, because the request synchronizer still shows its
-  // reset value and the held value may be changing. The needed bit then makes
-  // the ring node send a fresh request.
+  // For four cycles after a reset the acknowledges only follow their requests
+  // and nothing is loaded or copied, because the request synchronizers still
+  // show their reset values. The needed bit then makes the ring node send a
+  // fresh request.
+  //
+  // A ring reset clears the request at any time, and the held value changes at
+  // the next ring_clk edge. Nothing is loaded while the ring's reset flag is
+  // seen, and the request synchronizer is one stage longer than the flag's, so
+  // a request that the reset clears never arrives before the flag.
   logic       rx_config_request_seen;
-  logic [1:0] rx_settle_count;
+  logic       rx_ring_reset_seen;
+  logic [2:0] rx_settle_count;
   logic       rx_settled;
   logic       rx_config_load;
   logic       rx_shadow_clk;
 
-  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_rx_config_request_sync (
+  rptr_sync #(.WIDTH(1), .STAGES(3), .RESET_VALUE(1'b0)) u_rx_config_request_sync (
     .clk      (rx_clk),
     .rst_n    (rx_rst_n),
     .data_in  (rx_config_request),
     .data_out (rx_config_request_seen)
   );
 
-  assign rx_settled     = (rx_settle_count == 2'd3);
-  assign rx_config_load = rx_settled && (rx_config_request_seen != rx_config_ack);
+  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_rx_ring_reset_sync (
+    .clk      (rx_clk),
+    .rst_n    (rx_rst_n),
+    .data_in  (ring_in_reset),
+    .data_out (rx_ring_reset_seen)
+  );
+
+  assign rx_settled     = (rx_settle_count == SETTLE_CYCLES);
+  assign rx_config_load = rx_settled && !rx_ring_reset_seen && (rx_config_request_seen != rx_config_ack);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -518,7 +570,7 @@ module rptr_ring #(
       rx_config_needed <= 1'b1;
     end else begin
       if (!rx_settled) begin
-        rx_settle_count <= rx_settle_count + 2'd1;
+        rx_settle_count <= rx_settle_count + 3'd1;
       end
       rx_config_ack <= rx_config_request_seen;
       if (rx_config_load) begin
@@ -635,35 +687,38 @@ module rptr_ring #(
     .data_out (rx_snapshot_request_seen)
   );
 
-  assign rx_snapshot_copy = (rx_snapshot_request_seen != rx_snapshot_ack);
+  // The holding register has no reset, because the ring node can take it at
+  // any edge until it sees the reset. A copy that no request asked for could
+  // change it under a snapshot as well, so none is made while settling.
+  assign rx_snapshot_copy = rx_settled && (rx_snapshot_request_seen != rx_snapshot_ack);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      rx_snapshot_ack <= 1'b0;
+      rx_snapshot_ack  <= 1'b0;
+      rx_holding_valid <= 1'b0;
     end else begin
       rx_snapshot_ack <= rx_snapshot_request_seen;
+      if (rx_snapshot_copy) begin
+        rx_holding_valid <= 1'b1;
+      end
     end
   end
 
   rptr_clock_gate u_rx_holding_gate (
     .clk       (rx_clk),
-    .enable    (rx_snapshot_copy || !rx_rst_n),
+    .enable    (rx_snapshot_copy),
     .scan_en   (scan_en),
     .gated_clk (rx_holding_clk)
   );
 
-  always_ff @(posedge rx_holding_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      rx_holding <= '0;
-    end else begin
-      rx_holding.corrected     <= corrected_count;
-      rx_holding.uncorrectable <= uncorrectable_count;
-      rx_holding.lock_loss     <= lock_loss_count;
-      rx_holding.skew_fault    <= skew_fault_count;
-      rx_holding.latency       <= latency_max;
-      rx_holding.aligned       <= aligned;
-      rx_holding.lock          <= {lock1, lock0};
-    end
+  always_ff @(posedge rx_holding_clk) begin
+    rx_holding.corrected     <= corrected_count;
+    rx_holding.uncorrectable <= uncorrectable_count;
+    rx_holding.lock_loss     <= lock_loss_count;
+    rx_holding.skew_fault    <= skew_fault_count;
+    rx_holding.latency       <= latency_max;
+    rx_holding.aligned       <= aligned;
+    rx_holding.lock          <= {lock1, lock0};
   end
 
   // ===========================================================================
@@ -687,20 +742,28 @@ module rptr_ring #(
   // ---------------------------------------------------------------------------
 
   logic       tx_config_request_seen;
-  logic [1:0] tx_settle_count;
+  logic       tx_ring_reset_seen;
+  logic [2:0] tx_settle_count;
   logic       tx_settled;
   logic       tx_config_load;
   logic       tx_shadow_clk;
 
-  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_tx_config_request_sync (
+  rptr_sync #(.WIDTH(1), .STAGES(3), .RESET_VALUE(1'b0)) u_tx_config_request_sync (
     .clk      (tx_clk),
     .rst_n    (tx_rst_n),
     .data_in  (tx_config_request),
     .data_out (tx_config_request_seen)
   );
 
-  assign tx_settled     = (tx_settle_count == 2'd3);
-  assign tx_config_load = tx_settled && (tx_config_request_seen != tx_config_ack);
+  rptr_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_tx_ring_reset_sync (
+    .clk      (tx_clk),
+    .rst_n    (tx_rst_n),
+    .data_in  (ring_in_reset),
+    .data_out (tx_ring_reset_seen)
+  );
+
+  assign tx_settled     = (tx_settle_count == SETTLE_CYCLES);
+  assign tx_config_load = tx_settled && !tx_ring_reset_seen && (tx_config_request_seen != tx_config_ack);
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
@@ -709,7 +772,7 @@ module rptr_ring #(
       tx_config_needed <= 1'b1;
     end else begin
       if (!tx_settled) begin
-        tx_settle_count <= tx_settle_count + 2'd1;
+        tx_settle_count <= tx_settle_count + 3'd1;
       end
       tx_config_ack <= tx_config_request_seen;
       if (tx_config_load) begin
@@ -747,17 +810,23 @@ module rptr_ring #(
     .data_out (tx_snapshot_request_seen)
   );
 
-  assign tx_snapshot_copy = (tx_snapshot_request_seen != tx_snapshot_ack);
+  assign tx_snapshot_copy = tx_settled && (tx_snapshot_request_seen != tx_snapshot_ack);
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      tx_snapshot_ack    <= 1'b0;
-      tx_holding_framing <= 1'b0;
+      tx_snapshot_ack  <= 1'b0;
+      tx_holding_valid <= 1'b0;
     end else begin
       tx_snapshot_ack <= tx_snapshot_request_seen;
       if (tx_snapshot_copy) begin
-        tx_holding_framing <= framing;
+        tx_holding_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_snapshot_copy) begin
+      tx_holding_framing <= framing;
     end
   end
 

@@ -49,10 +49,18 @@ module rptr_reset_check;
   logic        tx_clk   = 1'b0;
   logic        ring_clk = 1'b0;
 
-  // Resets start high, so the first assertion is a falling edge
-  logic        rx_rst_n   = 1'b1;
-  logic        tx_rst_n   = 1'b1;
-  logic        ring_rst_n = 1'b1;
+  // Resets start high, so the first assertion is a falling edge. A netlist
+  // run starts them low instead, because a gate model that sees its reset
+  // rise from unknown at time 0 can keep an unknown output.
+`ifdef POWER_UP_RESET
+  localparam logic RESET_START = 1'b0;
+`else
+  localparam logic RESET_START = 1'b1;
+`endif
+
+  logic        rx_rst_n   = RESET_START;
+  logic        tx_rst_n   = RESET_START;
+  logic        ring_rst_n = RESET_START;
 
   logic [39:0] rx_lane0_word = '0;
   logic [39:0] rx_lane1_word = '0;
@@ -129,6 +137,8 @@ module rptr_reset_check;
   int    control_unknown [PHASES];
   int    data_samples    [PHASES];
   int    data_unknown    [PHASES];
+  logic [31:0] control_digest [PHASES];
+  logic [31:0] data_digest    [PHASES];
   int    payload_words   [PHASES];
   int    resets_seen     [PHASES];
   string control_first   [PHASES];
@@ -144,11 +154,25 @@ module rptr_reset_check;
       resets_seen[p]     = 0;
       control_first[p]   = "";
       data_first[p]      = "";
+      control_digest[p]  = '0;
+      data_digest[p]     = '0;
     end
+`ifdef POWER_UP_RESET
+    resets_seen[0] = 3'b111;
+`endif
   end
 
-  task automatic sample_control(input string name, input logic unknown);
+  // Every sampled value goes into its phase's digest, so two runs of one
+  // netlist from different power-up states can be compared
+  function automatic logic [31:0] digest_step(input logic [31:0] digest, input logic [39:0] value);
+    return (digest ^ value[31:0] ^ {value[39:32], 24'd0}) * 32'h0100_0193;
+  endfunction
+
+  task automatic sample_control(input string name, input logic [39:0] value);
+    logic unknown;
+    unknown = $isunknown(value);
     control_samples[phase]++;
+    control_digest[phase] = digest_step(control_digest[phase], value);
     if (unknown) begin
       control_unknown[phase]++;
       if (control_first[phase] == "") begin
@@ -157,8 +181,13 @@ module rptr_reset_check;
     end
   endtask
 
-  task automatic sample_data(input string name, input logic unknown);
+  task automatic sample_data(input string name, input logic [39:0] value, input bit digested = 1'b1);
+    logic unknown;
+    unknown = $isunknown(value);
     data_samples[phase]++;
+    if (digested) begin
+      data_digest[phase] = digest_step(data_digest[phase], value);
+    end
     if (unknown) begin
       data_unknown[phase]++;
       if (data_first[phase] == "") begin
@@ -170,20 +199,22 @@ module rptr_reset_check;
   // Sampled mid-cycle, away from every edge of the own clock
   always @(negedge rx_clk) begin
     if (rx_armed) begin
-      sample_control("bcu_turn", $isunknown(bcu_turn));
-      sample_control("bcu_valid", $isunknown(bcu_valid));
-      sample_data("bcu_data", $isunknown(bcu_data));
-      sample_data("scan_out", $isunknown(scan_out));
+      sample_control("bcu_turn", 40'(bcu_turn));
+      sample_control("bcu_valid", 40'(bcu_valid));
+      sample_data("bcu_data", 40'(bcu_data));
+      // In a stitched netlist scan_out is the last flop of each chain, which
+      // can be a register without reset, so it stays out of the digest
+      sample_data("scan_out", 40'(scan_out), 1'b0);
     end
   end
 
   always @(negedge tx_clk) begin
     if (tx_armed) begin
-      sample_control("bcd_turn", $isunknown(bcd_turn));
-      sample_control("tx_lane0_word[39:32]", $isunknown(tx_lane0_word[39:32]));
-      sample_control("tx_lane1_word[39:32]", $isunknown(tx_lane1_word[39:32]));
-      sample_data("tx_lane0_word[31:0]", $isunknown(tx_lane0_word[31:0]));
-      sample_data("tx_lane1_word[31:0]", $isunknown(tx_lane1_word[31:0]));
+      sample_control("bcd_turn", 40'(bcd_turn));
+      sample_control("tx_lane0_word[39:32]", 40'(tx_lane0_word[39:32]));
+      sample_control("tx_lane1_word[39:32]", 40'(tx_lane1_word[39:32]));
+      sample_data("tx_lane0_word[31:0]", 40'(tx_lane0_word[31:0]));
+      sample_data("tx_lane1_word[31:0]", 40'(tx_lane1_word[31:0]));
       if (released && tx_lane0_word[39:38] === 2'b01) begin
         payload_words[phase]++;
       end
@@ -192,8 +223,8 @@ module rptr_reset_check;
 
   always @(negedge ring_clk) begin
     if (ring_armed) begin
-      sample_control("ring_out_frame", $isunknown(ring_out_frame));
-      sample_data("ring_out_data", $isunknown(ring_out_data));
+      sample_control("ring_out_frame", 40'(ring_out_frame));
+      sample_data("ring_out_data", 40'(ring_out_data));
     end
   end
 
@@ -391,6 +422,9 @@ module rptr_reset_check;
         $write(", first %s", data_first[p]);
       end
       $write("\n");
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      $display("DIGEST %-17s control %h data %h", phase_name[p], control_digest[p], data_digest[p]);
     end
     $display("%0d passed, %0d failed", PHASES - failed, failed);
   endtask

@@ -57,7 +57,7 @@ reason = "back-channel restart flags, held for eight cycles after each domain re
 scheme = "synchroniser"
 from   = ["u_ring.*_in_reset"]
 stages = 2
-reason = "domain-in-reset flags of rx and tx, read as levels by the ring node"
+reason = "in-reset flags: rx and tx read as levels by the ring node, and the ring's own flag read by rx and tx"
 
 # ------------------------------------------------------------------------------
 # Ring handshakes
@@ -65,15 +65,27 @@ reason = "domain-in-reset flags of rx and tx, read as levels by the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.*_config_request", "u_ring.*_config_ack"]
+from   = ["u_ring.*_config_request"]
+stages = 3
+reason = "configuration request toggles, one stage longer than the ring's in-reset flag so that a request cleared by a ring reset never arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.*_config_ack"]
 stages = 2
-reason = "configuration request and acknowledge toggles of the shadow handshake"
+reason = "configuration acknowledge toggles of the shadow handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.*_config_needed"]
 stages = 2
 reason = "configuration-needed levels, set by a domain reset and cleared by a load"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.*_holding_valid"]
+stages = 2
+reason = "holding-valid levels, cleared by a domain reset and set by the first copy after it"
 
 [[crossing]]
 scheme = "synchroniser"

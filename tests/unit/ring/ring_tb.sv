@@ -13,14 +13,23 @@ module ring_tb;
   // Clocks and resets
   // ---------------------------------------------------------------------------
 
-  // Three unrelated periods and phases, so the crossings see every alignment
-  logic ring_clk = 1'b0;
-  logic rx_clk   = 1'b0;
-  logic tx_clk   = 1'b0;
+  // Three unrelated periods and phases, so the crossings see every alignment.
+  // rx_clk is exactly eight times ring_clk and keeps one phase against it, so
+  // a sweep sets ring_slip, which stretches the next ring half period once.
+  logic    ring_clk  = 1'b0;
+  logic    rx_clk    = 1'b0;
+  logic    tx_clk    = 1'b0;
+  realtime ring_slip = 0.0;
 
   initial begin
+    realtime half;
     #13.7;
-    forever #50.0 ring_clk = ~ring_clk;
+    forever begin
+      half      = 50.0 + ring_slip;
+      ring_slip = 0.0;
+      #(half);
+      ring_clk  = ~ring_clk;
+    end
   end
 
   initial begin
@@ -163,6 +172,154 @@ module ring_tb;
       $display("  FAIL %s", name);
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture windows of the crossings
+  // ---------------------------------------------------------------------------
+
+  // A register loaded from another clock domain must find its source settled
+  // around its edge, or it can go metastable, and a word can mix old and new
+  // bits. A zero-delay simulation shows neither, so any change of the source
+  // within 1 ns of the edge counts as a fault. That covers setup and hold of
+  // the library flops at the slow corner and some skew between unrelated trees.
+  // A shadow load must also take a value held unchanged since the request it
+  // answers, because the node holds what it sends until the acknowledge returns.
+  localparam realtime CAPTURE_WINDOW = 1.0;
+  localparam int      FAULTS_SHOWN   = 6;
+
+  // These probes name the requests, sources and load enables of the node's RTL
+  realtime     rx_request_time   = -1.0e9;
+  realtime     tx_request_time   = -1.0e9;
+  realtime     correct_held_time = -1.0e9;
+  logic        correct_held_from = 1'b0;
+  logic        correct_held_now  = 1'b0;
+  realtime     fill_held_time    = -1.0e9;
+  logic [1:0]  fill_held_from    = '0;
+  logic [1:0]  fill_held_now     = '0;
+  realtime     holding_time      = -1.0e9;
+  logic [15:0] holding_from [2]  = '{16'd0, 16'd0};
+  logic [15:0] holding_now [2]   = '{16'd0, 16'd0};
+  int          capture_faults    = 0;
+  realtime     closest_change    = 1.0e9;
+  int          loads_seen        = 0;
+  int          snapshots_seen    = 0;
+
+  // The requests move only at rising ring_clk edges and at a ring reset
+  logic rx_request_last = 1'b0;
+  logic tx_request_last = 1'b0;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    realtime event_time;
+    event_time = $realtime;
+    #0.01;
+    if (dut.rx_config_request !== rx_request_last) begin
+      rx_request_time = event_time;
+      rx_request_last = dut.rx_config_request;
+    end
+    if (dut.tx_config_request !== tx_request_last) begin
+      tx_request_time = event_time;
+      tx_request_last = dut.tx_config_request;
+    end
+  end
+
+  always @(dut.rx_held_correct_en) begin
+    correct_held_time = $realtime;
+    correct_held_from = correct_held_now;
+    correct_held_now  = dut.rx_held_correct_en;
+  end
+
+  always @(dut.tx_held_fill_sel) begin
+    fill_held_time = $realtime;
+    fill_held_from = fill_held_now;
+    fill_held_now  = dut.tx_held_fill_sel;
+  end
+
+  // CORRECTED0 and LOCK_LOSS stand for the whole holding register
+  always @(dut.rx_holding) begin
+    holding_time    = $realtime;
+    holding_from[0] = holding_now[0];
+    holding_from[1] = holding_now[1];
+    holding_now[0]  = dut.rx_holding.corrected[0];
+    holding_now[1]  = {dut.rx_holding.lock_loss[1], dut.rx_holding.lock_loss[0]};
+  end
+
+  function automatic realtime nearer(realtime first, realtime second);
+    return ((first < 0 ? -first : first) < (second < 0 ? -second : second)) ? first : second;
+  endfunction
+
+  task automatic capture_fault(input string message);
+    failures++;
+    capture_faults++;
+    if (capture_faults <= FAULTS_SHOWN) begin
+      $display("  error: %s", message);
+    end
+  endtask
+
+  // Enables are sampled half a cycle ahead, as the clock gate's latch does
+  logic rx_load_ahead       = 1'b0;
+  logic tx_load_ahead       = 1'b0;
+  logic snapshot_take_ahead = 1'b0;
+
+  always @(negedge rx_clk) begin
+    rx_load_ahead = dut.rx_config_load;
+  end
+
+  always @(negedge tx_clk) begin
+    tx_load_ahead = dut.tx_config_load;
+  end
+
+  always @(negedge ring_clk) begin
+    snapshot_take_ahead = dut.rx_snapshot_take && !dut.rx_in_reset_seen;
+  end
+
+  always @(posedge rx_clk) begin
+    realtime edge_time;
+    realtime request_time;
+    edge_time    = $realtime;
+    request_time = rx_request_time;
+    if (rx_load_ahead && rx_rst_n) begin
+      loads_seen++;
+      #(CAPTURE_WINDOW);
+      if (correct_held_time > edge_time - CAPTURE_WINDOW && correct_held_time < edge_time + CAPTURE_WINDOW ||
+          correct_held_time > request_time && correct_held_time < edge_time + CAPTURE_WINDOW) begin
+        closest_change = nearer(edge_time - correct_held_time, closest_change);
+        capture_fault($sformatf("rx shadow loaded at %0.2f ns for the request of %0.2f ns, held CORRECT_EN changed %b to %b at %0.2f ns, shadow now %b",
+                                edge_time, request_time, correct_held_from, correct_held_now, correct_held_time,
+                                correct_en));
+      end
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    realtime edge_time;
+    realtime request_time;
+    edge_time    = $realtime;
+    request_time = tx_request_time;
+    if (tx_load_ahead && tx_rst_n) begin
+      loads_seen++;
+      #(CAPTURE_WINDOW);
+      if (fill_held_time > edge_time - CAPTURE_WINDOW && fill_held_time < edge_time + CAPTURE_WINDOW ||
+          fill_held_time > request_time && fill_held_time < edge_time + CAPTURE_WINDOW) begin
+        closest_change = nearer(edge_time - fill_held_time, closest_change);
+        capture_fault($sformatf("tx shadow loaded at %0.2f ns for the request of %0.2f ns, held FILL_SEL changed %0d to %0d at %0.2f ns, shadow now %0d",
+                                edge_time, request_time, fill_held_from, fill_held_now, fill_held_time, fill_sel));
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    if (snapshot_take_ahead && ring_rst_n) begin
+      snapshots_seen++;
+      #(CAPTURE_WINDOW);
+      if (holding_time > edge_time - CAPTURE_WINDOW && holding_time < edge_time + CAPTURE_WINDOW) begin
+        capture_fault($sformatf("rx snapshot taken at %0.2f ns, holding register changed at %0.2f ns, CORRECTED0 %0d to %0d, LOCK_LOSS %04h to %04h",
+                                edge_time, holding_time, holding_from[0], holding_now[0], holding_from[1],
+                                holding_now[1]));
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Ring frames
@@ -657,12 +814,109 @@ module ring_tb;
     end_test("snapshot age");
   endtask
 
+  // Ring resets alone, after one and after two CONFIG writes. Each trial moves
+  // the ring edges 0.27 ns against rx, and tx drifts by itself, so the reset
+  // meets every phase of both shadows' loads. A shadow may only take a settled
+  // value, and the reset values must be in use and read back afterwards.
+  task automatic test_ringreset_config();
+    logic [31:0] value;
+    realtime     fall_time;
+    int          hold;
+    int          loads;
+    int          faults;
+    begin_test("ringreset_config");
+    capture_faults = 0;
+    closest_change = 1.0e9;
+    loads          = loads_seen;
+
+    for (int trial = 0; trial < 64; trial++) begin
+      value = (trial % 4 < 2) ? 32'h0000_0200 : 32'h0000_0300;
+      if (trial % 2 == 1) begin
+        write_config(32'h0000_0001);
+      end
+      write_config(value);
+      expect_shadows(1'b0, value[9:8], $sformatf("trial %0d before the ring reset", trial));
+
+      // A request cleared by the reset reaches a shadow's load 25 to 37.5 ns
+      // later, so ring_rst_n falls 31 ns before a rising ring_clk edge
+      faults = capture_faults;
+      @(negedge ring_clk);
+      ring_slip = 0.27;
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      #19.0;
+      ring_rst_port = 1'b0;
+      fall_time     = $realtime;
+      hold          = 1 + trial % 3;
+      #(100.0 * hold);
+      ring_rst_port = 1'b1;
+
+      expect_shadows(1'b1, 2'd1, $sformatf("trial %0d, reset values after a ring reset of %0d cycles", trial, hold));
+      expect_register(7'h01, 32'h0000_0101, $sformatf("trial %0d, CONFIG after the ring reset", trial));
+      if (capture_faults > faults) begin
+        $display("  trial %0d: %0d CONFIG write(s) of %03h, ring_rst_n low at %0.2f ns for %0d cycles, %0d bad loads",
+                 trial, 1 + trial % 2, value[9:0], fall_time, hold, capture_faults - faults);
+      end
+    end
+
+    $display("  %0d shadow loads judged, %0d of a held value that changed after its request", loads_seen - loads, capture_faults);
+    if (capture_faults > 0) begin
+      $display("  nearest change before a load edge: %0.2f ns (negative: after the edge)", closest_change);
+    end
+    end_test("ringreset_config");
+  endtask
+
+  // rx resets alone, asserted from 2 ns before to 2 ns after a rising ring_clk
+  // edge, over three successive edges so that one of them takes a snapshot.
+  // Counters read 0 in and after the reset, and no snapshot is taken while the
+  // holding register changes.
+  task automatic test_rxreset_snapshot();
+    realtime offset;
+    realtime fall_time;
+    int      snapshots;
+    int      faults;
+    begin_test("rxreset_snapshot");
+    capture_faults = 0;
+    snapshots      = snapshots_seen;
+
+    for (int trial = 0; trial < 51; trial++) begin
+      groups(0, 5, 4'd6, 4'b0011);
+      lock_losses(1, 2);
+      #800;
+      expect_register(7'h04, 32'd30, $sformatf("trial %0d, CORRECTED0 before the rx reset", trial));
+      expect_register(7'h08, 32'h0000_0200, $sformatf("trial %0d, LOCK_LOSS before the rx reset", trial));
+
+      faults = capture_faults;
+      offset = -2.0 + 0.25 * (trial % 17);
+      @(negedge ring_clk);
+      repeat (trial / 17) @(negedge ring_clk);
+      #(50.0 + offset);
+      rx_rst_port = 1'b0;
+      fall_time   = $realtime;
+      #500;
+      expect_register(7'h04, 32'd0, $sformatf("trial %0d, CORRECTED0 in the rx reset", trial));
+      expect_register(7'h08, 32'd0, $sformatf("trial %0d, LOCK_LOSS in the rx reset", trial));
+      @(negedge rx_clk);
+      rx_rst_port = 1'b1;
+      #800;
+      expect_register(7'h04, 32'd0, $sformatf("trial %0d, CORRECTED0 after the rx reset", trial));
+      expect_register(7'h06, 32'd0, $sformatf("trial %0d, UNCORRECTABLE0 after the rx reset", trial));
+      if (capture_faults > faults) begin
+        $display("  trial %0d: rx_rst_n low at %0.2f ns, %0.2f ns from rising ring_clk edge %0d after the anchor",
+                 trial, fall_time, offset, trial / 17);
+      end
+    end
+
+    $display("  %0d snapshots judged, %0d taken while the holding register changed", snapshots_seen - snapshots, capture_faults);
+    end_test("rxreset_snapshot");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
   initial begin
-    #5_000_000;
+    #10_000_000;
     $display("RING UNIT FAIL watchdog");
     $finish;
   end
@@ -685,6 +939,8 @@ module ring_tb;
     test_first_rx_cycle();
     test_counters();
     test_snapshot_age();
+    test_ringreset_config();
+    test_rxreset_snapshot();
 
     $display("%0d passed, %0d failed", tests_good, tests_bad);
     if (tests_bad == 0) begin

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/ring"
-build="$root/build/ring/unit"
+build="${RING_UNIT_BUILD:-$root/build/ring/unit}"
 
 mkdir -p "$build"
 
