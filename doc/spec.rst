@@ -431,10 +431,20 @@ short, is thus always followed by a reload of the current configuration. A domai
 nothing by itself. After its own reset the ring node pushes its reset values once, so the configuration that
 the ring reads back is always the one in use, once the handshake has completed.
 
+A ring reset clears the request toggles at any time and changes the held value at the next ring_clk edge.
+While rx and tx see the ring node's reset flag they load nothing, and the flag reaches them through a
+synchronizer one stage shorter than the request's. A request toggle that the ring reset clears is therefore
+never loaded, while the reset values pushed after it are.
+
 Counters and status cross from rx and tx to the ring domain by snapshots. The ring node requests a snapshot
 continuously, and each domain copies its counters into a holding register and toggles its acknowledge. A
 register read returns the last completed snapshot, which follows a change in rx or tx within 3 ring_clk
 cycles.
+
+A holding register has no reset and changes only in answer to a request, so every snapshot is taken whole
+from one copy. Each domain also has a valid flag that its reset clears and its first copy after the reset
+sets. A domain leaving reset copies nothing until it sees a new request, and while the ring node sees the
+flag clear, that domain's counters and status read 0.
 
 Clocks, resets and modes
 ========================
@@ -647,7 +657,47 @@ The rails and met4 straps add well under 1 mV at these pitches.
 Clocks
 ------
 
-rx_clk enters at the west edge and runs on a met5 spine over the macro row, with met4 ribs in the macro
-channels down to a tap buffer in each band. tx_clk has a short spine over the RFM macros and the east zone.
-ring_clk enters at the north edge. Leaf trees under each tap are built by the tool. Every clock net above the
-leaf level stays on met4 and met5, and skew within rx_clk and within tx_clk is held to 0.6 ns.
+Every register and SRAM clock pin of a clock sits at the same depth below its port, whether it is gated or
+not. The levels are given below.
+
+=====  ====================================  ==============================================================
+Level  Cell                                  Placement and load
+=====  ====================================  ==============================================================
+0      root, clkbuf_16                       beside the clock pin, driving the spine drivers over met5
+1      spine driver, clkbuf_16               one for up to 8 taps within 1,300 um, at their centre
+2      tap, clkbuf_16                        one for up to 10 branch cells within 300 um, at their centre
+3      branch, clkbuf_16, or clock gate      a branch buffer for up to 8 leaves within 150 um; a clock gate
+                                             for up to 2 leaves within 75 um, copied for larger groups
+4      leaf, clkbuf_8                        one for up to 12 sinks within 60 um, at their centre
+5      register or SRAM clock pin
+=====  ====================================  ==============================================================
+
+rx_clk and tx_clk use all six levels. ring_clk has no spine drivers and no taps, so its root drives the
+branch level directly. A gate's copies share its enable and test inputs and stand among their registers, so
+that a gate carries no more load than a branch buffer and registers behind a gate keep the common depth.
+
+The tree is balanced by cell size alone. The leaves first take sizes of equal delay, which fixes the loads
+above them. The levels are then matched on arrival from the top down, each cell taking the size among the
+clock buffers, the clock delay cells (clkdlybuf4s) or, for a gate, sdlclkp_1 to sdlclkp_4, that brings its
+output closest to a common target at ss_100C_1v60. The target is the one that leaves the narrowest spread.
+No size may give a slew over 0.20 ns at a clock pin or 0.35 ns at a clock cell input at that corner. The
+nets of levels 0 to 3 stay on met4 and met5 apart from pin access. After the tree is built, no later step
+resizes, moves or adds a cell on a clock net, and hold is repaired on data paths only.
+
+The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
+derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest
+latency. The split at ss_100C_1v60 is given below for an insertion delay of about 2.3 to 2.9 ns.
+
+==========================================  ==========  ==================================================
+Part                                        Skew (ns)   Basis
+==========================================  ==========  ==================================================
+Levels 0 to 2                               0.10        arrival spread at the taps after sizing
+Branch level, clock gates against buffers   0.10        gates at two leaves, sized from sdlclkp_1 to _4
+Leaf level                                  0.10        sizes and delay cells, 12 sinks within 60 um
+On-chip variation, 5% on each side          0.26        of 2.3 and 2.9 ns
+Total                                       0.56
+==========================================  ==========  ==================================================
+
+The budget leaves no margin for routing against the placement estimate, which takes every clock wire as
+met5. The tree is judged at the clock-tree stage on that estimate, and the sign-off's parasitics decide.
+The clock-pin slew limit of 150 ps at tt_025C_1v80 sets the leaf cluster size.

@@ -1,5 +1,5 @@
 # ==========================================================================
-# cts.tcl  Clock trunks, leaf trees and post-tree repair
+# cts.tcl  Clock trees, their balancing and post-tree repair
 # ==========================================================================
 
 source $::env(RPTR_ROOT)/flow/setup.tcl
@@ -15,160 +15,59 @@ set trunk_layer_top    met5
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $trunk_layer_bottom-$trunk_layer_top
 
 # --------------------------------------------------------------------------
-# Macro row and tap sites
+# Clock trees
 # --------------------------------------------------------------------------
 
-set sram_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master} { lappend sram_boxes [$inst getBBox] }
-}
-set sram_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $sram_boxes]
+# Every register and SRAM clock pin of a clock sits at the same depth. A
+# clock gate takes its clock at the branch level and drives leaf buffers,
+# never registers. rx_clk and tx_clk add taps and spine drivers above the
+# branches, and ring_clk's root drives its branches itself.
+set gate_pattern  *dlclkp*
+set gate_cell     sky130_fd_sc_hd__sdlclkp_4
+set root_cell     sky130_fd_sc_hd__clkbuf_16
+set branch_cell   sky130_fd_sc_hd__clkbuf_16
+set leaf_cell     sky130_fd_sc_hd__clkbuf_8
+set leaf_sinks    12
+set leaf_span     [ord::microns_to_dbu 60]
+set branch_leaves 8
+set branch_span   [ord::microns_to_dbu 150]
+set gate_leaves   2
+set gate_span     [ord::microns_to_dbu 75]
+set clock_cells   [dict create]
+set clock_levels  [dict create]
+source $::env(RPTR_ROOT)/flow/clock_tree.tcl
+
+set upper_levels [list \
+    sky130_fd_sc_hd__clkbuf_16 10 [ord::microns_to_dbu 300]  tap \
+    sky130_fd_sc_hd__clkbuf_16  8 [ord::microns_to_dbu 1300] spine]
 set core [$block getCoreArea]
-set row_dbu  [[[lindex [$block getRows] 0] getSite] getHeight]
-set macro_ly [[lindex $sram_boxes 0] yMin]
-set macro_uy [[lindex $sram_boxes 0] yMax]
-set row_centre [expr {($macro_ly + $macro_uy) / 2}]
-
-# Site k lies west of macro k: the west zone, the five channels, the east
-# zone. Each has a tap just outside the halo in the north and south band.
-set site_x [list [expr {([$core xMin] + [[lindex $sram_boxes 0] xMin]) / 2}]]
-foreach left [lrange $sram_boxes 0 end-1] right [lrange $sram_boxes 1 end] {
-    lappend site_x [expr {([$left xMax] + [$right xMin]) / 2}]
-}
-lappend site_x [expr {([[lindex $sram_boxes end] xMax] + [$core xMax]) / 2}]
-
-set halo_y_dbu [ord::microns_to_dbu $macro_halo_y]
-set tap_y [dict create \
-    north [expr {$macro_uy + $halo_y_dbu + $row_dbu}] \
-    south [expr {$macro_ly - $halo_y_dbu - 2 * $row_dbu}]]
-
-# --------------------------------------------------------------------------
-# Trunk plan
-# --------------------------------------------------------------------------
-
-# Sites that each clock may use, in spines of one driver each. rx_clk runs
-# the whole row in two spines, so that neither driver sees more than about
-# 0.7 pF of met5 and rib wire. tx_clk serves the reframing read side and
-# the east zone only.
-set trunks {
-    rx_clk {{0 1 2 3} {4 5 6}}
-    tx_clk {{4 5 6}}
-}
-set root_cell  sky130_fd_sc_hd__clkbuf_16
-set tap_cell   sky130_fd_sc_hd__clkbuf_8
-set leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-
-proc place_at {inst x y} {
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$x - $width / 2}] $y
-    $inst setPlacementStatus PLACED
-}
-
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# --------------------------------------------------------------------------
-# Trunks of rx_clk and tx_clk
-# --------------------------------------------------------------------------
-
-set tap_nets {}
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_insts {}
-set trunk_nets {}
-dict for {clock spines} $trunks {
-    set port_net [[$block findBTerm $clock] getNet]
+foreach {clock levels} [list rx_clk $upper_levels tx_clk $upper_levels ring_clk {}] {
+    set bterm [$block findBTerm $clock]
+    set port_net [$bterm getNet]
     $port_net setSigType CLOCK
-    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $row_dbu * $row_dbu}]
-    set root_x [expr {[$pin_box xMin] < [$core xMin] ? [$core xMin] + 4 * $row_dbu : [$core xMax] - 4 * $row_dbu}]
-    set allowed [concat {*}$spines]
-
-    # Every sink goes to the nearest allowed site in its own band.
-    set sinks [dict create]
+    set root_net [odb::dbNet_create $block ${clock}_root_net]
+    $root_net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set band [expr {$y >= $row_centre ? "north" : "south"}]
-        set best ""
-        foreach site $allowed {
-            set distance [expr {abs($x - [lindex $site_x $site])}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $site] }
-        }
-        dict lappend sinks "[lindex $best 1] $band" $iterm
+        $iterm disconnect
+        $iterm connect $root_net
     }
+    set root [odb::dbInst_create $block [$db findMaster $root_cell] ${clock}_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $root_net
 
-    set spine_index 0
-    foreach spine $spines {
-        set spine_net [clock_net "${clock}_spine$spine_index"]
-        set root [odb::dbInst_create $block [$db findMaster $root_cell] "${clock}_root$spine_index"]
-        [$root findITerm A] connect $port_net
-        [$root findITerm X] connect $spine_net
-        place_at $root $root_x [expr {$pin_y + ($spine_index % 2 ? $row_dbu : -$row_dbu)}]
-        lappend trunk_insts $root
-        lappend trunk_nets $spine_net
+    # The root sits just inside the core beside the pin
+    lassign [item_centre [lindex [$bterm getBPins] 0]] pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + 4 * $row_dbu), [$core xMax] - 4 * $row_dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin] + 2 * $row_dbu), [$core yMax] - 2 * $row_dbu) / $row_dbu * $row_dbu}]
+    place_centred $root $x $y
 
-        foreach site $spine {
-            foreach band {north south} {
-                if {![dict exists $sinks "$site $band"]} continue
-                set tap_net [clock_net "${clock}_tap${site}_$band"]
-                set tap [odb::dbInst_create $block [$db findMaster $tap_cell] "${clock}_tap${site}_${band}_buffer"]
-                [$tap findITerm A] connect $spine_net
-                [$tap findITerm X] connect $tap_net
-                place_at $tap [lindex $site_x $site] [dict get $tap_y $band]
-                foreach iterm [dict get $sinks "$site $band"] {
-                    $iterm disconnect
-                    $iterm connect $tap_net
-                }
-                lappend trunk_insts $tap
-                lappend tap_nets $tap_net
-                utl::info FLW 601 [format "%s tap %d %s: %d sinks." $clock $site $band \
-                    [llength [dict get $sinks "$site $band"]]]
-            }
-        }
-        incr spine_index
-    }
-    lappend trunk_nets $port_net
+    set upper [build_clock_tree $clock $root_net $levels]
+    lappend trunk_insts $root {*}$upper
 }
 global_connect
-
-# --------------------------------------------------------------------------
-# Leaf trees
-# --------------------------------------------------------------------------
-
-# Nets behind a clock gate get a tree only when listed. A gate with a few
-# registers drives them itself at its largest size instead. Eight flops
-# on one sdlclkp_4 already gave 174 ps of clock-pin slew at tt, so only
-# gates of four or fewer do. ring_clk is small enough for one tool-built
-# tree from its north pin.
-set small_gate_sinks 4
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gated_nets {}
-set small_gates 0
-foreach inst [$block getInsts] {
-    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    $net setSigType CLOCK
-    if {[llength [$net getITerms]] - 1 <= $small_gate_sinks} {
-        $inst swapMaster [$db findMaster $gate_cell]
-        incr small_gates
-    } else {
-        lappend gated_nets [$net getName]
-    }
-}
-utl::info FLW 605 "$small_gates clock gates drive their registers directly."
-set ring_net [[$block findBTerm ring_clk] getNet]
-$ring_net setSigType CLOCK
-set tree_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets [list [$ring_net getName]]]
-
-# Leaf clusters of 20 to 25 flops on a clkbuf_8 reached 167 ps of clock-pin
-# slew at tt against 150, so clusters are kept to 12 within 40 um.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $leaf_cells -root_buf sky130_fd_sc_hd__clkbuf_8 \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40
-global_connect
+utl::info FLW 605 "Clock tree cells: $clock_cells."
 
 # --------------------------------------------------------------------------
 # Legalization
@@ -182,44 +81,61 @@ detailed_placement
 # Latency balancing
 # --------------------------------------------------------------------------
 
-# The tool balances each listed net alone, so gated branches, small taps and
-# the SRAM clock pins land up to 2 ns apart. Delay buffers are inserted from
-# the leaves upwards, each on the highest branch that is early as a whole.
-# The trunks are timed on their global routes, since the placement estimate
-# takes every clock wire as met3.
+# Cells of one level are sized down where they come early, from the taps to
+# the leaves, so that every level ends as close to its latest cell as the
+# sizes allow. Clock wires are estimated on met5, where all but the leaf
+# nets are routed.
 set ::clock_tree_built 1
-set slow_corner  ss_100C_1v60
-set delay_cell   sky130_fd_sc_hd__clkbuf_2
-set delay_step   0.25
-set balance_tolerance 0.08
-set delay_count  0
-
-source $::env(RPTR_ROOT)/flow/clock_balance.tcl
-
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.00
-global_route -allow_congestion -critical_nets_percentage 0
-estimate_parasitics -global_routing
-foreach clocks {rx_clk tx_clk ring_clk} {
-    utl::info FLW 602 "$clocks latency before balancing: [latency_spread $clocks]."
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        global_route -start_incremental
-        balance_clock $clocks
-        global_route -end_incremental -allow_congestion
-        estimate_parasitics -global_routing
-    }
-    utl::info FLW 603 "$clocks latency after balancing: [latency_spread $clocks]."
+set_wire_rc -clock -layer met5
+estimate_parasitics -placement
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-utl::info FLW 604 "$delay_count clock delay buffers inserted."
+set gate_sizes   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set leaf_sizes   [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 $delay_cells]
+set branch_sizes [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 $delay_cells]
+set tap_sizes    [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 $delay_cells]
+
+# Leaves first take sizes of equal delay, which fixes the loads above them.
+# The upper levels are then matched on arrival from the top, and the leaves
+# last, three times, since their sizes move the branch delays a little.
+set balance_steps [list \
+    leaf   $leaf_sizes   0.20 delay \
+    spine  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} 0.35 arrival \
+    tap    $tap_sizes    0.35 arrival \
+    branch $branch_sizes 0.35 arrival \
+    branch $branch_sizes 0.35 arrival \
+    leaf   $leaf_sizes   0.20 arrival \
+    leaf   $leaf_sizes   0.20 arrival \
+    leaf   $leaf_sizes   0.20 arrival]
+foreach clock {rx_clk tx_clk ring_clk} {
+    utl::info FLW 602 "$clock latency before balancing: [latency_spread $clock]."
+}
+foreach {level sizes slew_limit mode} $balance_steps {
+    set groups {}
+    foreach clock {rx_clk tx_clk ring_clk} {
+        if {[dict exists $clock_levels ${clock}_$level]} { lappend groups [dict get $clock_levels ${clock}_$level] }
+    }
+    set changed [equalize_level $groups $sizes $gate_sizes $slew_limit $mode]
+    utl::info FLW 606 "Level $level by $mode: $changed cells resized."
+}
+foreach clock {rx_clk tx_clk ring_clk} {
+    utl::info FLW 603 "$clock latency after balancing: [latency_spread $clock]."
+}
 global_connect
 
-set_dont_touch [get_cells [lmap inst $trunk_insts {$inst getName}]]
-set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+# No later step resizes, moves or adds a cell on a clock net
+set clock_insts [concat $trunk_insts {*}[dict values $clock_levels]]
+foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [[$inst getMaster] getName]]} { lappend clock_insts $inst }
+}
+set clock_insts [lsort -unique $clock_insts]
+set_dont_touch [get_cells [lmap inst $clock_insts {$inst getName}]]
+set_dont_touch [get_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]]
 apply_padding
 detailed_placement
-foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
+foreach inst $clock_insts { $inst setPlacementStatus FIRM }
 write_db $::env(FLOW_BUILD)/7_1_tree.odb
 
 # --------------------------------------------------------------------------

@@ -24,23 +24,10 @@ extract_corners eco_before
 report_state $report.before.txt
 
 # --------------------------------------------------------------------------
-# Clock latency on extracted wires
-# --------------------------------------------------------------------------
-
-# The tree was balanced on global-route estimates. On the routed wires the
-# early branches get delay buffers once more, numbered apart from the
-# tree's own.
-set delay_count 5000
-unset_dont_touch [get_cells {*_root* *_tap*_buffer}]
-foreach clock {rx_clk tx_clk} {
-    balance_clock $clock
-}
-utl::info FLW 801 "[expr {$delay_count - 5000}] clock delay buffers added."
-
-# --------------------------------------------------------------------------
 # Slew, capacitance and timing
 # --------------------------------------------------------------------------
 
+# The clock tree is left as built, so hold is repaired on data paths only.
 set hold_margin 0.03
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
@@ -72,6 +59,7 @@ route_guides $report.congestion
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+clear_met5_signals $report
 check_antennas -report_file $report.antenna.txt
 
 # Extraction drops the router's patches, so the database is written first.

@@ -21,7 +21,6 @@ set report $::env(FLOW_BUILD)/reports/$round
 # --------------------------------------------------------------------------
 
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
-set balance_tolerance 0.05
 
 # Extraction would drop the router's patches from every wire of this
 # session, so the previous round's own extraction is read instead.
@@ -40,49 +39,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
-# Clock-pin slew
-# --------------------------------------------------------------------------
-
-# The limit is 150 ps at the typical corner, which the slow corner reads
-# about 1.6 times larger. A driver whose registers see more goes up a size.
-set clock_slew_slow 0.22
-set larger {
-    sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__sdlclkp_1  sky130_fd_sc_hd__sdlclkp_4
-    sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_4
-}
-set upsized {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $clock_slew_slow} continue
-    set driver [lindex [sta::net_driver_pins [$pin net]] 0]
-    if {$driver eq "" || [$driver instance] eq [sta::top_instance]} continue
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    set master [[$inst getMaster] getName]
-    if {[lsearch -exact $upsized $inst] >= 0 || ![dict exists $larger $master]} continue
-    $inst swapMaster [$db findMaster [dict get $larger $master]]
-    lappend upsized $inst
-}
-utl::info FLW 810 "[llength $upsized] clock drivers upsized for clock-pin slew."
-
-# --------------------------------------------------------------------------
-# Clock latency
-# --------------------------------------------------------------------------
-
-set delay_count [expr {$::env(FIX_BALANCE) ? 6000 : 0}]
-if {$::env(FIX_BALANCE)} {
-    foreach clock {rx_clk tx_clk} { balance_clock $clock }
-}
-utl::info FLW 811 "[expr {$delay_count ? $delay_count - 6000 : 0}] clock delay buffers added."
-
-# --------------------------------------------------------------------------
 # Slew, capacitance and hold
 # --------------------------------------------------------------------------
 
 # Nets that carry many antenna diodes are buffered, with the same margins
-# as a fresh repair. Each round takes a wider hold margin, because the
-# clock wires that are routed after the repair move the capture edges.
+# as a fresh repair. The last round takes the wider hold margin, which is
+# kept against the sign-off's own extraction.
 set hold_margin $::env(FIX_HOLD_MARGIN)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
@@ -126,6 +88,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report.
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+clear_met5_signals $report
 check_antennas -report_file $report.antenna.txt
 
 # Extraction drops the router's patches, so the database is written first.

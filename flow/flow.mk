@@ -118,7 +118,7 @@ detail: global
 place: detail
 
 cts: detail
-	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
+	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
 
 global-route: cts
 	$(call run_stage,global-route,$(FLOW_BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
@@ -130,17 +130,16 @@ final: eco-hold
 	$(call run_stage,final,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
-# clock latency, slew, capacitance, hold and antennas.
+# slew, capacitance, hold and antennas. The clock tree is left as built.
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
 
 # Further rounds on the previous one's routing, with only the changed nets
-# routed again: clock-pin slew, slew, capacitance and hold, and in the
-# first of them clock latency.
-FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_balance.tcl $(STAGE_COMMON)
-FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_BALANCE=$(5) FIX_HOLD_MARGIN=$(6)
-ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,1,0.05)
-ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0,0.10)
+# routed again: slew, capacitance and hold.
+FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON)
+FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_HOLD_MARGIN=$(5)
+ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,0.05)
+ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0.10)
 
 eco-fix: eco
 	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FIX_INPUTS),$(ECO_FIX),$(FLOW_BUILD)/8_4_eco_fix.odb,$(ECO_FIX) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)

@@ -71,11 +71,16 @@ route_all congestion_repair
 # --------------------------------------------------------------------------
 
 # Diodes only, because a jumper over a met4 segment lands on met5, which
-# signals must not use. Diodes may land on the trunks too, so those nets
-# leave dont_touch now that timing repair is over. Nets that collect
-# several diodes are buffered in the repair round after routing.
-unset_dont_touch [get_nets {rx_clk tx_clk *_spine*}]
+# signals must not use. Diodes may land on clock nets too, so those leave
+# dont_touch for this step alone. Drivers whose nets took diodes are
+# repaired here, where the load is added, with a wide slew margin.
+set clock_net_names [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+unset_dont_touch [get_nets $clock_net_names]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
+set_dont_touch [get_nets $clock_net_names]
+legalize
+route_all congestion_antenna
+repair_design -slew_margin 50 -cap_margin 30
 legalize
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
 check_placement -verbose
