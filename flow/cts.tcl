@@ -125,12 +125,13 @@ foreach clock {rx_clk tx_clk ring_clk} {
 }
 global_connect
 
-# No later step resizes, moves or adds a cell on a clock net
-set clock_insts [concat $trunk_insts {*}[dict values $clock_levels]]
-foreach inst [$block getInsts] {
-    if {[string match $gate_pattern [[$inst getMaster] getName]]} { lappend clock_insts $inst }
+# No later step resizes, moves or adds a cell on a clock net. Clock gates
+# stay free, since repair must buffer their enable nets, which a gate that
+# is dont_touch refuses (ODB-1211).
+set clock_insts {}
+foreach inst [lsort -unique [concat $trunk_insts {*}[dict values $clock_levels]]] {
+    if {![string match $gate_pattern [[$inst getMaster] getName]]} { lappend clock_insts $inst }
 }
-set clock_insts [lsort -unique $clock_insts]
 set_dont_touch [get_cells [lmap inst $clock_insts {$inst getName}]]
 set_dont_touch [get_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]]
 apply_padding
