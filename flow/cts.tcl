@@ -132,8 +132,10 @@ set clock_insts {}
 foreach inst [lsort -unique [concat $trunk_insts {*}[dict values $clock_levels]]] {
     if {![string match $gate_pattern [[$inst getMaster] getName]]} { lappend clock_insts $inst }
 }
-set_dont_touch [get_cells [lmap inst $clock_insts {$inst getName}]]
-set_dont_touch [get_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]]
+foreach inst $clock_insts { $inst setDoNotTouch 1 }
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
+}
 apply_padding
 detailed_placement
 foreach inst $clock_insts { $inst setPlacementStatus FIRM }

@@ -74,10 +74,10 @@ route_all congestion_repair
 # signals must not use. Diodes may land on clock nets too, so those leave
 # dont_touch for this step alone. Drivers whose nets took diodes are
 # repaired here, where the load is added, with a wide slew margin.
-set clock_net_names [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
-unset_dont_touch [get_nets $clock_net_names]
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+foreach net $clock_nets { $net setDoNotTouch 0 }
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
-set_dont_touch [get_nets $clock_net_names]
+foreach net $clock_nets { $net setDoNotTouch 1 }
 legalize
 route_all congestion_antenna
 repair_design -slew_margin 50 -cap_margin 30
