@@ -79,7 +79,10 @@ foreach net $clock_nets { $net setDoNotTouch 0 }
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
 foreach net $clock_nets { $net setDoNotTouch 1 }
 legalize
-route_all congestion_antenna
+
+# After repair_antennas the global-route parasitics read as inconsistent
+# (EST-0104) to repair_design, so it works on placement estimates here.
+estimate_parasitics -placement
 repair_design -slew_margin 50 -cap_margin 30
 legalize
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
