@@ -8,13 +8,14 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/flow/views.mk
 
 SIGNOFF     ?= signoff
 SIGNOFF_OUT := $(ROOT)/build/signoff
 CI_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model unit unit-decoder unit-rxfront unit-tx unit-ring function early cases
-.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault views signoff
+.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -107,14 +108,6 @@ scan-flush-fault:
 
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-views: gds
-	@mkdir -p $(FLOW_BUILD)/logs
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) $(OPENROAD_STAGE) $(ROOT)/flow/views.tcl \
-	    > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
-	done
-	ls -l $(FLOW_BUILD)/views_out
-
 # The project's own reports run even when the sign-off fails, and the skew
 # report reads the parasitics that the sign-off extracted.
 SIGNOFF_SPEF = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_OUT)/rptr/parasitics/$(corner).spef)
@@ -122,7 +115,7 @@ SIGNOFF_SPEF = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_OUT)/rptr/pa
 signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/rptr.toml --record --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k rules-report skew-report reset-check scan-flush \
+	$(MAKE) --no-print-directory -k rules-report skew-report reset-check scan-flush model-check \
 	  reset-check-netlist RESET_NETLIST=$(FLOW_BUILD)/6_final.v \
 	  SKEW_SPEF="$(SIGNOFF_SPEF)" || status=1; \
 	exit $$status

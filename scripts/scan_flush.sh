@@ -11,20 +11,23 @@ sram=sky130_sram_1kbyte_1rw1r_32x256_8
 
 fault=0
 netlist=$root/build/flow/6_final.v
+chains=""
 while [ $# -gt 0 ]; do
   case "$1" in
-    --fault) fault=1 ;;
-    -*)      echo "usage: $0 [--fault] [NETLIST]"; exit 2 ;;
-    *)       netlist=$(realpath "$1") ;;
+    --fault)  fault=1 ;;
+    --chains) chains=$(realpath "$2"); shift ;;
+    -*)       echo "usage: $0 [--fault] [--chains DESCRIPTION] [NETLIST]"; exit 2 ;;
+    *)        netlist=$(realpath "$1") ;;
   esac
   shift
 done
 chain_log=$(dirname "$netlist")/logs/global.log
+chains=${chains:-$(dirname "$netlist")/views_out/rptr_scan_chains.txt}
 
 if [ $fault -eq 1 ]; then
-  work=$root/build/gatesim/scan_flush_fault
+  work=${SCAN_FLUSH_WORK:-$root/build/gatesim/scan_flush_fault}
 else
-  work=$root/build/gatesim/scan_flush
+  work=${SCAN_FLUSH_WORK:-$root/build/gatesim/scan_flush}
 fi
 rm -rf "$work"
 mkdir -p "$work"
@@ -32,7 +35,7 @@ mkdir -p "$work"
 for tool in iverilog vvp python3; do
   command -v $tool >/dev/null || { echo "FAIL  tools             $tool is not installed"; exit 1; }
 done
-for file in "$netlist" "$chain_log" "$root/flow/settings.tcl"; do
+for file in "$netlist" "$chain_log" "$chains" "$root/flow/settings.tcl"; do
   [ -f "$file" ] || { echo "FAIL  inputs            $file is missing"; exit 1; }
 done
 
@@ -43,13 +46,14 @@ done
 # Counts the scan flops of each clock domain, follows every chain back from
 # its scan_out port, and writes the chain ends and expected lengths for the
 # testbench. The expected lengths are the flow's own chain lines, which must
-# add up to the scan flops found on each clock.
-python3 - "$netlist" "$chain_log" "$root/flow/settings.tcl" "$work" <<'EOF' || { echo "SCAN FLUSH FAIL"; exit 1; }
+# add up to the scan flops found on each clock. The hand-off description of
+# the chains must give each chain's clock, length and order as traced here.
+python3 - "$netlist" "$chain_log" "$root/flow/settings.tcl" "$work" "$chains" <<'EOF' || { echo "SCAN FLUSH FAIL"; exit 1; }
 import re
 import sys
 from collections import Counter, defaultdict
 
-netlist, chain_log, settings, work = sys.argv[1:]
+netlist, chain_log, settings, work, description = sys.argv[1:]
 
 # Netlist
 text = re.sub(r'//[^\n]*', '', open(netlist).read())
@@ -172,6 +176,7 @@ for where, count in per_domain.items():
 # Chains followed back from their ports
 ends = {}
 targets = {}
+traced = {}
 for index in sorted(chain_clock):
     port = f'scan_out[{index}]'
     flops = []
@@ -201,8 +206,53 @@ for index in sorted(chain_clock):
         else:
             clocks = ', '.join(Counter(domain[name] for name in order))
             print(f'NOTE  chain {index}           {len(order)} flops from scan_in[{index}] on {clocks}')
+            traced[index] = [name.lstrip('\\') for name in reversed(order)]
         break
     targets[index] = order[len(order) // 2]
+
+# Hand-off description against the traced chains
+described = {}
+current = None
+for number, line in enumerate(open(description), 1):
+    words = line.split()
+    if not words or words[0].startswith('#'):
+        continue
+    if words[0] == 'chain' and len(words) == 6 and words[1].isdigit() and words[5].isdigit():
+        index = int(words[1])
+        current = described.setdefault(index, {'clock': words[2], 'ports': words[3:5],
+                                               'length': int(words[5]), 'flops': []})
+    elif len(words) == 2 and words[0].isdigit() and current is not None and \
+            int(words[0]) == len(current['flops']) + 1:
+        current['flops'].append(words[1])
+    else:
+        sys.exit(f'FAIL  description       cannot read line {number} of {description}: {line.strip()[:60]}')
+for index in sorted(set(chain_clock) | set(described)):
+    chain = described.get(index)
+    if chain is None:
+        problem = 'is not in the description'
+    elif index not in chain_clock:
+        problem = 'is described but not in flow/settings.tcl'
+    elif chain['ports'] != [f'scan_in[{index}]', f'scan_out[{index}]']:
+        problem = f'names the ports {" ".join(chain["ports"])}'
+    elif chain['clock'] != chain_clock[index]:
+        problem = f'is described on {chain["clock"]}, not {chain_clock[index]}'
+    elif chain['length'] != len(chain['flops']):
+        problem = f'gives length {chain["length"]} and lists {len(chain["flops"])} flops'
+    elif index not in traced:
+        problem = 'could not be traced from scan_out to scan_in in the netlist'
+    elif len(traced[index]) != chain['length']:
+        problem = f'has {chain["length"]} flops, the netlist {len(traced[index])}'
+    elif expected[index] != chain['length']:
+        problem = f'has {chain["length"]} flops, the flow\'s chain line {expected[index]}'
+    else:
+        wrong = [position for position, (one, two) in enumerate(zip(chain['flops'], traced[index]), 1) if one != two]
+        problem = '' if not wrong else (f'position {wrong[0]} is {chain["flops"][wrong[0] - 1]}, the netlist has '
+                                        f'{traced[index][wrong[0] - 1]} ({len(wrong)} positions differ)')
+    if problem:
+        failed += 1
+        print(f'FAIL  description  chain {index} {problem}')
+    else:
+        print(f'PASS  description  chain {index} {chain["length"]} flops on {chain["clock"]} in the netlist\'s order')
 
 # Testbench include
 with open(f'{work}/chains.svh', 'w') as include:

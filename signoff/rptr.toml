@@ -14,8 +14,8 @@ synth = "build/flow/orfs/results/sky130hd/rptr/base/1_2_yosys.v"
 odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
-# The layout is made with a run-time copy of the kit LEF that adds
-# ANTENNAGATEAREA 0.06 to every input pin; sizes, pins and obstructions are the kit's.
+# The layout is made with a run-time copy of the kit LEF that adds each input pin's gate area
+# from the kit netlist (0.600 um2, clk0 and clk1 0.222 um2); sizes, pins and obstructions are the kit's.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
@@ -83,3 +83,40 @@ says    = "FAIL  padding/placed"
 module = "rptr_reset_sync"
 text   = ["assign rst_n = test_mode ? async_rst_n : second;"]
 reason = "test_mode is 1 only in scan shift; the functional bench holds it at 0, and shift is not simulated by the bench"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rptr.lef"
+built     = "build/flow/views_out/rptr.lef"
+
+[[rebuilt]]
+committed = "views/rptr_*.lib"
+built     = "build/flow/views_out/rptr_*.lib"
+
+# ------------------------------------------------------------------------------
+# Faults of the timing-model check and of the scan chain description
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "model_wrong_corner"
+build   = "cp build/flow/views_out/rptr_ss_100C_1v60.lib build/flow/views_out/rptr_ff_n40C_1v95.lib"
+command = "make model-check"
+needs   = ["build/flow/6_final.odb", "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", "build/flow/views_out/rptr_ss_100C_1v60.lib", "build/flow/views_out/rptr_ss_100C_1v60.spef", "build/flow/views_out/rptr_tt_025C_1v80.lib", "build/flow/views_out/rptr_tt_025C_1v80.spef", "build/flow/views_out/rptr_ff_n40C_1v95.lib", "build/flow/views_out/rptr_ff_n40C_1v95.spef"]
+says    = "FAIL  ff_n40C_1v95"
+
+[[fault]]
+name    = "model_port_budget"
+build   = "python3 scripts/model_check.py plant-budget --lib build/flow/views_out/rptr_ss_100C_1v60.lib --port 'rx_lane0_word[0]' --out build/flow/views_out/rptr_ss_100C_1v60.lib"
+command = "make model-check"
+needs   = ["build/flow/6_final.odb", "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", "build/flow/views_out/rptr_ss_100C_1v60.lib", "build/flow/views_out/rptr_ss_100C_1v60.spef", "build/flow/views_out/rptr_tt_025C_1v80.lib", "build/flow/views_out/rptr_tt_025C_1v80.spef", "build/flow/views_out/rptr_ff_n40C_1v95.lib", "build/flow/views_out/rptr_ff_n40C_1v95.spef"]
+says    = "FAIL  ss_100C_1v60  rx_lane0_word  rx_lane0_word[0] setup rise from rx_clk"
+
+[[fault]]
+name    = "scan_chain_order"
+build   = "make scan-chains SCAN_CHAINS_FAULT=swap"
+command = "make scan-flush"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.v", "build/flow/logs/global.log", "build/flow/views_out/rptr_scan_chains.txt"]
+says    = "FAIL  description  chain 3"
