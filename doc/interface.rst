@@ -164,8 +164,8 @@ UNCORRECTABLE   codewords whose status was uncorrectable
 ==============  ==========================================================================================
 
 Counters stop at their largest value. The rx counters and DECODE_LATENCY return to 0 only with rx_rst_n.
-While rx is in reset they read 0. STATUS and the counters follow a change in rx or tx within 3 ring_clk cycles,
-through synchronizers, so a reset shorter than one ring_clk cycle need not show in RX_RESET or TX_RESET. It is
+While rx is in reset they read 0. STATUS and the counters follow a change in rx or tx within 6 ring_clk
+cycles (7 after a reset of that domain), through synchronizers, so a reset shorter than one ring_clk cycle need not show in RX_RESET or TX_RESET. It is
 still followed by a reload of the configuration.
 
 Resets and ordering

@@ -438,8 +438,11 @@ never loaded, while the reset values pushed after it are.
 
 Counters and status cross from rx and tx to the ring domain by snapshots. The ring node requests a snapshot
 continuously, and each domain copies its counters into a holding register and toggles its acknowledge. A
-register read returns the last completed snapshot, which follows a change in rx or tx within 3 ring_clk
-cycles.
+register read returns the last completed snapshot, which follows a change in rx or tx within 6 ring_clk
+cycles, and within 7 after a reset of that domain. A change waits for the next copy, up to one round trip of
+the handshake (two synchronizers and a cycle in each direction, about 3.4 ring_clk cycles with rx_clk or
+tx_clk at eight times ring_clk), and the copy then reaches the snapshot through the acknowledge
+synchronizer. After a domain reset one more round trip passes before the first copy.
 
 A holding register has no reset and changes only in answer to a request, so every snapshot is taken whole
 from one copy. Each domain also has a valid flag that its reset clears and its first copy after the reset
@@ -552,6 +555,14 @@ Memories
 Each lane has three sky130_sram_1kbyte_1rw1r_32x256_8 macros behind ``rptr_sram``: deskew (DSK), decode
 delay (DLY) and reframing (RFM). Port 0 writes and port 1 reads in every macro. DSK and DLY run both ports
 on rx_clk. RFM writes on rx_clk and reads on tx_clk.
+
+The macro LEF in the PDK carries no antenna data, so the flow gives each input pin of a run-time copy the gate
+area that the pin drives inside the macro. The area is summed as W x L x m over every transistor gate on the
+pin's net in the SPICE netlist of sky130_sram_1kbyte_1rw1r_32x256_8 in the sky130A sky130_sram_macros library,
+with W and L in um under the PDK's ngspice scale of 1u. Each data, address, mask and chip-select pin and web0
+drives one input flop, which gives 0.600 um2. The clock pins clk0 and clk1 drive the first inverter of the
+control block's clock driver, which gives 0.222 um2. No input pin reaches a diffusion inside the macro. The
+metal inside the macro is not given in its LEF, so the antenna check counts only the wiring outside it.
 
 The rules for the macro interface are given below.
 

@@ -60,7 +60,8 @@ route_guides $report.congestion
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 clear_met5_signals $report
-check_antennas -report_file $report.antenna.txt
+fix_routed_antennas $report
+clear_met5_signals $report.after_antennas
 
 # Extraction drops the router's patches, so the database is written first.
 mark_stage eco

@@ -73,10 +73,77 @@ proc clear_met5_signals {report} {
         if {[llength $nets] == 0} return
         set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
         global_route -start_incremental
-        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+
+        # A destroyed wire alone does not mark its net for the global
+        # router, so one pin of each net is connected anew.
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
         global_route -end_incremental -allow_congestion
         set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
         detailed_route -output_drc $report.met5_$pass.drc.rpt -droute_end_iter 64 -verbose 1
     }
     utl::info FLW 821 "[llength [met5_signal_nets]] signal nets keep met5 shapes."
+}
+
+# Antenna misses on the routed wires get a diode beside each violating pin,
+# and their nets are routed again, at most three times. Diodes placed at global
+# route miss nets that the detailed router lengthened or that a repair
+# round made anew.
+proc fix_routed_antennas {report} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        check_antennas -report_file $report.antenna_$pass.txt
+        set targets [dict create]
+        set net ""
+        set pin ""
+        set file [open $report.antenna_$pass.txt]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^Net: (\S+)} $line -> net]} continue
+            if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+            if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} { dict set targets "$net $pin" [list $net $pin] }
+        }
+        close $file
+        utl::info FLW 830 "Pass $pass: [dict size $targets] violating pins on routed nets."
+        if {[dict size $targets] == 0} return
+
+        set placed [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst 1 }
+        }
+        set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
+        global_route -start_incremental
+        set count 0
+        dict for {key target} $targets {
+            lassign $target net_name pin_name
+            set net [$block findNet $net_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+            if {$net eq "NULL" || $iterm eq "NULL"} {
+                utl::warn FLW 831 "Antenna target $net_name $pin_name not found."
+                continue
+            }
+            set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${pass}_$count"]
+            [$diode findITerm DIODE] connect $net
+            set location [[$iterm getInst] getLocation]
+            $diode setLocation [lindex $location 0] [lindex $location 1]
+            $diode setPlacementStatus PLACED
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr count
+        }
+        global_connect
+        dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
+        apply_padding
+        detailed_placement
+        dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
+        global_route -end_incremental -allow_congestion
+        set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
+        detailed_route -output_drc $report.antenna_$pass.drc.rpt -droute_end_iter 64 -verbose 1
+        utl::info FLW 832 "Pass $pass: $count diodes added."
+    }
+    check_antennas -report_file $report.antenna.txt
 }

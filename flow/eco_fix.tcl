@@ -85,11 +85,23 @@ utl::info FLW 812 "$touched routed nets cleared for rerouting."
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 
+# The incremental router keeps the guides stored with each net, so signal
+# nets that the last round put on met5 stay there. The last round routes
+# every net anew, trunks and signals apart as at global route.
+if {$::env(FIX_FULL)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    source $::env(RPTR_ROOT)/flow/guides.tcl
+    route_guides $report.congestion
+}
+
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 clear_met5_signals $report
-check_antennas -report_file $report.antenna.txt
+fix_routed_antennas $report
+clear_met5_signals $report.after_antennas
 
 # Extraction drops the router's patches, so the database is written first.
 mark_stage $round

@@ -58,10 +58,18 @@ OPENROAD_STAGE = $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_CORES)
 # --------------------------------------------------------------------------
 
 # OpenRAM's LEF has no antenna data, so the router would not protect the
-# macro inputs. Every input pin gets a gate area here.
-$(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
+# macro inputs. Every input pin gets the gate area that the kit's netlist
+# of the macro puts behind it.
+$(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/spice/$(SRAM).spice $(RPTR_ROOT)/scripts/sram_gate_area.py
 	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	python3 $(RPTR_ROOT)/scripts/sram_gate_area.py --kit $(PDK_ROOT)/sky130A --cell $(SRAM) \
+	  $(SRAM_KIT)/spice/$(SRAM).spice $< > $(@D)/$(SRAM).gate_area
+	awk 'NR == FNR { if ($$1 == "pin") area[$$2] = $$3; next } \
+	  $$1 == "PIN" { pin = $$2 } { print } \
+	  /DIRECTION INPUT ;/ && !(pin in area) { print "no gate area for " pin > "/dev/stderr"; exit 1 } \
+	  /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA " area[pin] " ;" }' \
+	  $(@D)/$(SRAM).gate_area $< > $@.tmp
+	mv $@.tmp $@
 
 # The 0.04 ns slew limit on address and mask pins is met by no cell.
 $(SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -134,12 +142,12 @@ final: eco-hold
 eco: route
 	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
 
-# Further rounds on the previous one's routing, with only the changed nets
-# routed again: slew, capacitance and hold.
-FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON)
-FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_HOLD_MARGIN=$(5)
-ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,0.05)
-ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0.10)
+# Further rounds on the previous one's routing: slew, capacitance and hold.
+# The first routes only the changed nets again, the last every net.
+FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
+FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_HOLD_MARGIN=$(5) FIX_FULL=$(6)
+ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,0.05,0)
+ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0.10,1)
 
 eco-fix: eco
 	$(call run_stage,eco-fix,$(FLOW_BUILD)/8_3_eco.odb $(FIX_INPUTS),$(ECO_FIX),$(FLOW_BUILD)/8_4_eco_fix.odb,$(ECO_FIX) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)

@@ -88,6 +88,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The grid generator also makes every met5 strap a pin along its whole
+# length, which would let the chip and the drop analysis feed the straps
+# anywhere. Only the strap ends on the west and east edges stay pins.
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set ends {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[ord::dbu_to_microns [$box getDX]] <= 10.0} {
+                lappend ends [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach end $ends { odb::dbBox_create $bpin {*}$end }
+    $bpin setPlacementStatus FIRM
+    utl::info FLW 203 "$net_name: [llength $ends] pin shapes at the strap ends."
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
