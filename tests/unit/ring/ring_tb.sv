@@ -912,6 +912,226 @@ module ring_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Snapshot latency
+  // ---------------------------------------------------------------------------
+
+  // Changes of SKEW_FAULT and TX_FRAMING are timed in steady operation and as
+  // the first change after a reset of rx or tx alone. +snapshot_bound=N sets
+  // the bound to N ring_clk cycles, N + 1 after a reset, and a run with N = 5
+  // is the planted fault that this case must fail.
+  localparam int      LATENCY_CLASSES = 4;
+  localparam int      FIRST_READ_EDGE = 3;
+  localparam int      LAST_READ_EDGE  = 9;
+  localparam realtime RING_PERIOD     = 100.0;
+
+  int      latency_bound  = 6;
+  int      latency_faults = 0;
+  int      latency_reads  [LATENCY_CLASSES][LAST_READ_EDGE + 1];
+  int      latency_shown  [LATENCY_CLASSES][LAST_READ_EDGE + 1];
+  realtime latency_worst  [LATENCY_CLASSES];
+  int      skew_expected  = 0;
+  realtime ring_edge_time [int];
+
+  // ring_edges is still the previous count here
+  always @(posedge ring_clk) begin
+    ring_edge_time[ring_edges + 1] = $realtime;
+  end
+
+  task automatic latency_fault(input string message);
+    failures++;
+    latency_faults++;
+    if (latency_faults <= FAULTS_SHOWN) begin
+      $display("  error: %s", message);
+    end
+  endtask
+
+  // The source changes 0.1 ns after an edge of its own clock, as a flop would.
+  // The wait is timed from there, so it includes the counter's own rx_clk cycle.
+  task automatic latency_change(input bit transmit, output realtime change_time, output int change_edge);
+    if (transmit) begin
+      @(posedge tx_clk);
+      #0.1;
+      framing = !framing;
+    end else begin
+      @(posedge rx_clk);
+      #0.1;
+      skew_fault = 1'b1;
+      fork
+        begin
+          @(posedge rx_clk);
+          #0.1;
+          skew_fault = 1'b0;
+        end
+      join_none
+    end
+    change_time = $realtime;
+    change_edge = ring_edges;
+  endtask
+
+  // One change, then one read whose COMMAND byte is sampled at rising ring_clk
+  // edge number edges after it. A read that misses the change shows that no
+  // read can return it before the following edge, and that edge must come
+  // within the bound. The worst figure is the longest such wait. The anchor
+  // edge number modulo 3 is set by residue, so that over the trials a change
+  // meets every point of the snapshot handshake's round trip.
+  task automatic latency_trial(input bit transmit, input bit after_reset, input int residue, input int phase,
+                               input int reset_cycles, input int edges);
+    int          kind;
+    int          bound;
+    int          change_edge;
+    int          start;
+    int          edge_count;
+    realtime     change_time;
+    realtime     earliest;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    frame_t      bytes;
+
+    kind  = 2 * int'(after_reset) + int'(transmit);
+    bound = latency_bound + int'(after_reset);
+
+    // anchor edge
+    @(negedge ring_clk);
+    while ((ring_edges + 1) % 3 != residue) begin
+      @(negedge ring_clk);
+    end
+    @(posedge ring_clk);
+
+    // reset of one domain alone, then the change in its first cycle out of
+    // reset or phase cycles later
+    if (after_reset && transmit) begin
+      @(negedge tx_clk);
+      tx_rst_port = 1'b0;
+      framing     = 1'b0;
+      repeat (reset_cycles) @(negedge tx_clk);
+      tx_rst_port = 1'b1;
+      repeat (1 + phase) @(posedge tx_clk);
+    end else if (after_reset) begin
+      pulse_rx_reset(reset_cycles);
+      skew_expected = 0;
+      repeat (1 + phase) @(posedge rx_clk);
+    end else if (transmit) begin
+      repeat (phase) @(posedge tx_clk);
+    end else begin
+      repeat (phase) @(posedge rx_clk);
+    end
+
+    old_value = transmit ? 32'(framing) : 32'(skew_expected);
+    new_value = transmit ? 32'(!framing) : 32'(skew_expected + 1);
+    latency_change(transmit, change_time, change_edge);
+
+    // read
+    @(posedge ring_clk);
+    repeat (edges - 3) @(negedge ring_clk);
+    bytes = '{8'h00, transmit ? 8'h02 : 8'h09, 8'ha5, 8'h5a, 8'hc3, 8'h3c, 8'h80};
+    transfer(bytes, 7, start);
+    value = {out_log[start + 4][7:0], out_log[start + 5][7:0], out_log[start + 6][7:0], out_log[start + 7][7:0]};
+    if (transmit) begin
+      value = 32'(value[3]);
+    end
+    check(out_log[start + 8] == 9'h101, $sformatf("snapshot read status %h", out_log[start + 8]));
+
+    // judge
+    edge_count = start + 1 - change_edge;
+    earliest   = (ring_edge_time[start + 2] - change_time) / RING_PERIOD;
+    if (edge_count != edges) begin
+      latency_fault($sformatf("read at ring edge %0d after the change, planned %0d", edge_count, edges));
+    end else if (value == new_value) begin
+      latency_reads[kind][edge_count]++;
+      latency_shown[kind][edge_count]++;
+    end else if (value != old_value) begin
+      latency_fault($sformatf("change at %0.2f ns: read %0d edges later returned %0d, expected %0d or %0d",
+                              change_time, edge_count, value, old_value, new_value));
+    end else begin
+      latency_reads[kind][edge_count]++;
+      if (earliest > latency_worst[kind]) begin
+        latency_worst[kind] = earliest;
+      end
+      if (earliest > real'(bound)) begin
+        latency_fault($sformatf("change at %0.2f ns not returned by the read at edge %0d, so not before %0.2f cycles, bound %0d",
+                                change_time, edge_count, earliest, bound));
+      end
+    end
+    if (!transmit) begin
+      skew_expected++;
+    end
+  endtask
+
+  // Each step slips ring_clk by an eighth of an rx_clk period, and eight steps
+  // bring rx_clk back to its starting phase. tx_clk drifts by itself. Resets
+  // last 1, 8, 15 or 22 cycles, and the change follows 0 to 30 cycles after.
+  task automatic test_snapshot_latency();
+    string       names [LATENCY_CLASSES];
+    string       line;
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          reads;
+    int          bound;
+    int          trial;
+    begin_test("snapshot_latency");
+    names = '{"SKEW_FAULT", "TX_FRAMING", "SKEW_FAULT after rx reset", "TX_FRAMING after tx reset"};
+    void'($value$plusargs("snapshot_bound=%d", latency_bound));
+    latency_faults = 0;
+    trial          = 0;
+
+    read_register(7'h09, value, status);
+    skew_expected = int'(value);
+
+    for (int step = 0; step < 8; step++) begin
+      @(negedge ring_clk);
+      ring_slip = 12.5 / 8;
+      repeat (2) @(negedge ring_clk);
+
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int edges = FIRST_READ_EDGE; edges <= 8; edges++) begin
+          for (int residue = 0; residue < 3; residue++) begin
+            latency_trial(1'b0, 1'b0, residue, phase, 0, edges);
+          end
+          latency_trial(1'b1, 1'b0, (phase + edges + step) % 3, phase, 0, edges);
+        end
+      end
+
+      for (int delay = 0; delay < 32; delay += 3) begin
+        for (int edges = FIRST_READ_EDGE; edges <= LAST_READ_EDGE; edges++) begin
+          trial++;
+          latency_trial(1'b0, 1'b1, trial % 3, delay, 1 + 7 * (trial % 4), edges);
+          latency_trial(1'b1, 1'b1, trial % 3, delay, 1 + 7 * (trial % 4), edges);
+        end
+      end
+    end
+
+    // figures
+    $display("  reads that returned the change, by the ring_clk edge after it that sampled COMMAND");
+    line = "";
+    for (int edge_number = FIRST_READ_EDGE; edge_number <= LAST_READ_EDGE; edge_number++) begin
+      line = {line, $sformatf("  edge %-3d", edge_number)};
+    end
+    $display("  %-26s  bound  worst %s", "change", line);
+    for (int kind = 0; kind < LATENCY_CLASSES; kind++) begin
+      bound = latency_bound + kind / 2;
+      reads = 0;
+      line  = "";
+      for (int edge_number = FIRST_READ_EDGE; edge_number <= LAST_READ_EDGE; edge_number++) begin
+        reads += latency_reads[kind][edge_number];
+        if (latency_reads[kind][edge_number] == 0) begin
+          line = {line, $sformatf("  %-8s", "-")};
+        end else begin
+          line = {line, $sformatf("  %-8s", $sformatf("%0d/%0d", latency_shown[kind][edge_number],
+                                                      latency_reads[kind][edge_number]))};
+        end
+      end
+      $display("  %-26s  %-5d  %-5.2f %s", names[kind], bound, latency_worst[kind], line);
+      check(reads > 0, $sformatf("no reads judged for %s", names[kind]));
+    end
+    $display("  worst %0.2f ring_clk cycles from a change to the first read that can return it (bound %0d), %0.2f after a reset (bound %0d), %0d faults",
+             (latency_worst[0] > latency_worst[1]) ? latency_worst[0] : latency_worst[1], latency_bound,
+             (latency_worst[2] > latency_worst[3]) ? latency_worst[2] : latency_worst[3], latency_bound + 1,
+             latency_faults);
+    end_test("snapshot_latency");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -941,6 +1161,7 @@ module ring_tb;
     test_snapshot_age();
     test_ringreset_config();
     test_rxreset_snapshot();
+    test_snapshot_latency();
 
     $display("%0d passed, %0d failed", tests_good, tests_bad);
     if (tests_bad == 0) begin
