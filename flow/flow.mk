@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -243,3 +243,17 @@ flow-congestion:
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/congestion.tcl > $(FLOW_BUILD)/logs/congestion.log 2>&1
 	@sed -n '/GRT-0096/,/GRT-0018/p; /^worst slack\|^tns/p' $(FLOW_BUILD)/logs/congestion.log
+
+# --------------------------------------------------------------------------
+# Clock tree pictures
+# --------------------------------------------------------------------------
+
+# Latency of every clock tree at ss, on the sign-off's parasitics when
+# PICTURE_SPEF names them and on placement estimates otherwise
+PICTURE_SPEF ?=
+
+clock-pictures:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_DIR=$(FLOW_BUILD)/pictures \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/clock_picture.tcl
