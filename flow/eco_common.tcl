@@ -22,12 +22,15 @@ proc extract_corners {name} {
 source $::env(RPTR_ROOT)/flow/clock_tree.tcl
 
 proc report_state {file} {
+    # The latency report reads into a variable, which cannot run inside a
+    # redirection to a file
+    set latencies [lmap clock {rx_clk tx_clk} {list $clock [latency_spread $clock]}]
     sta::redirect_file_begin $file
     report_worst_slack -max -digits 3
     report_tns -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -min -digits 3
-    foreach clock {rx_clk tx_clk} { puts "$clock latency at the slow corner: [latency_spread $clock]" }
+    foreach item $latencies { puts "[lindex $item 0] latency at the slow corner: [lindex $item 1]" }
     report_check_types -max_slew -max_capacitance -violators
     sta::redirect_file_end
 }
