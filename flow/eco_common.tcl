@@ -131,7 +131,10 @@ proc fix_routed_antennas {report} {
                 continue
             }
             set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${pass}_$count"]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             [$diode findITerm DIODE] connect $net
+            $net setDoNotTouch $kept
             set location [[$iterm getInst] getLocation]
             $diode setLocation [lindex $location 0] [lindex $location 1]
             $diode setPlacementStatus PLACED
