@@ -130,7 +130,7 @@ proc fix_routed_antennas {report} {
                 utl::warn FLW 831 "Antenna target $net_name $pin_name not found."
                 continue
             }
-            set diode [odb::dbInst_create $block $diode_master "ANTENNA_ROUTED_${pass}_$count"]
+            set diode [odb::dbInst_create $block $diode_master "ANTENNA_[file tail $report]_${pass}_$count"]
             set kept [$net isDoNotTouch]
             $net setDoNotTouch 0
             [$diode findITerm DIODE] connect $net
