@@ -112,9 +112,13 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # report reads the parasitics that the sign-off extracted.
 SIGNOFF_SPEF = $(foreach corner,$(VIEW_CORNERS),$(corner)=$(SIGNOFF_OUT)/rptr/parasitics/$(corner).spef)
 
+# The sign-off runs each [[fault]] in a copy of the project, where make must
+# find the copy's own build folder, so the flow's exported paths are left out.
+SIGNOFF_ENV = env -u FLOW_BUILD -u RPTR_ROOT -u RPTR_VIEWS -u RPTR_RTL_FILES -u VIEWS_ODB -u VIEWS_GDS -u VIEWS_OUT -u VIEWS_WORK
+
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/rptr.toml --record --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
+	$(SIGNOFF_ENV) $(SIGNOFF) run signoff/rptr.toml --record --out $(SIGNOFF_OUT)/rptr -j $(FLOW_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k rules-report skew-report reset-check scan-flush model-check \
 	  reset-check-netlist RESET_NETLIST=$(FLOW_BUILD)/6_final.v \
 	  SKEW_SPEF="$(SIGNOFF_SPEF)" || status=1; \

@@ -4,16 +4,16 @@ rptr,bench_decode_latency_cycles,86
 rptr,bench_payload_words_per_kcycle,1000
 rptr,bench_workload_from_ns,24074
 rptr,bench_workload_to_ns,107762
-rptr,cell_area_um2,379254
-rptr,core_area_um2,3.24206e+06
-rptr,die_area_um2,3.34281e+06
-rptr,excepted_endpoints,2646
+rptr,cell_area_um2,374220
+rptr,core_area_um2,3.23503e+06
+rptr,die_area_um2,3.3356e+06
+rptr,excepted_endpoints,2532
 rptr,exceptions,24
-rptr,hold_slack_ns,0.097027
+rptr,hold_slack_ns,0.078368
 rptr,max_delays_ns,10
 rptr,period_ns,12.5
-rptr,power_mw,85.0439
-rptr,setup_slack_ns,2.65851
-rptr,synth_cells,34235
-rptr,timed_endpoints,24456
-rptr,wire_length_um,1.99924e+06
+rptr,power_mw,84.6088
+rptr,setup_slack_ns,1.8311
+rptr,synth_cells,33462
+rptr,timed_endpoints,24616
+rptr,wire_length_um,2.04741e+06
