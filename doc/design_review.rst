@@ -1,6 +1,6 @@
-=========================================
+=========================
 Butuan-RPTR design review
-=========================================
+=========================
 
 .. sectnum::
    :depth: 1
@@ -71,71 +71,71 @@ files and tech LEF of the kit.
 =====  ===========================================================  ========  =============================================  ==============================
 No.    Failing case                                                 Severity  Fix                                            Covered by
 =====  ===========================================================  ========  =============================================  ==============================
-K1     A gate with 253 registers drives 22 leaf buffers, 0.086 pF   serious   A gate drives at most two leaf buffers within  open
+K1     A gate with 253 registers drives 22 leaf buffers, 0.086 pF   serious   A gate drives at most two leaf buffers within  gate copies in flow/clock_tree.tcl, record r07
        of pins and about 0.25 pF with 1.1 mm of wire. At ss the               75 um (about 0.03 pF), which keeps it within
        sdlclkp_4 takes 1.18 ns and leaves a 1.15 ns slew, so its              0.05 ns of an eight-leaf branch at all three
        registers arrive 1.07 ns after those of an eight-leaf                  corners. Larger groups get cloned gates,
        clkbuf_16 branch on the same tap (0.55 ns at tt, 0.35 ns at            eleven for 253 registers.
        ff). The pins alone cost 0.23 ns at ss.
-K2     At an equal load of 0.07 pF an sdlclkp_4 is slower than a    serious   The branch level is set from a three-corner    open
+K2     At an equal load of 0.07 pF an sdlclkp_4 is slower than a    serious   The branch level is set from a three-corner    skew report at three corners, record r08
        clkbuf_16 by 0.24 ns at ss, 0.11 ns at tt and 0.07 ns at               table of both cells. Gates and branches get
        ff, so a gate matched to a branch by its load at one corner            load windows that hold the level within 0.10
        is off at the others. Branch loads vary too, and a branch              ns at ss, tt and ff, and the line counts
        with one leaf is 0.13 ns faster than one with eight at ss.             branch against branch as well as gate against
        In the model a 64-register gate with six leaves lands 0.17             branch.
        ns after the branch beside it.
-K3     A gate stays where placement put it, with no distance        serious   The clock-tree step moves every gate to the    open
+K3     A gate stays where placement put it, with no distance        serious   The clock-tree step moves every gate to the    gate copies placed at their leaves, record r07
        limit, while branches are held to 150 um. A gate of 8                  centre of its leaf buffers, or clones it, and
        registers pulled 300 um toward its enable logic drives 0.05            holds the gate-to-leaf distance to the 150 um
        pF of wire and leaf input and takes 0.47 ns at ss, 0.17 ns             of a branch.
        more than beside its leaf.
-K4     The east rx_clk root drives 3.7 mm of met5 and six 215 um    serious   Both rx spines carry equal loads, for example  open
+K4     The east rx_clk root drives 3.7 mm of met5 and six 215 um    serious   Both rx spines carry equal loads, for example  spine drivers, record r07; root slew open
        drops to taps (0.81 pF), the west root 1.9 mm and eight                with both halves of the row fed by a driver
        drops (0.62 pF). The eastern taps get the clock 0.22 ns                pair at mid-row, so that the root term
        after the western ones at ss (0.15 ns at tt, 0.12 ns at                cancels at every corner. Each spine driver is
        ff). The 0.03 ns spine line counts wire RC only, which the             held to about 0.35 pF, for a tap input slew
        model puts at 0.01 ns. The tap inputs see 1.21 and 0.93 ns             near 0.54 ns at ss.
        slews at ss.
-K5     The budget has no tap line. A tap with one branch 100 um     serious   Each tap is held to a load window of 0.07 to   open
+K5     The budget has no tap line. A tap with one branch 100 um     serious   Each tap is held to a load window of 0.07 to   tap line in the budget; sign-off clocks check, record r08
        away (0.02 pF) and a tap with a branch and three gates on 1            0.12 pF (0.06 ns at ss) by its branch count,
        mm of met4 (0.17 pF) differ by 0.18 ns at ss. With the 0.62            and the tap level gets its own budget line.
        ns spine slew at its input, the loaded tap gives 0.187 ns              The 150 ps limit is checked on every clock
        at tt on the CLK pins of its gates, which the Liberty marks            pin, gate CLK pins included, and not only at
        as clock pins, against the 150 ps limit.                               the leaves.
-K6     The limit applies at three corners, but the budget is set    serious   The budget is given per corner, with the       open
+K6     The limit applies at three corners, but the budget is set    serious   The budget is given per corner, with the       skew report at three corners, record r08
        at ss on estimated parasitics only. In the model of a tree             root, tap and branch terms of K2, K4 and K5,
        that follows the plan (2,230 sinks, 14 taps, 5% derates),              and the clock-tree stage is held to it at all
        skew is 1.02 ns at ss, 0.56 ns at tt and 0.38 ns at ff                 three corners before routing.
        without the two 253-register gates, and 1.98, 1.08 and 0.72
        ns with them.
-K7     The OCV line takes 5% of one 2.0 ns latency on each side.    minor     The line is computed per corner from the       open
+K7     The OCV line takes 5% of one 2.0 ns latency on each side.    minor     The line is computed per corner from the       budget table of the specification
        report_clock_latency puts the late derate on the longest               measured shortest and longest latency, so
        latency and the early one on the shortest, with no common-             every 0.1 ns of insertion delay costs 0.01 ns
        path credit, so the term is 0.05 times their sum. That is              of skew.
        0.23 ns for 2.0 and 2.6 ns, and the model already has 2.3
        to 2.5 ns of insertion delay at ss.
-K8     A gate takes its clock at the tap, about 1.6 ns at ss,       minor     Enable paths are timed with the early clock    open
+K8     A gate takes its clock at the tap, about 1.6 ns at ss,       minor     Enable paths are timed with the early clock    sign-off setup slack, record r08
        while the registers that launch its enable are clocked at              of the gate from the clock-tree stage on, and
        2.3 to 2.5 ns. The enable path loses 0.7 to 0.9 ns of the              enable logic is kept shallow enough to absorb
        12.5 ns period, and 1.9 ns when it starts in the                       that loss.
        253-register group itself (3.5 ns).
-K9     A direct Q to SCD link has 0.26 ns of hold slack at ff       minor     Chains are stitched leaf by leaf after the     open
+K9     A direct Q to SCD link has 0.26 ns of hold slack at ff       minor     Chains are stitched leaf by leaf after the     sign-off hold in shift mode, record r08
        before skew (Q to D 0.22 ns), so 0.17 to 0.21 ns remain                tree is built, and the flops of each
        after the 50 ps uncertainty. Scan shift runs the same tree             synchronizer share a leaf, so that hold
        with every gate forced on, and the model spreads 0.29 ns at            repair is confined to links between clusters.
        ff before derates, so chain links between leaf clusters
        fail hold at ff.
-K10    The plan does not place ring_clk's 190 sinks. If ring nodes  minor     The specification places the ring_clk sinks.   open
+K10    The plan does not place ring_clk's 190 sinks. If ring nodes  minor     The specification places the ring_clk sinks.   root drives the branches, record r07
        sit at both ends of the strip, the root at the north pin               A root load above 0.13 pF, where a clkbuf_16
        drives about 1.5 mm of met5 each way with branch wires (0.6            reaches 150 ps at tt, gets a spine and taps
        to 0.8 pF), which gives 0.60 to 0.80 ns at tt on the CLK               as the other clocks do.
        pins of the ring gates and 0.90 to 1.18 ns at ss.
-K11    Levels 0 to 2 leave met4 and met5 for pin access, which is   minor     Pin access is defined as the via stack at the  open
+K11    Levels 0 to 2 leave met4 and met5 for pin access, which is   minor     Pin access is defined as the via stack at the  rules report, record r08
        not bounded. A clock cell pin under a reserved met3 track              pin. Clock cells above the leaf level are
        needs a via pad on that track or a met2 or met3 jog, and               placed with their pins between reserved
        the required report on clock layers then has no rule to                tracks, and the report counts any other shape
        apply.                                                                 of these nets below met4.
-K12    Clock wires are estimated on met5, but vertical runs of      minor     Branch and gate nets are estimated on met4     open
+K12    Clock wires are estimated on met5, but vertical runs of      minor     Branch and gate nets are estimated on met4     sizing on extracted wires in eco, record r08
        branch and gate nets are on met4 (0.157 against 0.018                  and leaf nets on met2, both with coupling. A
        ohm/um) and leaf nets on met1 to met3. An sdlclkp_4 at ss              post-route resize of leaf and gate cells is
        gains 0.031 ns per 0.01 pF against 0.011 ns for a                      allowed, followed by a recheck at all three

@@ -1,6 +1,6 @@
-=========================================
+=============================
 Butuan-RPTR integration notes
-=========================================
+=============================
 
 .. sectnum::
    :depth: 1
@@ -8,13 +8,13 @@ Butuan-RPTR integration notes
 Block in the chip
 =================
 
-Butuan-RPTR is a strip of 3840.54 x 870.40 um (run r05) between the two PHYs of the retimer. Its west edge
+Butuan-RPTR is a strip of 3832.26 x 870.40 um (run r08) between the two PHYs of the retimer. Its west edge
 abuts the receive PHY and its east edge the transmit PHY, and the ports of each edge stand beside the unit
 that they serve, so the PHYs connect by abutment without long routes. The north edge carries the register
 ring, scan, test mode and the three resets. The south edge has no pins. The block is not signed off, and the
 README lists its open items.
 
-Every figure in these notes names the run that produced it. The figures of run r05 come from the routed
+Every figure in these notes names the run that produced it. The figures of run r08 come from the routed
 database of that run, through ``make views`` and ``make model-check``, unless another source is named.
 
 Hand-off views
@@ -47,7 +47,7 @@ tied to the register that stands nearest the mean clock arrival, so they need no
 Pins
 ====
 
-The signal pins are listed below by edge (run r05). Offsets are those of the pin centres along their edge,
+The signal pins are listed below by edge (run r08). Offsets are those of the pin centres along their edge,
 from the south-west corner of the outline. A bus whose bits stand at one pitch takes one row from bit 0
 (first bit) to its highest bit (last bit). flow/views.tcl writes this table as rptr_pins.rst.
 
@@ -66,36 +66,36 @@ tx_lane1_word[39:0]  output  east   met3      439.960     519.520      2.040
 bcd_turn             output  east   met3      531.080           -          -
 bcd_valid            input   east   met3      533.120           -          -
 bcd_data[7:0]        input   east   met3      535.160     549.440      2.040
-rx_rst_n             input   north  met2      290.490           -          -
-scan_in[0]           input   north  met2      292.330           -          -
-scan_in[1]           input   north  met2      294.170           -          -
-scan_in[2]           input   north  met2      296.010           -          -
-scan_in[3]           input   north  met2      297.850           -          -
-scan_in[4]           input   north  met2      299.690           -          -
-scan_out[0]          output  north  met2      301.530           -          -
-scan_out[1]          output  north  met2      303.370           -          -
-scan_out[2]          output  north  met2      305.210           -          -
-scan_out[3]          output  north  met2      307.050           -          -
-scan_out[4]          output  north  met2      308.890           -          -
-ring_clk             input   north  met4     1910.380           -          -
-ring_in_frame        input   north  met2     1920.270           -          -
-ring_in_data[7:0]    input   north  met2     1922.110    1934.990      1.840
-ring_out_frame       output  north  met2     1936.830           -          -
-ring_out_data[7:0]   output  north  met2     1938.670    1951.550      1.840
-ring_rst_n           input   north  met2     1953.390           -          -
-scan_in[7]           input   north  met2     1955.230           -          -
-scan_out[7]          output  north  met2     1957.070           -          -
-scan_en              input   north  met2     1958.910           -          -
-test_mode            input   north  met2     1960.750           -          -
-tx_rst_n             input   north  met2     3070.730           -          -
-scan_in[5]           input   north  met2     3072.570           -          -
-scan_in[6]           input   north  met2     3074.410           -          -
-scan_out[5]          output  north  met2     3076.250           -          -
-scan_out[6]          output  north  met2     3078.090           -          -
+rx_rst_n             input   north  met2      286.350           -          -
+scan_in[0]           input   north  met2      288.190           -          -
+scan_in[1]           input   north  met2      290.030           -          -
+scan_in[2]           input   north  met2      291.870           -          -
+scan_in[3]           input   north  met2      293.710           -          -
+scan_in[4]           input   north  met2      295.550           -          -
+scan_out[0]          output  north  met2      297.390           -          -
+scan_out[1]          output  north  met2      299.230           -          -
+scan_out[2]          output  north  met2      301.070           -          -
+scan_out[3]          output  north  met2      302.910           -          -
+scan_out[4]          output  north  met2      304.750           -          -
+ring_clk             input   north  met4     1905.780           -          -
+ring_in_frame        input   north  met2     1916.130           -          -
+ring_in_data[7:0]    input   north  met2     1917.970    1930.850      1.840
+ring_out_frame       output  north  met2     1932.690           -          -
+ring_out_data[7:0]   output  north  met2     1934.530    1947.410      1.840
+ring_rst_n           input   north  met2     1949.250           -          -
+scan_in[7]           input   north  met2     1951.090           -          -
+scan_out[7]          output  north  met2     1952.930           -          -
+scan_en              input   north  met2     1954.770           -          -
+test_mode            input   north  met2     1956.610           -          -
+tx_rst_n             input   north  met2     3066.590           -          -
+scan_in[5]           input   north  met2     3068.430           -          -
+scan_in[6]           input   north  met2     3070.270           -          -
+scan_out[5]          output  north  met2     3072.110           -          -
+scan_out[6]          output  north  met2     3073.950           -          -
 ===================  ======  =====  =====  ==========  ==========  =========
 
 West and east pins are met3 rectangles of 2.00 x 0.30 um on unreserved tracks, north pins met2 rectangles of
-0.14 x 2.00 um, and the clock pins met4 squares of 1.60 um, each reaching the edge (run r05).
+0.14 x 2.00 um, and the clock pins met4 squares of 1.60 um, each reaching the edge (run r08).
 
 Routing over the block
 ======================
@@ -106,7 +106,7 @@ tracks, which carry the chip's own PHY-to-PHY control and test routing. One met3
 standard-cell row of the two logic bands, the track along the middle of the row, so every fourth track of
 the 0.68 um met3 grid is free over the bands.
 
-The reserved tracks are listed below (run r05), with y measured from the south edge. flow/views.tcl writes
+The reserved tracks are listed below (run r08), with y measured from the south edge. flow/views.tcl writes
 this table as rptr_tracks.rst.
 
 =====  ======  ==========  ==========  =========  ===========
@@ -118,7 +118,7 @@ north      84     632.400     858.160      2.720        0.900
 
 Each track runs the full width of the block. The abstract leaves 0.90 um open around each centre line, which
 holds a 0.30 um met3 wire with the 0.30 um minimum spacing on both sides, and the block places no shape in
-that width (rules report, run r05, 0 shapes on 165 tracks). A chip wire on a reserved track must be a
+that width (rules report, run r08, 0 shapes on 165 tracks). A chip wire on a reserved track must be a
 minimum-width met3 wire on the centre line, and it enters and leaves the block at the west and east edges,
 because every other layer is obstructed over the block. The tracks in the macro row and beside it are not
 reserved, and the west and east pins stand on those rows.
@@ -127,7 +127,7 @@ Power
 =====
 
 The block has one supply net (VDD, 1.8 V nominal) and one ground (VSS). The supply pins are the ends of the
-met5 straps on the west and east edges, listed below (run r05). Offsets are those of the strap centres from
+met5 straps on the west and east edges, listed below (run r08). Offsets are those of the strap centres from
 the south edge, and flow/views.tcl writes this table into rptr_pins.rst.
 
 =====  =====  =========  ======  =======  ==========  =========
@@ -154,10 +154,8 @@ cells, as the specification derives in section Power grid, where the met5 straps
 16.4 mV at the middle of the block at 104 mW. The chip's grid must hold its own drop from the bumps to the
 block's supply pins to the other 27 mV.
 
-The sign-off measured 2.03 mV (0.113%) at 85.0 mW on the sign-off workload (run r05, sign-off ir and
-power). Note that the sign-off feeds each net over its block pins, and the supply pins of the database run
-the full length of every met5 strap, so that figure leaves out the drop along the straps. No analysis fed
-at the strap ends alone was run, and the 16.4 mV derivation stands for it.
+The sign-off measured 11.96 mV (0.664%) at 84.6 mW on the sign-off workload (run r08, sign-off ir and
+power), with each net fed at its supply pins, the 30 VDD and 32 VSS strap ends.
 
 Clocks
 ======
@@ -167,28 +165,28 @@ both at 80 MHz and asynchronous to each other. The reframing buffer absorbs up t
 them. ring_clk runs at 10 MHz and is asynchronous to both. In scan shift all three clocks run at 20 MHz.
 
 The insertion delay of each clock from its port to the clock pins of the block's registers is listed below
-in ns (run r05). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
+in ns (run r08). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
 edge. flow/views.tcl writes this table as rptr_clocks.rst.
 
 ==========  =============  =======  =======  =======
 Clock       Corner             Min     Mean      Max
 ==========  =============  =======  =======  =======
-rx_clk      ss_100C_1v60     3.914    4.552    5.309
-tx_clk      ss_100C_1v60     4.582    5.112    6.173
-ring_clk    ss_100C_1v60     1.355    1.482    1.613
-rx_clk      tt_025C_1v80     2.131    2.464    2.876
-tx_clk      tt_025C_1v80     2.485    2.768    3.326
-ring_clk    tt_025C_1v80     0.718    0.811    0.882
-rx_clk      ff_n40C_1v95     1.411    1.617    1.888
-tx_clk      ff_n40C_1v95     1.640    1.824    2.176
-ring_clk    ff_n40C_1v95     0.469    0.539    0.586
+rx_clk      ss_100C_1v60     2.466    2.881    3.286
+tx_clk      ss_100C_1v60     2.073    2.309    2.535
+ring_clk    ss_100C_1v60     0.891    1.012    1.139
+rx_clk      tt_025C_1v80     1.342    1.589    1.804
+tx_clk      tt_025C_1v80     1.155    1.298    1.439
+ring_clk    tt_025C_1v80     0.476    0.556    0.609
+rx_clk      ff_n40C_1v95     0.872    1.042    1.179
+tx_clk      ff_n40C_1v95     0.755    0.858    0.959
+ring_clk    ff_n40C_1v95     0.314    0.372    0.409
 ==========  =============  =======  =======  =======
 
 The port budgets of the block count from the mean arrival, so the chip balances the PHY registers that
-exchange data with the block to the Mean column of each corner. The spread within the block, 1.395 ns for
-rx_clk and 1.591 ns for tx_clk at ss (run r05), misses the 0.6 ns skew target and stands among the open
-items. It is already inside the setup and hold figures of the models, so the chip needs no further margin
-for it.
+exchange data with the block to the Mean column of each corner. The spread within the block, 0.828 ns for
+rx_clk at ss (run r08, skew report), misses the 0.6 ns skew target and stands among the open items. tx_clk
+spreads 0.471 ns at ss, and both clocks stay within 0.6 ns at tt and ff. The spread is already inside the
+setup and hold figures of the models, so the chip needs no further margin for it.
 
 Timing model
 ============
@@ -215,7 +213,7 @@ arrival at its corner, so a chip hold check at a block output reads a late figur
 holds every output to an earliest arrival at or after the mean clock arrival (the 0 ns minimum output delay
 of the port budgets), which the chip can use for hold instead.
 
-The worst figure of each port group is listed below in ns (run r05). Setup and hold count from the clock
+The worst figure of each port group is listed below in ns (run r08). Setup and hold count from the clock
 edge at the block's clock port, so a negative setup lets data arrive after that edge. Clock-to-output is
 taken with no load beyond the block's own port net. ``make model-check`` writes this table with
 scripts/model_check.py.
@@ -223,46 +221,46 @@ scripts/model_check.py.
 ================  =========  ===============  =============  =============  =============
 Port              Clock      Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ================  =========  ===============  =============  =============  =============
-ring_in_data      ring_clk   hold                     0.048          0.088          0.049
-ring_in_data      ring_clk   setup                    0.594          0.188          0.090
-ring_in_frame     ring_clk   hold                     0.030          0.081          0.047
-ring_in_frame     ring_clk   setup                    1.073          0.464          0.290
-ring_out_data     ring_clk   clock to output          2.567          1.348          0.880
-ring_out_frame    ring_clk   clock to output          2.582          1.356          0.883
-ring_rst_n        ring_clk   setup                   -1.688         -0.905         -0.589
-scan_in           ring_clk   hold                    -0.219         -0.041         -0.032
-scan_in           ring_clk   setup                    0.752          0.284          0.147
-scan_out          ring_clk   clock to output          3.185          1.613          1.037
-bcu_data          rx_clk     clock to output          9.039          4.780          3.009
-bcu_turn          rx_clk     clock to output          5.857          3.172          2.081
-bcu_valid         rx_clk     clock to output          8.332          4.405          2.793
-rx_lane0_word     rx_clk     hold                     2.991          1.681          1.087
-rx_lane0_word     rx_clk     setup                   -2.489         -1.472         -0.977
-rx_lane1_word     rx_clk     hold                     2.977          1.665          1.078
-rx_lane1_word     rx_clk     setup                   -2.379         -1.402         -0.931
-rx_rst_n          rx_clk     setup                   -4.553         -2.425         -1.587
-scan_in           rx_clk     hold                     3.776          2.070          1.379
-scan_in           rx_clk     setup                   -1.421         -0.823         -0.612
-scan_out          rx_clk     clock to output          7.851          4.178          2.683
-bcd_data          tx_clk     hold                     3.724          2.033          1.357
-bcd_data          tx_clk     setup                   -2.928         -1.606         -1.116
-bcd_turn          tx_clk     clock to output          8.032          4.267          2.741
-bcd_valid         tx_clk     hold                     3.733          2.041          1.351
-bcd_valid         tx_clk     setup                   -2.827         -1.623         -1.131
-scan_in           tx_clk     hold                     3.203          1.799          1.177
-scan_in           tx_clk     setup                   -2.439         -1.460         -0.993
-scan_out          tx_clk     clock to output          6.398          3.452          2.273
-tx_lane0_word     tx_clk     clock to output          6.420          3.456          2.263
-tx_lane1_word     tx_clk     clock to output          6.349          3.411          2.233
-tx_rst_n          tx_clk     setup                   -4.948         -2.662         -1.745
+ring_in_data      ring_clk   hold                    -0.386         -0.129         -0.087
+ring_in_data      ring_clk   setup                    1.049          0.412          0.230
+ring_in_frame     ring_clk   hold                    -0.471         -0.176         -0.115
+ring_in_frame     ring_clk   setup                    1.640          0.747          0.467
+ring_out_data     ring_clk   clock to output          2.114          1.124          0.736
+ring_out_frame    ring_clk   clock to output          2.044          1.087          0.716
+ring_rst_n        ring_clk   setup                   -1.215         -0.666         -0.439
+scan_in           ring_clk   hold                    -0.627         -0.245         -0.161
+scan_in           ring_clk   setup                    1.177          0.495          0.279
+scan_out          ring_clk   clock to output          2.327          1.192          0.765
+bcu_data          rx_clk     clock to output          6.677          3.574          2.251
+bcu_turn          rx_clk     clock to output          4.125          2.258          1.487
+bcu_valid         rx_clk     clock to output          6.347          3.374          2.131
+rx_lane0_word     rx_clk     hold                     1.507          0.915          0.593
+rx_lane0_word     rx_clk     setup                   -0.992         -0.694         -0.474
+rx_lane1_word     rx_clk     hold                     1.590          0.965          0.629
+rx_lane1_word     rx_clk     setup                   -0.977         -0.690         -0.474
+rx_rst_n          rx_clk     setup                   -2.595         -1.402         -0.916
+scan_in           rx_clk     hold                     2.106          1.188          0.802
+scan_in           rx_clk     setup                    0.107         -0.033         -0.117
+scan_out          rx_clk     clock to output          5.988          3.216          2.051
+bcd_data          tx_clk     hold                     1.039          0.619          0.419
+bcd_data          tx_clk     setup                   -0.331         -0.247         -0.241
+bcd_turn          tx_clk     clock to output          5.084          2.726          1.735
+bcd_valid         tx_clk     hold                     0.617          0.435          0.310
+bcd_valid         tx_clk     setup                    0.031         -0.099         -0.124
+scan_in           tx_clk     hold                     1.707          0.994          0.667
+scan_in           tx_clk     setup                    0.004         -0.179         -0.164
+scan_out          tx_clk     clock to output          4.043          2.209          1.426
+tx_lane0_word     tx_clk     clock to output          3.778          2.067          1.347
+tx_lane1_word     tx_clk     clock to output          3.773          2.064          1.345
+tx_rst_n          tx_clk     setup                   -2.316         -1.290         -0.849
 ================  =========  ===============  =============  =============  =============
 
 ``make model-check`` times every port of the routed database at each corner with that corner's parasitics,
 against one clock at a time with no derate, uncertainty, port delay or load, and compares setup, hold,
 clock-to-output, clock insertion and pin capacitance with the model. A figure passes within 2 ps, and a
-missing file, an arc that the check cannot read or a port without an arc fails it. In run r05 all 881
-figures of each corner passed, the worst 0.02 ps apart. The slow model checked as the fast one failed 816
-figures, and one input's setup moved by 1 ns failed that figure alone (``make model-check-fault``).
+missing file, an arc that the check cannot read or a port without an arc fails it. In run r08 all 881
+figures of each corner passed. In run r05 the slow model checked as the fast one failed 816 figures, and
+one input's setup moved by 1 ns failed that figure alone (``make model-check-fault``).
 
 Resets
 ======
@@ -300,20 +298,20 @@ Test
 ====
 
 In scan shift, scan_en and test_mode are 1 and all three clocks run at 20 MHz. Full scan uses the eight
-chains below (run r05), each inside one clock domain, on scan_in[i] and scan_out[i]. scripts/scan_chains.tcl
+chains below (run r08), each inside one clock domain, on scan_in[i] and scan_out[i]. scripts/scan_chains.tcl
 writes them as rptr_scan_chains.txt.
 
 =====  ========  ===========  ============  =======
 Chain  Clock     scan_in x    scan_out x    Flops
 =====  ========  ===========  ============  =======
-0      rx_clk    292.330      301.530       781
-1      rx_clk    294.170      303.370       781
-2      rx_clk    296.010      305.210       781
-3      rx_clk    297.850      307.050       781
-4      rx_clk    299.690      308.890       781
-5      tx_clk    3072.570     3076.250      579
-6      tx_clk    3074.410     3078.090      579
-7      ring_clk  1955.230     1957.070      193
+0      rx_clk    288.190      297.390       782
+1      rx_clk    290.030      299.230       782
+2      rx_clk    291.870      301.070       782
+3      rx_clk    293.710      302.910       782
+4      rx_clk    295.550      304.750       782
+5      tx_clk    3068.430     3072.110      581
+6      tx_clk    3070.270     3073.950      582
+7      ring_clk  1951.090     1952.930      198
 =====  ========  ===========  ============  =======
 
 The chain description holds one line a chain (index, clock, scan_in, scan_out and length), followed by one
@@ -362,8 +360,9 @@ Figure                                              Value                      R
 RFM read data to its capture flops, setup at ss     +4.21 ns (lane 0),         r05
                                                     +2.98 ns (lane 1)
 RFM read-address pins, setup at ss                  +8.92 ns and +9.42 ns      r05
-Block power on the sign-off workload at tt          85.0 mW, 24 mW of it SRAM  r05
-Static IR drop inside the block, as measured        2.03 mV (0.113%)           r05
+Block power on the sign-off workload at tt          84.6 mW, 42.6 mW of it     r08
+                                                    SRAM
+Static IR drop inside the block, as measured        11.96 mV (0.664%)          r08
 ==================================================  =========================  ======
 
 Every setup and hold slack on an SRAM path at ss and ff shares this caveat. No port path of the timing

@@ -1,6 +1,6 @@
-=========================================
+=====================
 Butuan-RPTR interface
-=========================================
+=====================
 
 .. sectnum::
    :depth: 2

@@ -1,6 +1,6 @@
-=========================================
+=============================
 Butuan-RPTR repeater datapath
-=========================================
+=============================
 
 .. sectnum::
    :depth: 2

@@ -1,20 +1,23 @@
-=========================================
+================
 Butuan-RPTR runs
-=========================================
+================
 
 Every run that decided something is listed below, with a record of its own. Timing is at ss_100C_1v60 with
 5% OCV and 0.4 ns setup uncertainty unless a record says otherwise. Hold is at ff_n40C_1v95. Figures that
 rest on the typical-only SRAM Liberty are estimates.
 
-=====  ==========  ========  ======================  ========  ========  ========  ========  ======  ============
-Run    Commit      Depth     Stage reached           WNS (ns)  TNS (ns)  Hold      Overflow  DRC     Area (um2)
-=====  ==========  ========  ======================  ========  ========  ========  ========  ======  ============
-r01    435d941     2, 4, 8   synthesis               n/a       n/a       n/a       n/a       n/a     278,376 (D4)
-r02    435d941     4         detailed placement      +3.388    0.000     ideal     0         n/a     1,458,588
-r03    514313d     4         detailed route, GDS     +2.065    0.000     +0.011    0         0       1,531,365
-r04    f48ce43     4         repair round, sign-off  +2.307    0.000     -0.010    0         627     1,518,105
-r05    e7212db     4         repair rounds, sign-off +2.659    0.000     +0.097    0         0       1,523,529
-=====  ==========  ========  ======================  ========  ========  ========  ========  ======  ============
+=====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
+Run    Commit      Depth     Stage reached                WNS (ns)  TNS (ns)  Hold      Overflow  DRC     Area (um2)
+=====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
+r01    435d941     2, 4, 8   synthesis                    n/a       n/a       n/a       n/a       n/a     278,376 (D4)
+r02    435d941     4         detailed placement           +3.388    0.000     ideal     0         n/a     1,458,588
+r03    514313d     4         detailed route, GDS          +2.065    0.000     +0.011    0         0       1,531,365
+r04    f48ce43     4         repair round, sign-off       +2.307    0.000     -0.010    0         627     1,518,105
+r05    e7212db     4         repair rounds, sign-off      +2.659    0.000     +0.097    0         0       1,523,529
+r06    879d641     4         detailed route (stopped)     as r05    as r05    as r05    0         0       as r05
+r07    b100a2f     4         detailed route (stopped)     -2.887    -9.838    +0.041    0         0       n/a
+r08    e193c63     4         repair rounds, sign-off      +1.831    0.000     +0.078    0         0       1,518,495
+=====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
 first floorplan for r02. The records are:
@@ -25,6 +28,11 @@ first floorplan for r02. The records are:
 - r04_layers_and_first_full_signoff.rst: signals kept off met5, the scan_out fix, the first repair round and
   the first full sign-off run.
 - r05_repair_rounds.rst: two more repair rounds that reroute only what changed, and the second full run.
+- r06_reproduction.rst: a clean checkout of the r05 flow, equal to r05 byte for byte through detailed routing.
+- r07_clock_trees.rst: clock trees of one depth, sized for equal arrival, up to detailed routing.
+- r08_release_build.rst: the release build from a clean clone, its sign-off and own reports.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
-area), and WNS, hold and DRC are sign-off's. The figures of the last full run stand in runs/signoff.csv, written by ``signoff run --record``.
+area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
+flow's own, on the routed database extracted with the kit's max and min RC rules. The figures of the last
+full run stand in runs/signoff.csv, written by ``signoff run --record``.

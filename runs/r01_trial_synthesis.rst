@@ -1,6 +1,6 @@
-=========================================
+========================================
 r01 Trial synthesis at depths 2, 4 and 8
-=========================================
+========================================
 
 The full RTL at commit 435d941 was synthesized by ``make synth-trials`` (ORFS, hierarchical, ABC area
 script, ss_100C_1v60 and ff_n40C_1v95 Liberty) once for each permitted ``INTERLEAVE_DEPTH``. Cells exclude

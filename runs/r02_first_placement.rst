@@ -1,6 +1,6 @@
-=========================================
+=================================
 r02 First floorplan and placement
-=========================================
+=================================
 
 The RTL at commit 435d941 went through ``make place``: synthesis at depth 4, the floorplan, power grid,
 scan replacement and stitching, global placement and detailed placement, with ideal clocks. It decided the

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r04 Routing layers, repair round and full sign-off
-=================================================
+==================================================
 
 The RTL is that of commit 7c74c3b, synthesized again because the r03 netlist predated the framer's restart
 fix (gate simulation of the abandon run failed on it). The flow took the fixes below from the scan stage

@@ -1,6 +1,6 @@
-====================================
+=====================================
 r05 Repair rounds and second sign-off
-====================================
+=====================================
 
 r05 takes the r04 layout through the repair rounds as they now stand in the flow and signs it off again.
 The RTL is that of commit 7c74c3b, and the flow scripts are those committed with this record.
