@@ -692,8 +692,10 @@ above them. The levels are then matched on arrival from the top down, each cell 
 clock buffers, the clock delay cells (clkdlybuf4s) or, for a gate, sdlclkp_1 to sdlclkp_4, that brings its
 output closest to a common target at ss_100C_1v60. The target is the one that leaves the narrowest spread.
 No size may give a slew over 0.20 ns at a clock pin or 0.35 ns at a clock cell input at that corner. The
-nets of levels 0 to 3 stay on met4 and met5 apart from pin access. After the tree is built, no later step
-resizes, moves or adds a cell on a clock net, and hold is repaired on data paths only.
+nets of levels 0 to 3 stay on met4 and met5 apart from pin access. The first repair round after routing
+sizes the tree once more in the same way on the extracted wires. After that, no step resizes or moves a
+clock cell or adds a buffer on a clock net, and hold is repaired on data paths only. Antenna diodes may
+still be added to clock nets.
 
 The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest

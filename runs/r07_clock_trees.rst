@@ -20,14 +20,17 @@ leaves, and larger gates are copied. The cells are then sized for equal arrival,
 and the three gate sizes among the choices. The plan was reviewed against the requirements before it was
 built (design review, third table).
 
-Trials on the r05 placement judged each step at the tree stage on estimated wires (clock wires on met5).
+Trials on the r05 placement judged each step at the tree stage on estimated wires (clock wires on met5
+unless the row says otherwise). They ran the tree stage of the time in a scratch folder, and their short
+measuring scripts were not committed.
 The spread at ss, with the 5% derates, went as below.
 
 ==========================================================  ===============  ===============
 Trial                                                        rx_clk (ns)      tx_clk (ns)
 ==========================================================  ===============  ===============
 r05 tree after routing (sign-off parasitics)                 1.405            1.600
-Grouped tree, one gate drives all its leaves                 1.295            1.262
+Under the r05 site taps, one gate to all its leaves (met3)   3.133            1.438
+The same, gates copied at eight leaves                       1.295            1.262
 Taps and spine drivers added, no sizing                      0.997            0.763
 Sizing per level from the top                                1.170            0.916
 Leaves sized for delay first, best target per level          0.723            0.459

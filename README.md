@@ -65,7 +65,8 @@ The figures of the sign-off also stand in `runs/signoff.csv`, which `signoff run
 Closed in this release, each with the run that shows it:
 
 - Clock-pin slew passes (r08), and skew holds 0.6 ns at tt and ff for both line clocks and at ss for tx_clk
-  (r08). The clock trees are of one depth and frozen after the tree stage (records r07 and r08).
+  (r08). The clock trees are of one depth, sized once more on the extracted wires of the
+  first repair round and left alone after it (records r07 and r08).
 - Antennas fall from 135 nets to 1 (r08), and the SRAM input gate areas come from the kit's netlist of the
   macro (specification, section Memories).
 - Both ring-node reset-domain hazards are fixed, each first shown by a failing unit-bench run
