@@ -88,7 +88,7 @@ foreach inst $clock_insts {
 
 # The clock tree keeps its cells and nets, so hold is repaired on data paths only.
 set hold_margin 0.03
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -125,9 +125,8 @@ route_guides $report.congestion
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-clear_met5_signals $report
 fix_routed_antennas $report
-clear_met5_signals $report.after_antennas
+utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
 
 # Extraction drops the router's patches, so the database is written first.
 mark_stage eco

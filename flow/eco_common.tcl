@@ -35,8 +35,8 @@ proc report_state {file} {
     sta::redirect_file_end
 }
 
-# Signal nets with wire or vias on met5, which the detailed router can
-# still take off its guides. Clock nets above the leaves are left out.
+# Signal nets with wire or vias on met5, counted after each round. Clock
+# nets are left out.
 proc met5_signal_nets {} {
     set top [[[ord::get_db_tech] findLayer met5] getRoutingLevel]
     set paths [odb::dbWirePathItr]
@@ -67,29 +67,16 @@ proc met5_signal_nets {} {
     return $found
 }
 
-# Routes such nets again on guides of met1 to met4, at most twice. The
-# detailed router keeps met5 in its range for the trunks.
-proc clear_met5_signals {report} {
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        set nets [met5_signal_nets]
-        utl::info FLW 820 "Pass $pass: [llength $nets] signal nets with met5 shapes."
-        if {[llength $nets] == 0} return
+# The incremental global router builds its grid up to the highest layer
+# of either range and then gives every rerouted net that grid, so signals
+# reach met5 whenever the clock range does. Rerouted signal nets therefore
+# get a grid that ends at met4, and clock nets a pass of their own.
+proc incremental_layers {kind} {
+    if {$kind eq "clock"} {
         set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
-        global_route -start_incremental
-
-        # A destroyed wire alone does not mark its net for the global
-        # router, so one pin of each net is connected anew.
-        foreach net $nets {
-            odb::dbWire_destroy [$net getWire]
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        global_route -end_incremental -allow_congestion
-        set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
-        detailed_route -output_drc $report.met5_$pass.drc.rpt -droute_end_iter 64 -verbose 1
+    } else {
+        set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
     }
-    utl::info FLW 821 "[llength [met5_signal_nets]] signal nets keep met5 shapes."
 }
 
 # Antenna misses on the routed wires get a diode beside each violating pin,
@@ -118,35 +105,42 @@ proc fix_routed_antennas {report} {
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst 1 }
         }
-        set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
-        global_route -start_incremental
         set count 0
-        dict for {key target} $targets {
-            lassign $target net_name pin_name
-            set net [$block findNet $net_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-            if {$net eq "NULL" || $iterm eq "NULL"} {
-                utl::warn FLW 831 "Antenna target $net_name $pin_name not found."
-                continue
+        foreach kind {clock signal} {
+            set group [dict filter $targets script {key target} {
+                set net [$block findNet [lindex $target 0]]
+                expr {($net ne "NULL" && [$net getSigType] eq "CLOCK") == ($kind eq "clock")}
+            }]
+            if {[dict size $group] == 0} continue
+            incremental_layers $kind
+            global_route -start_incremental
+            dict for {key target} $group {
+                lassign $target net_name pin_name
+                set net [$block findNet $net_name]
+                set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+                set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+                if {$net eq "NULL" || $iterm eq "NULL"} {
+                    utl::warn FLW 831 "Antenna target $net_name $pin_name not found."
+                    continue
+                }
+                set diode [odb::dbInst_create $block $diode_master "ANTENNA_[file tail $report]_${pass}_$count"]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$diode findITerm DIODE] connect $net
+                $net setDoNotTouch $kept
+                set location [[$iterm getInst] getLocation]
+                $diode setLocation [lindex $location 0] [lindex $location 1]
+                $diode setPlacementStatus PLACED
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                incr count
             }
-            set diode [odb::dbInst_create $block $diode_master "ANTENNA_[file tail $report]_${pass}_$count"]
-            set kept [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            [$diode findITerm DIODE] connect $net
-            $net setDoNotTouch $kept
-            set location [[$iterm getInst] getLocation]
-            $diode setLocation [lindex $location 0] [lindex $location 1]
-            $diode setPlacementStatus PLACED
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            incr count
+            global_connect
+            dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
+            apply_padding
+            detailed_placement
+            dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
+            global_route -end_incremental -allow_congestion
         }
-        global_connect
-        dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
-        apply_padding
-        detailed_placement
-        dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
-        global_route -end_incremental -allow_congestion
         set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
         detailed_route -output_drc $report.antenna_$pass.drc.rpt -droute_end_iter 64 -verbose 1
         utl::info FLW 832 "Pass $pass: $count diodes added."

@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+incremental_layers signal
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
@@ -46,7 +47,7 @@ global_route -start_incremental
 # as a fresh repair. The last round takes the wider hold margin, which is
 # kept against the sign-off's own extraction.
 set hold_margin $::env(FIX_HOLD_MARGIN)
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $repair_wire_length
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -85,9 +86,8 @@ utl::info FLW 812 "$touched routed nets cleared for rerouting."
 
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 
-# The incremental router keeps the guides stored with each net, so signal
-# nets that the last round put on met5 stay there. The last round routes
-# every net anew, trunks and signals apart as at global route.
+# The last round routes every net anew, trunks and signals apart as at
+# global route.
 if {$::env(FIX_FULL)} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -99,9 +99,8 @@ if {$::env(FIX_FULL)} {
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-clear_met5_signals $report
 fix_routed_antennas $report
-clear_met5_signals $report.after_antennas
+utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
 
 # Extraction drops the router's patches, so the database is written first.
 mark_stage $round
