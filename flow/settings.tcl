@@ -110,12 +110,3 @@ set signal_layer_top    met4
 set clock_layer_bottom  met1
 set clock_layer_top     met5
 set supply_layer_top    met5
-
-# --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
-# Repair splits every net longer than this. Along the macro row, routed
-# nets ran up to three times their estimated length, and those of 370 um
-# and more broke the slew limit at the slow corner.
-set repair_wire_length 350

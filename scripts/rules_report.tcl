@@ -15,6 +15,7 @@ set utilization_slack  0.005
 # the lower layers. Lower-layer wire within one row height of a pin of the
 # net counts as pin access, anything beyond it as routing.
 set pin_reach_um 2.72
+set gcell_um     6.9
 
 set root  $::env(RPTR_ROOT)
 set kit   $::env(PDK_ROOT)/sky130A/libs.ref
@@ -468,6 +469,42 @@ set trunk_levels [lmap name $trunk_layers {[$tech findLayer $name] getRoutingLev
 set low_level [tcl::mathfunc::min {*}$trunk_levels]
 set reach [expr {round($pin_reach_um * $dbu)}]
 
+# Off-layer segments are sorted by cause: nets too short to leave the pin
+# gcells, jogs within one gcell of a pin area, ends under a met4 strap where
+# the via stack to met4 is blocked, and the rest.
+set gcell [expr {round($gcell_um * $dbu)}]
+set strap_columns {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met4"} continue
+            if {[$sbox yMax] - [$sbox yMin] > [$sbox xMax] - [$sbox xMin]} {
+                lappend strap_columns [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+
+proc segment_cause {shape areas span} {
+    if {$span <= 2 * $::gcell} { return short_net }
+    foreach area $areas {
+        lassign $area ax1 ay1 ax2 ay2
+        if {[$shape xMin] >= $ax1 - $::gcell && [$shape yMin] >= $ay1 - $::gcell &&
+            [$shape xMax] <= $ax2 + $::gcell && [$shape yMax] <= $ay2 + $::gcell} { return pin_gcell }
+    }
+    foreach column $::strap_columns {
+        lassign $column cx1 cx2
+        foreach x [list [$shape xMin] [$shape xMax]] {
+            if {$x >= $cx1 - $::gcell / 4 && $x <= $cx2 + $::gcell / 4} { return under_strap }
+        }
+    }
+    return other
+}
+
+set cause_count  [dict create short_net 0 pin_gcell 0 under_strap 0 other 0]
+set cause_length [dict create short_net 0 pin_gcell 0 under_strap 0 other 0]
+
 set trunk_count 0
 set trunk_routed 0
 set off_segments 0
@@ -496,6 +533,16 @@ dict for {name entry} $clock_nets {
         }
     }
 
+    set xs {}
+    set ys {}
+    foreach area $areas {
+        lassign $area ax1 ay1 ax2 ay2
+        lappend xs $ax1 $ax2
+        lappend ys $ay1 $ay2
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) - 2 * $reach}]
+
     set bad 0
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -518,9 +565,13 @@ dict for {name entry} $clock_nets {
                 }
             }
             if {$level > [tcl::mathfunc::max {*}$trunk_levels] || !$inside} {
+                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                set cause [segment_cause $shape $areas $span]
+                dict incr cause_count $cause
+                dict incr cause_length $cause $length
                 incr bad
                 incr off_segments
-                incr off_length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                incr off_length $length
             }
         }
     }
@@ -536,6 +587,10 @@ if {$trunk_count == 0} {
         [format "%d of %d clock nets above the leaf level routed, %d segments (%.1f um) off %s beyond pin access%s" \
             $trunk_routed $trunk_count $off_segments [um $off_length] [join $trunk_layers " and "] \
             [expr {[llength $off_nets] ? ": [join [lrange $off_nets 0 2] { }]" : ""}]]
+    puts [format "  causes: short nets %d (%.1f um), pin gcells %d (%.1f um), under met4 straps %d (%.1f um), other %d (%.1f um)" \
+        {*}[concat {*}[lmap cause {short_net pin_gcell under_strap other} {
+            list [dict get $cause_count $cause] [um [dict get $cause_length $cause]]
+        }]]]
 }
 
 # --------------------------------------------------------------------------
@@ -560,6 +615,16 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr signal_routed
+    set xs {}
+    set ys {}
+    foreach area $areas {
+        lassign $area ax1 ay1 ax2 ay2
+        lappend xs $ax1 $ax2
+        lappend ys $ay1 $ay2
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) - 2 * $reach}]
+
     set bad 0
     $paths begin $wire
     while {[$paths getNextPath $path]} {
