@@ -88,7 +88,7 @@ foreach inst $clock_insts {
 
 # The clock tree keeps its cells and nets, so hold is repaired on data paths only.
 set hold_margin 0.03
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $repair_wire_length
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -47,7 +47,7 @@ global_route -start_incremental
 # as a fresh repair. The last round takes the wider hold margin, which is
 # kept against the sign-off's own extraction.
 set hold_margin $::env(FIX_HOLD_MARGIN)
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $repair_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect

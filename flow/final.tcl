@@ -5,7 +5,7 @@
 source $::env(RPTR_ROOT)/flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/8_5_eco_hold.odb
+load_stage $::env(FLOW_BUILD)/8_6_eco_slew.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -134,8 +134,8 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
-final: eco-hold
-	$(call run_stage,final,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+final: eco-slew
+	$(call run_stage,final,$(FLOW_BUILD)/8_6_eco_slew.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
 # slew, capacitance, hold and antennas. The clock tree is left as built.
@@ -154,6 +154,11 @@ eco-fix: eco
 
 eco-hold: eco-fix
 	$(call run_stage,eco-hold,$(FLOW_BUILD)/8_4_eco_fix.odb $(FIX_INPUTS),$(ECO_HOLD),$(FLOW_BUILD)/8_5_eco_hold.odb,$(ECO_HOLD) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
+
+# Nets still over the slew or capacitance limit on the extracted wires
+# lose their diodes and are buffered, alone.
+eco-slew: eco-hold
+	$(call run_stage,eco-slew,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_6_eco_slew.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream

@@ -60,7 +60,7 @@ sta::redirect_file_end
 # --------------------------------------------------------------------------
 
 set hold_margin 0.03
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $repair_wire_length
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 legalize
@@ -83,7 +83,7 @@ legalize
 # After repair_antennas the global-route parasitics read as inconsistent
 # (EST-0104) to repair_design, so it works on placement estimates here.
 estimate_parasitics -placement
-repair_design -slew_margin 50 -cap_margin 30 -max_wire_length $repair_wire_length
+repair_design -slew_margin 50 -cap_margin 30
 legalize
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
 check_placement -verbose

@@ -1,0 +1,132 @@
+# ==========================================================================
+# eco_slew.tcl  Slew and capacitance repair on the routed rptr
+# ==========================================================================
+
+source $::env(RPTR_ROOT)/flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(FLOW_BUILD)/8_5_eco_hold.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+file mkdir $::env(FLOW_BUILD)/reports
+set report $::env(FLOW_BUILD)/reports/eco_slew
+
+source $::env(RPTR_ROOT)/flow/eco_common.tcl
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $::env(FLOW_BUILD)/reports/eco_hold_after.$corner.spef
+}
+report_state $report.before.txt
+
+# --------------------------------------------------------------------------
+# Nets over their limits on the extracted wires
+# --------------------------------------------------------------------------
+
+# The SRAM address and mask pins keep their own limit in the SDC and are
+# left to sign-off's macro pin list.
+sta::redirect_file_begin $report.violators.txt
+report_check_types -max_slew -max_capacitance -violators -digits 3
+sta::redirect_file_end
+
+set targets [dict create]
+set file [open $report.violators.txt]
+foreach line [split [read $file] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {[string match */u_macro/* $name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    dict set targets [$net getName] $net
+}
+close $file
+utl::info FLW 840 "[dict size $targets] signal nets over the slew or capacitance limit."
+
+# --------------------------------------------------------------------------
+# Diodes off, then buffering of those nets alone
+# --------------------------------------------------------------------------
+
+# Stacked antenna diodes, each on its own stub of wire, made most of the
+# load on these nets. They are removed, the nets are split by repair on
+# estimated wires, and the routed antenna passes below put back only the
+# diodes that the new wires need. Every other net is dont_touch meanwhile,
+# so repair changes nothing else.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+incremental_layers signal
+global_route -start_incremental
+set removed 0
+dict for {name net} $targets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *diode* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 841 "$removed diodes removed."
+
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $targets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 200
+foreach net $held { $net setDoNotTouch 0 }
+global_connect
+
+# --------------------------------------------------------------------------
+# Legalization and reroute of what changed
+# --------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+apply_padding
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+utl::info FLW 842 "$touched more routed nets cleared for rerouting."
+
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+
+set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
+detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+fix_routed_antennas $report
+utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
+
+mark_stage eco_slew
+write_db $::env(FLOW_BUILD)/8_6_eco_slew.odb
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+extract_corners eco_slew_after
+report_state $report.after.txt
