@@ -119,7 +119,6 @@ global_connect
 apply_padding
 detailed_placement
 
-source $::env(RPTR_ROOT)/flow/guides.tcl
 route_guides $report.congestion
 
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.

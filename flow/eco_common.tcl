@@ -67,15 +67,31 @@ proc met5_signal_nets {} {
     return $found
 }
 
-# The incremental global router builds its grid up to the highest layer
-# of either range and then gives every rerouted net that grid, so signals
-# reach met5 whenever the clock range does. Rerouted signal nets therefore
-# get a grid that ends at met4, and clock nets a pass of their own.
-proc incremental_layers {kind} {
+# Nets whose wires were removed are routed again by a plain global route,
+# which skips every routed net and so routes them as on an empty grid. The
+# incremental router detoured such nets around congestion instead (3.1 mm
+# of guides for a net of 0.2 mm), and gave signals met5 whenever the clock
+# range reached it. Clock and signal nets therefore take separate passes,
+# and clock nets that wait for their wire stay out of a signal pass.
+source $::env(RPTR_ROOT)/flow/guides.tcl
+
+proc reroute {kind nets} {
+    set held {}
     if {$kind eq "clock"} {
         set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
     } else {
         set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+                $net setSpecial
+                lappend held $net
+            }
+        }
+    }
+    global_route -allow_congestion
+    foreach net $held { $net clearSpecial }
+    if {$kind eq "clock"} {
+        foreach net $nets { lift_guides $net }
     }
 }
 
@@ -112,8 +128,7 @@ proc fix_routed_antennas {report} {
                 expr {($net ne "NULL" && [$net getSigType] eq "CLOCK") == ($kind eq "clock")}
             }]
             if {[dict size $group] == 0} continue
-            incremental_layers $kind
-            global_route -start_incremental
+            set nets {}
             dict for {key target} $group {
                 lassign $target net_name pin_name
                 set net [$block findNet $net_name]
@@ -132,6 +147,7 @@ proc fix_routed_antennas {report} {
                 $diode setLocation [lindex $location 0] [lindex $location 1]
                 $diode setPlacementStatus PLACED
                 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                lappend nets $net
                 incr count
             }
             global_connect
@@ -139,7 +155,7 @@ proc fix_routed_antennas {report} {
             apply_padding
             detailed_placement
             dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
-            global_route -end_incremental -allow_congestion
+            reroute $kind [lsort -unique $nets]
         }
         set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
         detailed_route -output_drc $report.antenna_$pass.drc.rpt -droute_end_iter 64 -verbose 1

@@ -36,9 +36,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-incremental_layers signal
-global_route -start_incremental
-
 # --------------------------------------------------------------------------
 # Slew, capacitance and hold
 # --------------------------------------------------------------------------
@@ -84,16 +81,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 812 "$touched routed nets cleared for rerouting."
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
-
 # The last round routes every net anew, trunks and signals apart as at
 # global route.
 if {$::env(FIX_FULL)} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    source $::env(RPTR_ROOT)/flow/guides.tcl
     route_guides $report.congestion
+} else {
+    reroute signal {}
 }
 
 # The router needs met5 in its range for the trunks, as in detail_route.tcl.

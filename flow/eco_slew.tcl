@@ -57,8 +57,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-incremental_layers signal
-global_route -start_incremental
 set removed 0
 dict for {name net} $targets {
     foreach iterm [$net getITerms] {
@@ -114,7 +112,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 842 "$touched more routed nets cleared for rerouting."
 
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+reroute signal {}
 
 set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1

@@ -158,7 +158,7 @@ eco-hold: eco-fix
 # Nets still over the slew or capacitance limit on the extracted wires
 # lose their diodes and are buffered, alone.
 eco-slew: eco-hold
-	$(call run_stage,eco-slew,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_6_eco_slew.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
+	$(call run_stage,eco-slew,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_6_eco_slew.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream
