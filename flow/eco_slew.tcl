@@ -19,7 +19,7 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 report_state $report.before.txt
 
 # --------------------------------------------------------------------------
-# Nets over their limits on the extracted wires
+# Nets over their limits on the extracted wires and antenna misses
 # --------------------------------------------------------------------------
 
 # The SRAM address and mask pins keep their own limit in the SDC and are
@@ -43,15 +43,33 @@ foreach line [split [read $file] "\n"] {
 close $file
 utl::info FLW 840 "[dict size $targets] signal nets over the slew or capacitance limit."
 
+# Nets that the antenna passes of the last round could not mend carry a
+# long run on one layer, which a diode a pass does not cover. They are
+# split in the same way.
+check_antennas -report_file $report.antenna_before.txt
+set antenna_nets 0
+set net_name ""
+set file [open $report.antenna_before.txt]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {![string match *VIOLATED* $line] || $net_name eq ""} continue
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $targets [$net getName]]} continue
+    dict set targets [$net getName] $net
+    incr antenna_nets
+}
+close $file
+utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
+
 # --------------------------------------------------------------------------
 # Diodes off, then buffering of those nets alone
 # --------------------------------------------------------------------------
 
 # Stacked antenna diodes, each on its own stub of wire, made most of the
-# load on these nets. They are removed, the nets are split by repair on
-# estimated wires, and the routed antenna passes below put back only the
-# diodes that the new wires need. Every other net is dont_touch meanwhile,
-# so repair changes nothing else.
+# load on the nets over the slew limit. They are removed, the nets are
+# split by repair on estimated wires, and the routed antenna passes below
+# put back only the diodes that the new wires need. Every other net is
+# dont_touch meanwhile, so repair changes nothing else.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
