@@ -5,16 +5,18 @@
 source $::env(RPTR_ROOT)/flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/8_5_eco_hold.odb
+# Each round names its input, the parasitics of that input, and its output.
+set round $::env(SLEW_ROUND)
+load_stage $::env(FLOW_BUILD)/$::env(SLEW_INPUT)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 file mkdir $::env(FLOW_BUILD)/reports
-set report $::env(FLOW_BUILD)/reports/eco_slew
+set report $::env(FLOW_BUILD)/reports/$round
 
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $::env(FLOW_BUILD)/reports/eco_hold_after.$corner.spef
+    read_spef -corner $corner $::env(FLOW_BUILD)/reports/$::env(SLEW_PARASITICS).$corner.spef
 }
 report_state $report.before.txt
 
@@ -23,7 +25,7 @@ report_state $report.before.txt
 # --------------------------------------------------------------------------
 
 # The SRAM address and mask pins keep their own limit in the SDC and are
-# left to sign-off's macro pin list.
+# left to sign-off's macro pin list. Other SRAM pins count.
 sta::redirect_file_begin $report.violators.txt
 report_check_types -max_slew -max_capacitance -violators -digits 3
 sta::redirect_file_end
@@ -33,10 +35,20 @@ set file [open $report.violators.txt]
 foreach line [split [read $file] "\n"] {
     if {![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    if {[string match */u_macro/* $name]} continue
+    if {[string match */u_macro/addr* $name] || [string match */u_macro/wmask* $name]} continue
+    # Brackets are escaped in instance names but not in bus pins
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } else {
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+        if {$iterm eq "NULL"} {
+            utl::warn FLW 845 "Pin $name not found."
+            continue
+        }
+        set net [$iterm getNet]
+    }
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     dict set targets [$net getName] $net
 }
@@ -97,6 +109,48 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 200
 foreach net $held { $net setDoNotTouch 0 }
+
+# Short nets that were routed long look clean on estimated wires, so the
+# driver of every such net also takes the drive strength 4 of its cell, or
+# 8 if it has 4 already. A register keeps its place and its clock wire,
+# and an SRAM output its limit of 0.028 pF, so each drives a buf_8 beside
+# its pin instead.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set resized 0
+set added 0
+dict for {name net} $targets {
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch]} continue
+        if {[$master isSequential] || [$master isBlock]} {
+            set load_net [odb::dbNet_create $block "${round}_net_$added"]
+            set buffer [odb::dbInst_create $block $buffer_master "${round}_buffer_$added"]
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                $load disconnect
+                $load connect $load_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $load_net
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [$inst getLocation] x y }
+            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+            $buffer setPlacementStatus PLACED
+            incr added
+            continue
+        }
+        if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> stem size]} continue
+        set wanted [expr {$size < 4 ? 4 : 8}]
+        set stronger [[ord::get_db] findMaster ${stem}_$wanted]
+        if {$stronger eq "NULL" || $wanted <= $size} continue
+        $inst swapMaster $stronger
+        incr resized
+    }
+}
+utl::info FLW 844 "$resized drivers resized, $added buffers added after registers."
 global_connect
 
 # --------------------------------------------------------------------------
@@ -137,12 +191,12 @@ detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 fix_routed_antennas $report
 utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
 
-mark_stage eco_slew
-write_db $::env(FLOW_BUILD)/8_6_eco_slew.odb
+mark_stage $round
+write_db $::env(FLOW_BUILD)/$::env(SLEW_OUTPUT)
 
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
 
-extract_corners eco_slew_after
+extract_corners ${round}_after
 report_state $report.after.txt

@@ -5,7 +5,7 @@
 source $::env(RPTR_ROOT)/flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/8_6_eco_slew.odb
+load_stage $::env(FLOW_BUILD)/8_7_eco_slew2.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

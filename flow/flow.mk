@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -134,8 +134,8 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
-final: eco-slew
-	$(call run_stage,final,$(FLOW_BUILD)/8_6_eco_slew.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+final: eco-slew2
+	$(call run_stage,final,$(FLOW_BUILD)/8_7_eco_slew2.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
 # slew, capacitance, hold and antennas. The clock tree is left as built.
@@ -155,10 +155,19 @@ eco-fix: eco
 eco-hold: eco-fix
 	$(call run_stage,eco-hold,$(FLOW_BUILD)/8_4_eco_fix.odb $(FIX_INPUTS),$(ECO_HOLD),$(FLOW_BUILD)/8_5_eco_hold.odb,$(ECO_HOLD) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_fix.tcl)
 
-# Nets still over the slew or capacitance limit on the extracted wires
-# lose their diodes and are buffered, alone.
+# Nets still over the slew or capacitance limit on the extracted wires, or
+# over the antenna ratio, lose their diodes and are buffered, alone. The
+# second round takes what the first left.
+SLEW_INPUTS = $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
+SLEW_ROUND  = SLEW_ROUND=$(1) SLEW_INPUT=$(2) SLEW_PARASITICS=$(3) SLEW_OUTPUT=$(4)
+ECO_SLEW    = $(call SLEW_ROUND,eco_slew,8_5_eco_hold.odb,eco_hold_after,8_6_eco_slew.odb)
+ECO_SLEW2   = $(call SLEW_ROUND,eco_slew2,8_6_eco_slew.odb,eco_slew_after,8_7_eco_slew2.odb)
+
 eco-slew: eco-hold
-	$(call run_stage,eco-slew,$(FLOW_BUILD)/8_5_eco_hold.odb $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_6_eco_slew.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
+	$(call run_stage,eco-slew,$(FLOW_BUILD)/8_5_eco_hold.odb $(SLEW_INPUTS),$(ECO_SLEW),$(FLOW_BUILD)/8_6_eco_slew.odb,$(ECO_SLEW) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
+
+eco-slew2: eco-slew
+	$(call run_stage,eco-slew2,$(FLOW_BUILD)/8_6_eco_slew.odb $(SLEW_INPUTS),$(ECO_SLEW2),$(FLOW_BUILD)/8_7_eco_slew2.odb,$(ECO_SLEW2) $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco_slew.tcl)
 
 # --------------------------------------------------------------------------
 # GDS stream
