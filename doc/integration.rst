@@ -8,13 +8,13 @@ Butuan-RPTR integration notes
 Block in the chip
 =================
 
-Butuan-RPTR is a strip of 3832.26 x 870.40 um (run r08) between the two PHYs of the retimer. Its west edge
+Butuan-RPTR is a strip of 3832.26 x 870.40 um (run r12) between the two PHYs of the retimer. Its west edge
 abuts the receive PHY and its east edge the transmit PHY, and the ports of each edge stand beside the unit
 that they serve, so the PHYs connect by abutment without long routes. The north edge carries the register
 ring, scan, test mode and the three resets. The south edge has no pins. The block is not signed off, and the
 README lists its open items.
 
-Every figure in these notes names the run that produced it. The figures of run r08 come from the routed
+Every figure in these notes names the run that produced it. The figures of run r12 come from the routed
 database of that run, through ``make views`` and ``make model-check``, unless another source is named.
 
 Hand-off views
@@ -47,7 +47,7 @@ tied to the register that stands nearest the mean clock arrival, so they need no
 Pins
 ====
 
-The signal pins are listed below by edge (run r08). Offsets are those of the pin centres along their edge,
+The signal pins are listed below by edge (run r12). Offsets are those of the pin centres along their edge,
 from the south-west corner of the outline. A bus whose bits stand at one pitch takes one row from bit 0
 (first bit) to its highest bit (last bit). flow/views.tcl writes this table as rptr_pins.rst.
 
@@ -95,7 +95,7 @@ scan_out[6]          output  north  met2     3073.950           -          -
 ===================  ======  =====  =====  ==========  ==========  =========
 
 West and east pins are met3 rectangles of 2.00 x 0.30 um on unreserved tracks, north pins met2 rectangles of
-0.14 x 2.00 um, and the clock pins met4 squares of 1.60 um, each reaching the edge (run r08).
+0.14 x 2.00 um, and the clock pins met4 squares of 1.60 um, each reaching the edge (run r12).
 
 Routing over the block
 ======================
@@ -106,7 +106,7 @@ tracks, which carry the chip's own PHY-to-PHY control and test routing. One met3
 standard-cell row of the two logic bands, the track along the middle of the row, so every fourth track of
 the 0.68 um met3 grid is free over the bands.
 
-The reserved tracks are listed below (run r08), with y measured from the south edge. flow/views.tcl writes
+The reserved tracks are listed below (run r12), with y measured from the south edge. flow/views.tcl writes
 this table as rptr_tracks.rst.
 
 =====  ======  ==========  ==========  =========  ===========
@@ -118,7 +118,7 @@ north      84     632.400     858.160      2.720        0.900
 
 Each track runs the full width of the block. The abstract leaves 0.90 um open around each centre line, which
 holds a 0.30 um met3 wire with the 0.30 um minimum spacing on both sides, and the block places no shape in
-that width (rules report, run r08, 0 shapes on 165 tracks). A chip wire on a reserved track must be a
+that width (rules report, run r12, 0 shapes on 165 tracks). A chip wire on a reserved track must be a
 minimum-width met3 wire on the centre line, and it enters and leaves the block at the west and east edges,
 because every other layer is obstructed over the block. The tracks in the macro row and beside it are not
 reserved, and the west and east pins stand on those rows.
@@ -127,7 +127,7 @@ Power
 =====
 
 The block has one supply net (VDD, 1.8 V nominal) and one ground (VSS). The supply pins are the ends of the
-met5 straps on the west and east edges, listed below (run r08). Offsets are those of the strap centres from
+met5 straps on the west and east edges, listed below (run r12). Offsets are those of the strap centres from
 the south edge, and flow/views.tcl writes this table into rptr_pins.rst.
 
 =====  =====  =========  ======  =======  ==========  =========
@@ -154,7 +154,7 @@ cells, as the specification derives in section Power grid, where the met5 straps
 16.4 mV at the middle of the block at 104 mW. The chip's grid must hold its own drop from the bumps to the
 block's supply pins to the other 27 mV.
 
-The sign-off measured 11.96 mV (0.664%) at 84.6 mW on the sign-off workload (run r08, sign-off ir and
+The sign-off measured 11.92 mV (0.662%) at 84.3 mW on the sign-off workload (run r12, sign-off ir and
 power), with each net fed at its supply pins, the 30 VDD and 32 VSS strap ends.
 
 Clocks
@@ -165,27 +165,27 @@ both at 80 MHz and asynchronous to each other. The reframing buffer absorbs up t
 them. ring_clk runs at 10 MHz and is asynchronous to both. In scan shift all three clocks run at 20 MHz.
 
 The insertion delay of each clock from its port to the clock pins of the block's registers is listed below
-in ns (run r08). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
+in ns (run r12). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
 edge. flow/views.tcl writes this table as rptr_clocks.rst.
 
 ==========  =============  =======  =======  =======
 Clock       Corner             Min     Mean      Max
 ==========  =============  =======  =======  =======
-rx_clk      ss_100C_1v60     2.466    2.881    3.286
-tx_clk      ss_100C_1v60     2.073    2.309    2.535
-ring_clk    ss_100C_1v60     0.891    1.012    1.139
-rx_clk      tt_025C_1v80     1.342    1.589    1.804
-tx_clk      tt_025C_1v80     1.155    1.298    1.439
-ring_clk    tt_025C_1v80     0.476    0.556    0.609
-rx_clk      ff_n40C_1v95     0.872    1.042    1.179
-tx_clk      ff_n40C_1v95     0.755    0.858    0.959
-ring_clk    ff_n40C_1v95     0.314    0.372    0.409
+rx_clk      ss_100C_1v60     2.715    3.075    3.408
+tx_clk      ss_100C_1v60     2.147    2.362    2.565
+ring_clk    ss_100C_1v60     0.877    0.993    1.078
+rx_clk      tt_025C_1v80     1.492    1.693    1.887
+tx_clk      tt_025C_1v80     1.172    1.316    1.438
+ring_clk    tt_025C_1v80     0.469    0.547    0.595
+rx_clk      ff_n40C_1v95     0.973    1.116    1.251
+tx_clk      ff_n40C_1v95     0.775    0.878    0.966
+ring_clk    ff_n40C_1v95     0.309    0.366    0.405
 ==========  =============  =======  =======  =======
 
 The port budgets of the block count from the mean arrival, so the chip balances the PHY registers that
-exchange data with the block to the Mean column of each corner. The spread within the block, 0.828 ns for
-rx_clk at ss (run r08, skew report), misses the 0.6 ns skew target and stands among the open items. tx_clk
-spreads 0.471 ns at ss, and both clocks stay within 0.6 ns at tt and ff. The spread is already inside the
+exchange data with the block to the Mean column of each corner. The spread within the block, 0.701 ns for
+rx_clk at ss (run r12, skew report), misses the 0.6 ns skew target and stands among the open items. tx_clk
+spreads 0.426 ns at ss, and both clocks stay within 0.6 ns at tt and ff. The spread is already inside the
 setup and hold figures of the models, so the chip needs no further margin for it.
 
 Timing model
@@ -213,7 +213,7 @@ arrival at its corner, so a chip hold check at a block output reads a late figur
 holds every output to an earliest arrival at or after the mean clock arrival (the 0 ns minimum output delay
 of the port budgets), which the chip can use for hold instead.
 
-The worst figure of each port group is listed below in ns (run r08). Setup and hold count from the clock
+The worst figure of each port group is listed below in ns (run r12). Setup and hold count from the clock
 edge at the block's clock port, so a negative setup lets data arrive after that edge. Clock-to-output is
 taken with no load beyond the block's own port net. ``make model-check`` writes this table with
 scripts/model_check.py.
@@ -221,44 +221,44 @@ scripts/model_check.py.
 ================  =========  ===============  =============  =============  =============
 Port              Clock      Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ================  =========  ===============  =============  =============  =============
-ring_in_data      ring_clk   hold                    -0.386         -0.129         -0.087
-ring_in_data      ring_clk   setup                    1.049          0.412          0.230
-ring_in_frame     ring_clk   hold                    -0.471         -0.176         -0.115
-ring_in_frame     ring_clk   setup                    1.640          0.747          0.467
-ring_out_data     ring_clk   clock to output          2.114          1.124          0.736
-ring_out_frame    ring_clk   clock to output          2.044          1.087          0.716
-ring_rst_n        ring_clk   setup                   -1.215         -0.666         -0.439
-scan_in           ring_clk   hold                    -0.627         -0.245         -0.161
-scan_in           ring_clk   setup                    1.177          0.495          0.279
-scan_out          ring_clk   clock to output          2.327          1.192          0.765
-bcu_data          rx_clk     clock to output          6.677          3.574          2.251
-bcu_turn          rx_clk     clock to output          4.125          2.258          1.487
-bcu_valid         rx_clk     clock to output          6.347          3.374          2.131
-rx_lane0_word     rx_clk     hold                     1.507          0.915          0.593
-rx_lane0_word     rx_clk     setup                   -0.992         -0.694         -0.474
-rx_lane1_word     rx_clk     hold                     1.590          0.965          0.629
-rx_lane1_word     rx_clk     setup                   -0.977         -0.690         -0.474
-rx_rst_n          rx_clk     setup                   -2.595         -1.402         -0.916
-scan_in           rx_clk     hold                     2.106          1.188          0.802
-scan_in           rx_clk     setup                    0.107         -0.033         -0.117
-scan_out          rx_clk     clock to output          5.988          3.216          2.051
-bcd_data          tx_clk     hold                     1.039          0.619          0.419
-bcd_data          tx_clk     setup                   -0.331         -0.247         -0.241
-bcd_turn          tx_clk     clock to output          5.084          2.726          1.735
-bcd_valid         tx_clk     hold                     0.617          0.435          0.310
-bcd_valid         tx_clk     setup                    0.031         -0.099         -0.124
-scan_in           tx_clk     hold                     1.707          0.994          0.667
-scan_in           tx_clk     setup                    0.004         -0.179         -0.164
-scan_out          tx_clk     clock to output          4.043          2.209          1.426
-tx_lane0_word     tx_clk     clock to output          3.778          2.067          1.347
-tx_lane1_word     tx_clk     clock to output          3.773          2.064          1.345
-tx_rst_n          tx_clk     setup                   -2.316         -1.290         -0.849
+ring_in_data      ring_clk   hold                    -0.396         -0.133         -0.090
+ring_in_data      ring_clk   setup                    1.061          0.417          0.233
+ring_in_frame     ring_clk   hold                    -0.484         -0.182         -0.119
+ring_in_frame     ring_clk   setup                    1.655          0.754          0.471
+ring_out_data     ring_clk   clock to output          2.092          1.110          0.730
+ring_out_frame    ring_clk   clock to output          2.026          1.080          0.711
+ring_rst_n        ring_clk   setup                   -1.204         -0.662         -0.436
+scan_in           ring_clk   hold                    -0.637         -0.250         -0.165
+scan_in           ring_clk   setup                    1.188          0.500          0.282
+scan_out          ring_clk   clock to output          2.319          1.189          0.762
+bcu_data          rx_clk     clock to output          6.709          3.575          2.251
+bcu_turn          rx_clk     clock to output          4.432          2.424          1.594
+bcu_valid         rx_clk     clock to output          6.574          3.527          2.232
+rx_lane0_word     rx_clk     hold                     1.754          1.044          0.680
+rx_lane0_word     rx_clk     setup                   -1.238         -0.823         -0.561
+rx_lane1_word     rx_clk     hold                     1.836          1.093          0.716
+rx_lane1_word     rx_clk     setup                   -1.223         -0.818         -0.561
+rx_rst_n          rx_clk     setup                   -2.852         -1.537         -1.007
+scan_in           rx_clk     hold                     2.350          1.316          0.889
+scan_in           rx_clk     setup                   -0.113         -0.146         -0.192
+scan_out          rx_clk     clock to output          6.183          3.322          2.129
+bcd_data          tx_clk     hold                     1.121          0.646          0.440
+bcd_data          tx_clk     setup                   -0.446         -0.304         -0.277
+bcd_turn          tx_clk     clock to output          5.107          2.719          1.734
+bcd_valid         tx_clk     hold                     0.142          0.163          0.142
+bcd_valid         tx_clk     setup                    0.323          0.088         -0.002
+scan_in           tx_clk     hold                     1.698          0.982          0.664
+scan_in           tx_clk     setup                   -0.088         -0.216         -0.185
+scan_out          tx_clk     clock to output          3.827          2.090          1.363
+tx_lane0_word     tx_clk     clock to output          3.817          2.078          1.363
+tx_lane1_word     tx_clk     clock to output          3.811          2.075          1.361
+tx_rst_n          tx_clk     setup                   -2.403         -1.325         -0.870
 ================  =========  ===============  =============  =============  =============
 
 ``make model-check`` times every port of the routed database at each corner with that corner's parasitics,
 against one clock at a time with no derate, uncertainty, port delay or load, and compares setup, hold,
 clock-to-output, clock insertion and pin capacitance with the model. A figure passes within 2 ps, and a
-missing file, an arc that the check cannot read or a port without an arc fails it. In run r08 all 881
+missing file, an arc that the check cannot read or a port without an arc fails it. In run r12 all 881
 figures of each corner passed. In run r05 the slow model checked as the fast one failed 816 figures, and
 one input's setup moved by 1 ns failed that figure alone (``make model-check-fault``).
 
@@ -298,7 +298,7 @@ Test
 ====
 
 In scan shift, scan_en and test_mode are 1 and all three clocks run at 20 MHz. Full scan uses the eight
-chains below (run r08), each inside one clock domain, on scan_in[i] and scan_out[i]. scripts/scan_chains.tcl
+chains below (run r12), each inside one clock domain, on scan_in[i] and scan_out[i]. scripts/scan_chains.tcl
 writes them as rptr_scan_chains.txt.
 
 =====  ========  ===========  ============  =======
@@ -360,9 +360,9 @@ Figure                                              Value                      R
 RFM read data to its capture flops, setup at ss     +4.21 ns (lane 0),         r05
                                                     +2.98 ns (lane 1)
 RFM read-address pins, setup at ss                  +8.92 ns and +9.42 ns      r05
-Block power on the sign-off workload at tt          84.6 mW, 42.6 mW of it     r08
+Block power on the sign-off workload at tt          84.3 mW, 42.6 mW of it     r12
                                                     SRAM
-Static IR drop inside the block, as measured        11.96 mV (0.664%)          r08
+Static IR drop inside the block, as measured        11.92 mV (0.662%)          r12
 ==================================================  =========================  ======
 
 Every setup and hold slack on an SRAM path at ss and ff shares this caveat. No port path of the timing

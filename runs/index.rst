@@ -17,6 +17,10 @@ r05    e7212db     4         repair rounds, sign-off      +2.659    0.000     +0
 r06    879d641     4         detailed route (stopped)     as r05    as r05    as r05    0         0       as r05
 r07    b100a2f     4         detailed route (stopped)     -2.887    -9.838    +0.041    0         0       n/a
 r08    e193c63     4         repair rounds, sign-off      +1.831    0.000     +0.078    0         0       1,518,495
+r09    b3d8ca4     4         global route (stopped)       n/a       n/a       n/a       33        n/a     n/a
+r10    4ac5b31     4         first repair round (stopped) n/a       n/a       n/a       0         n/a     n/a
+r11    884df4d     4         slew round, sign-off         +2.256    0.000     +0.091    0         0       1,516,249
+r12    dc5e59c     4         two slew rounds, sign-off    +2.273    0.000     +0.090    0         0       1,516,546
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -31,6 +35,11 @@ first floorplan for r02. The records are:
 - r06_reproduction.rst: a clean checkout of the r05 flow, equal to r05 byte for byte through detailed routing.
 - r07_clock_trees.rst: clock trees of one depth, sized for equal arrival, up to detailed routing.
 - r08_release_build.rst: the release build from a clean clone, its sign-off and own reports.
+- r09_wire_length_split.rst: splitting every net over 350 um, stopped by overflow at global route.
+- r10_incremental_reroute.rst: antenna passes on a met4 grid, stopped by a crash of the incremental router.
+- r11_plain_reroute.rst: plain reroutes, lifted trunk guides and the slew round, with its sign-off.
+- r12_release_build.rst: r11 continued with two slew rounds, the release build, its sign-off and own
+  reports (rules report in r12_rules_report.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
