@@ -615,16 +615,6 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr signal_routed
-    set xs {}
-    set ys {}
-    foreach area $areas {
-        lassign $area ax1 ay1 ax2 ay2
-        lappend xs $ax1 $ax2
-        lappend ys $ay1 $ay2
-    }
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) - 2 * $reach}]
-
     set bad 0
     $paths begin $wire
     while {[$paths getNextPath $path]} {
