@@ -73,6 +73,13 @@ folder (build/signoff/release of the r12 clone), and read::
 A release run holds no pending row, so mutants (23 of 30 against 26) fails there. record passed 20 of 20,
 so runs/signoff.csv agrees with the build.
 
+After the documents of the release were committed (commit 4948687), ``make signoff`` ran once more in the
+same clone: all 16 flow stages reported unchanged inputs, the views were built again equal to the committed
+ones, the sign-off gave the same verdict (29 passed, mutants open) and left runs/signoff.csv unchanged, and
+the own reports gave the same lines. The rules report's fault cases were then found to stop on a database
+without a clock tree, from code added this session; commit 74d0ec8 fixed it, with all seven cases as
+expected on r12's 6_detail.odb and the same report on its final database.
+
 Not run
 =======
 
