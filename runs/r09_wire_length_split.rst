@@ -17,8 +17,8 @@ nets that the incremental reroutes of the repair rounds had sent far round the m
 Change tried
 ============
 
-Every ``repair_design`` of the flow was given ``-max_wire_length 350``. On r08's last database this alone
-inserted 1,238 buffers. In the build the first repair at global route inserted 1,347 buffers in 853 nets,
+Every ``repair_design`` of the flow was given ``-max_wire_length 350``. A trial on r08's last database,
+outside the flow, had inserted 1,238 buffers at 300 um and 437 at 500 um. In the build the first repair at global route inserted 1,347 buffers in 853 nets,
 and the signal pass of the global route then ended with overflow::
 
    [INFO RSZ-0038] Inserted 1347 buffers in 853 nets.

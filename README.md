@@ -40,7 +40,7 @@ two slew rounds, the final stage and the views, and then gave the recorded figur
 | Decode latency | at most 98 rx_clk cycles at depth 4 | 86 cycles | r12, bench workload |
 | Cells | about 36,000 (the size check allows 1.5 times) | 33,462 after synthesis (31,979 without buffers and ties), 44,014 placed after routing | r12 |
 | Die area | at most 3,350,000 um2 (goal) | 3,335,599 um2 (3832.26 x 870.40 um) | r12 |
-| Utilization | 45% at the first floorplan | 45.01% (47.92% after routing) | r12, floorplan check, rules report |
+| Utilization | 45% at the first floorplan | 45.01% (47.92% after routing) | floorplan check in CI at 8c723a8 (its floorplan stage has the same inputs as r12's); r12 rules report |
 | Reserved met3 tracks | no block shape on every fourth track beside the macros | 0 shapes on 165 tracks | r12, rules report |
 | Padding | one site each side of cells with 4+ inputs | 6,320 cells, 0 violations | r12, rules report |
 | Clock layers | clock nets above the leaf level on met4 and met5 | fails: 1,729 segments (16.0 mm) of 412 nets on met1 to met3 beyond pin access (r08: 21.2 mm) | r12, rules report |
