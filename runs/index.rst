@@ -21,6 +21,7 @@ r09    b3d8ca4     4         global route (stopped)       n/a       n/a       n/
 r10    4ac5b31     4         first repair round (stopped) n/a       n/a       n/a       0         n/a     n/a
 r11    884df4d     4         slew round, sign-off         +2.256    0.000     +0.091    0         0       1,516,249
 r12    dc5e59c     4         two slew rounds, sign-off    +2.273    0.000     +0.090    0         0       1,516,546
+r13    dc5e59c     4         clean clone, sign-off        +2.273    0.000     +0.090    0         0       1,516,546
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -40,6 +41,7 @@ first floorplan for r02. The records are:
 - r11_plain_reroute.rst: plain reroutes, lifted trunk guides and the slew round, with its sign-off.
 - r12_release_build.rst: r11 continued with two slew rounds, the release build, its sign-off and own
   reports (rules report in r12_rules_report.txt).
+- r13_clean_clone.rst: make signoff on a fresh clone of commit 46d0d37, which reproduced r12's figures.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

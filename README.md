@@ -31,6 +31,8 @@ Every figure below comes from run r12 unless the row names another run. r11 is `
 clone of commit 02ec226, with commit 884df4d pulled before its eco-slew stage. r12 is a copy of that clone
 and build brought to commit d9da28a, where `make signoff` found every stage up to eco-hold unchanged, ran the
 two slew rounds, the final stage and the views, and then gave the recorded figures (runs/r12_release_build.rst).
+r13 is `make signoff` on a fresh clone of commit 46d0d37 on a new machine. It built every stage from
+synthesis on and gave the same figures, reports and verdict (runs/r13_clean_clone.rst).
 
 | Target | Requirement | Result | Run, commit |
 |---|---|---|---|
@@ -82,7 +84,7 @@ Closed in this release, each with the run that shows it:
 - The hand-off views carry each corner's own RC rules, their timing models match the block's STA, and the
   scan chain description is checked by the scan flush (r12). The integration notes are in doc/integration.rst.
 - The flow rebuilds from a clean checkout with no stamp written by hand (r06 reproduced r05 byte for byte
-  through detailed routing, r11 ran from a clean clone).
+  through detailed routing, and r13 rebuilt the release from a fresh clone with the same figures).
 
 Open, with their figures in `signoff/pending`:
 
@@ -99,8 +101,9 @@ Open, with their figures in `signoff/pending`:
 - The rules report counts lower-layer wire of a trunk net as pin access only within one row height
   (2.72 um) of a pin of the net, so jogs within the rest of a pin's gcell (6.4 mm in r12) count as
   misses.
-- r12 reused r11's build up to the last repair round, and r11 took one script fix before its eco-slew
-  stage; no single run from a fresh clone of the final commit has been made.
+- r12 reused r11's build up to the last repair round. r13, a single run from a fresh clone, reproduced its
+  figures and reports, but the GDS and database of r12 were not kept, so the two were not compared byte
+  for byte.
 - The scan flush simulation covers shift only (scan_en and test_mode at 1). Capture is not simulated, and
   no ATPG or fault coverage figure exists.
 - Seven mutants survive the bench. Each was compared with the unmutated design on every bench run and on
