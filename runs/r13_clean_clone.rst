@@ -55,6 +55,10 @@ folder (build/signoff/release of the r13 clone), and read::
 
 mutants (23 of 30 against 26) fails there as in r12, and record passed 20 of 20.
 
+The layout is runs/images/r13_routed.png, written by ``make flow-picture`` from r13's final database and
+reduced to 1,800 pixels wide with 256 colours, as r12's was. ImageMagick's ``compare -metric AE`` counts 0
+pixels that differ from runs/images/r12_routed.png.
+
 Not run
 =======
 
