@@ -121,7 +121,8 @@ its STATUS is not set, but DATA bytes already forwarded in a cut read carry read
 register value at the cycle in which its COMMAND byte is sampled. While
 ring_rst_n holds the node in reset, ring_out_frame and ring_out_data are 0 and incoming bytes are dropped. The
 first frame accepted after a ring reset is one whose byte 0 is sampled at the third rising edge of ring_clk
-after ring_rst_n rises, or later.
+after ring_rst_n rises, or later. With test_mode at 1 it is one whose byte 0 is sampled at the first rising
+edge after ring_rst_n rises, or later.
 
 Register map
 ------------
@@ -168,12 +169,57 @@ While rx is in reset they read 0. STATUS and the counters follow a change in rx 
 cycles (7 after a reset of that domain), through synchronizers, so a reset shorter than one ring_clk cycle need not show in RX_RESET or TX_RESET. It is
 still followed by a reload of the configuration.
 
+CONFIG write timing
+-------------------
+
+Let edge S be the rising edge of ring_clk that samples the STATUS byte of an executed CONFIG write. The node
+forwards that byte, with STATUS = 0x01, from edge S + 2 until edge S + 3, and this is the write's response.
+At edge S + 2 the node also toggles its configuration request to rx and to tx. Each domain samples the
+request through a 3-flop synchronizer and loads its field at the next edge of its own clock. The field is
+therefore in use from a rising edge of the domain's clock that follows edge S + 2 by more than 3 and at most
+4 of that clock's cycles. The first edge of the domain's clock that samples the toggle comes within one of
+its cycles after edge S + 2, even when an edge that comes with edge S + 2 misses it, so the bounds hold at
+every phase of ring_clk against rx_clk and tx_clk.
+
+A field in use is seen at the ports as follows. Let edge A be the rising edge of rx_clk that samples the port
+word holding the last bit of a group's first word on the later of the two lanes. The group takes the
+CORRECT_EN that is in use in rx in the cycle that ends at edge A + 10. With edge T of a sent window as
+defined for the downstream back channel, the window's length is chosen by the rule in the specification,
+section Transmit frame timing, with the FILL that is in use in tx in the cycle that ends at edge T - 6.
+
+The bounds of a CONFIG write are listed below, counted from edge S, with the figures at the func periods
+(ring_clk 100 ns, rx_clk and tx_clk 12.5 ns).
+
+=========================================  =========================================  ====================
+Event                                      Bound from edge S                          At the func periods
+=========================================  =========================================  ====================
+Response (STATUS byte on ring_out_data)    from edge S + 2 until edge S + 3           200 ns
+CORRECT_EN in use in rx                    more than 2 ring_clk and 3 rx_clk cycles,  237.5 to 250 ns
+                                           at most 2 ring_clk and 4 rx_clk cycles
+FILL_SEL in use in tx                      more than 2 ring_clk and 3 tx_clk cycles,  237.5 to 250 ns
+                                           at most 2 ring_clk and 4 tx_clk cycles
+First group with the new CORRECT_EN        edge A + 10 later than the load in rx      A more than 125 ns
+                                                                                      after S
+First window with the new FILL_SEL         edge T - 6 later than the load in tx       T more than 325 ns
+                                                                                      after S
+=========================================  =========================================  ====================
+
+The response leaves the ring before the field is in use, and the field follows it within 4 cycles of rx_clk
+and of tx_clk. The bounds hold while no reload of that domain after a reset is in progress. During such a
+reload the toggle can wait up to 2 ring_clk cycles for the acknowledge of the request before it, and the
+bounds of that domain grow by as much. A write to CONFIG that leaves a field unchanged reloads the same value,
+which nothing at the ports shows.
+
+A change of FILL_SEL moves the transmit latency to the new target one cycle a frame, over up to 80 frames.
+
 Resets and ordering
 ===================
 
 The outcome of a reset of one domain alone is given in the specification, section Resets. Each reset input
-may be asserted at any time, for any length of at least one cycle of its domain's clock. A domain leaves reset
-at the second rising edge of its clock after its reset input rises.
+may be asserted at any time, for any length of at least one cycle of its domain's clock. With test_mode at 0
+a domain leaves reset at the second rising edge of its clock after its reset input rises. With test_mode at 1
+(capture, scan_en at 0) it leaves reset as its reset input rises, and the first rising edge after that is its
+first edge out of reset. Capture is described in the specification, section Modes and scan.
 
 Wherever two requests can meet on one resource, the outcome is fixed as listed below.
 
@@ -197,7 +243,6 @@ The design meets the response times listed below.
 ==================================================  ===================================================
 Event                                               Bound
 ==================================================  ===================================================
-CONFIG write (its STATUS byte) to use in rx and tx  2 microseconds
 rx_rst_n falling to the transmitter abandoning its  12 tx_clk cycles
 frame
 Back-channel read to the free space that the        16 tx_clk cycles
@@ -215,6 +260,3 @@ the line within the abandon bound above, including the words that were still in 
 that decides whether bcd_turn opens is judged at edge T + 3. A reset of rx during a sent window does not
 shorten bcd_turn, which runs its 16 cycles.
 
-A change of FILL_SEL takes effect through the window-length rule, one cycle a frame, so the transmit latency
-moves to the new target over up to 80 frames. A change of CORRECT_EN takes effect at the next group that
-enters the decoder.

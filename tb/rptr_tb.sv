@@ -57,6 +57,15 @@ module rptr_tb;
   localparam real LATENCY_SLACK  = 2.0;
   localparam int  MAX_ERRORS     = 30;
 
+  // CONFIG load after its STATUS byte, in ring_clk and then domain cycles
+  localparam int  REQUEST_RING   = 2;
+  localparam int  LOAD_EARLIEST  = 3;
+  localparam int  LOAD_LATEST    = 4;
+
+  // Where a setting is taken, against port edges A and T
+  localparam int  DECODER_ENTRY  = 10;
+  localparam int  WINDOW_CHOICE  = 6;
+
   // Loop bounds held in variables keep Verilator from unrolling the frame
   // builder, which otherwise takes many minutes to compile
   int group_count    = GROUPS;
@@ -174,6 +183,11 @@ module rptr_tb;
   bit          run_started          = 1'b0;
   int          error_count          = 0;
   logic [31:0] random_state         = 32'h1;
+
+  // Edges of a domain's clock after its reset input rises that still find it in
+  // reset, 2 through the synchronizer and none in capture
+  bit          capture              = 1'b0;
+  int          reset_edges          = 2;
 
   function automatic void fail(string text);
     error_count++;
@@ -696,30 +710,35 @@ module rptr_tb;
   // CORRECT_EN history
   // ===========================================================================
 
-  // A group enters the decoder after its first word reaches the port, and at least
-  // the decode latency before that word leaves the transmitter. It may use any
-  // setting written before its latest entry and not yet sure to be loaded at its
-  // earliest.
+  // A group takes the setting in use in rx in the cycle before its first word
+  // enters the decoder, 10 cycles after that word's port edge on the later lane.
+  // Each setting is loaded after its era's first time and by its last time.
   int      correct_eras = 1;
-  realtime correct_era_time [32];
+  realtime correct_era_from [32];
+  realtime correct_era_until [32];
   int      correct_era_value [32];
   int      correct_last_era = 0;
 
-  function automatic void correct_record(realtime when, int value);
+  function automatic void correct_record(realtime earliest, realtime latest, int value);
     if (correct_era_value[correct_eras - 1] == value) return;
     if (correct_eras >= 32) begin
       fail("too many CORRECT_EN changes");
       return;
     end
-    correct_era_time[correct_eras]  = when;
+    correct_era_from[correct_eras]  = earliest;
+    correct_era_until[correct_eras] = latest;
     correct_era_value[correct_eras] = value;
     correct_eras++;
   endfunction
 
   function automatic bit correct_era_possible(int k, realtime earliest, realtime latest);
-    if (correct_era_time[k] > latest) return 1'b0;
-    if (k + 1 < correct_eras && correct_era_time[k + 1] + LOAD_NS <= earliest) return 1'b0;
+    if (correct_era_from[k] >= latest) return 1'b0;
+    if (k + 1 < correct_eras && correct_era_until[k + 1] < earliest) return 1'b0;
     return 1'b1;
+  endfunction
+
+  function automatic realtime group_entry(int s, int g);
+    return group_arrival(s, g) + DECODER_ENTRY * rx_period;
   endfunction
 
   function automatic int correct_allowed(realtime earliest, realtime latest);
@@ -775,6 +794,7 @@ module rptr_tb;
   logic [39:0] previous_line [2] = '{IDLE_WORD, IDLE_WORD};
   int          lane0_index      = 0;
   logic [39:0] rx_port_next [2] = '{40'd0, 40'd0};
+  logic [39:0] rx_port_line [2] = '{40'd0, 40'd0};
   int          bcu_window_edge [$];
   int          bcu_window_frame [$];
 
@@ -808,9 +828,10 @@ module rptr_tb;
       note_arrival(lane, (lane_offset[lane] == 0) ? index : index - 1, $realtime + rx_period);
       if (lane == 0) lane0_index = index;
 
-      // Port words are held at 0 while rx is in reset, so the word sampled at the
-      // third edge after the release is the first one the design can use
-      if (!rx_rst_n || rx_release_edges < 2 || $realtime < lane_blank_until[lane]) port = '0;
+      // Port words are held at 0 while rx is in reset, so the first word that the
+      // design can use is sampled at the first edge out of reset
+      rx_port_line[lane] = ($realtime < lane_blank_until[lane]) ? '0 : port;
+      if (!rx_rst_n || rx_release_edges < reset_edges || $realtime < lane_blank_until[lane]) port = '0;
       rx_port_next[lane] = port;
     end
   endfunction
@@ -863,8 +884,8 @@ module rptr_tb;
     void'(back_source.pop_front());
     back_pending_value.push_back(value);
     back_pending_time.push_back($realtime);
-    // rx stays in reset until the second edge after rx_rst_n rises
-    back_pending_risk.push_back(!rx_rst_n || rx_release_edges < 2);
+    // rx stays in reset for reset_edges edges after rx_rst_n rises
+    back_pending_risk.push_back(!rx_rst_n || rx_release_edges < reset_edges);
     back_pending_deadline.push_back(-1.0);
     back_accepted++;
   endfunction
@@ -1050,7 +1071,7 @@ module rptr_tb;
     int allowed;
     if (s < 0 || s >= frames_generated) return 1'b0;
     if (arrival_time[s][0][0] == 0 || arrival_time[s][0][1] == 0) return 1'b0;
-    allowed = correct_allowed(group_arrival(s, 0), $realtime - DECODE_LATENCY * rx_period);
+    allowed = correct_allowed(group_entry(s, 0), group_entry(s, 0));
     for (int v = 0; v < 2; v++)
       if (allowed[v] && expect_word[s][0][v][0] == payload[0] && expect_word[s][1][v][0] == payload[1]) return 1'b1;
     return 1'b0;
@@ -1076,6 +1097,7 @@ module rptr_tb;
     end
     tx_state = TX_IDLE;
     turn_broken = 1'b1;
+    fill_steady = 0;
   endfunction
 
   function automatic void start_frame(bit after_window);
@@ -1135,8 +1157,8 @@ module rptr_tb;
 
   function automatic void resolve_group(int s, int g);
     frame_variant[s][g] = tx_candidates;
-    if (tx_candidates == 1) correct_resolve(0, group_arrival(s, g), tx_group_entry);
-    if (tx_candidates == 2) correct_resolve(1, group_arrival(s, g), tx_group_entry);
+    if (tx_candidates == 1) correct_resolve(0, tx_group_entry, tx_group_entry);
+    if (tx_candidates == 2) correct_resolve(1, tx_group_entry, tx_group_entry);
   endfunction
 
   function automatic void complete_frame();
@@ -1177,8 +1199,8 @@ module rptr_tb;
                      tx_frame, tx_index));
     g = tx_index / GROUP_WORDS;
     if (tx_index % GROUP_WORDS == 0) begin
-      tx_group_entry = $realtime - DECODE_LATENCY * rx_period;
-      tx_candidates  = correct_allowed(group_arrival(tx_frame, g), tx_group_entry);
+      tx_group_entry = group_entry(tx_frame, g);
+      tx_candidates  = correct_allowed(tx_group_entry, tx_group_entry);
     end
     for (int lane = 0; lane < 2; lane++) begin
       match[lane] = 0;
@@ -1201,6 +1223,49 @@ module rptr_tb;
       tx_state = TX_WINDOW;
       tx_index = 0;
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // FILL_SEL writes against the window-length rule
+  // ---------------------------------------------------------------------------
+
+  // A sent window takes its length from the FILL in use in the cycle that ends at
+  // edge T - 6. From a steady fill, the first window chosen after the latest load
+  // of a lower target is 23 cycles long, and of a higher one 25.
+  bit      fill_armed   = 1'b0;
+  realtime fill_from    = 0;
+  realtime fill_until   = 0;
+  int      fill_old     = 1;
+  int      fill_new     = 1;
+  int      fill_steady  = 0;
+  int      fill_checked = 0;
+
+  function automatic void fill_record(realtime earliest, realtime latest, int old_select, int new_select);
+    if (!fill_armed) fill_old = old_select;
+    fill_armed = 1'b1;
+    fill_from  = earliest;
+    fill_until = latest;
+    fill_new   = new_select;
+  endfunction
+
+  function automatic void fill_window(realtime word_time, int length);
+    realtime choice;
+    int      expected;
+    choice = word_time - (WINDOW_CHOICE + 1) * tx_period;
+    if (fill_armed && choice > fill_until) begin
+      fill_armed = 1'b0;
+      if (fill_steady >= 2 && fill_new != fill_old) begin
+        expected = (fill_new < fill_old) ? 23 : 25;
+        fill_checked++;
+        if (length != expected)
+          fail($sformatf("window chosen %0.1f ns after the FILL_SEL write is %0d cycles long, expected %0d",
+                         choice - fill_written_time, length, expected));
+      end
+    end else if (fill_armed && choice <= fill_from && fill_steady >= 2 && length != 24) begin
+      fail($sformatf("window chosen %0.1f ns after the FILL_SEL write is %0d cycles long, before the new target can be in use",
+                     choice - fill_written_time, length));
+    end
+    fill_steady = (length == 24) ? fill_steady + 1 : 0;
   endfunction
 
   function automatic void window_step(logic [39:0] word [2]);
@@ -1232,6 +1297,7 @@ module rptr_tb;
       window_histogram[length < 31 ? length : 31]++;
       window_log_time.push_back(window_word_time);
       window_log_length.push_back(length);
+      fill_window(window_word_time, length);
       start_frame(1'b1);
       return;
     end
@@ -1239,6 +1305,7 @@ module rptr_tb;
       if (tx_index >= 24) begin
         tx_state = TX_IDLE;
         window_abandoned = 1'b0;
+        fill_steady = 0;
         idle_windows++;
       end
       else tx_index++;
@@ -1286,7 +1353,7 @@ module rptr_tb;
     bit          reset_view;
     word[0] = tx_lane0_word;
     word[1] = tx_lane1_word;
-    reset_view = !tx_rst_n || tx_release_edges <= 3;
+    reset_view = !tx_rst_n || tx_release_edges <= reset_edges + 1;
 
     if (($isunknown(word[0]) || $isunknown(word[1]) || $isunknown(bcd_turn)))
       fail("unknown value on tx_lane0_word, tx_lane1_word or bcd_turn");
@@ -1390,11 +1457,17 @@ module rptr_tb;
   int      config_writes     = 0;
   realtime fill_written_time = 0;
 
+  // Called at the edge that samples the STATUS byte of an executed CONFIG write
   function automatic void ring_execute_config(logic [31:0] value);
+    realtime request;
     config_writes++;
-    if (value[9:8] != config_value[9:8]) fill_written_time = $realtime;
+    request = $realtime + REQUEST_RING * ring_period;
+    if (value[9:8] != config_value[9:8]) begin
+      fill_written_time = $realtime;
+      fill_record(request + LOAD_EARLIEST * tx_period, request + LOAD_LATEST * tx_period, config_value[9:8], value[9:8]);
+    end
     config_value = value & CONFIG_MASK;
-    correct_record($realtime, config_value[0]);
+    correct_record(request + LOAD_EARLIEST * rx_period, request + LOAD_LATEST * rx_period, config_value[0]);
   endfunction
 
   function automatic void ring_monitor();
@@ -1414,7 +1487,7 @@ module rptr_tb;
       fail("ring_out_data not 0 outside frames");
     end
 
-    if (!ring_rst_n || ring_release_edges < 3 || !ring_in_frame) begin
+    if (!ring_rst_n || ring_release_edges < reset_edges + 1 || !ring_in_frame) begin
       ring_push(1'b0, 8'h00, 1'b1, -1);
       ring_position = -1;
       return;
@@ -1473,6 +1546,8 @@ module rptr_tb;
 
   always @(negedge rx_rst_n) begin
     rx_release_edges = 0;
+    fill_armed  = 1'b0;
+    fill_steady = 0;
     if (run_started) begin
       back_mark_risk($realtime);
       slot_broken = 1'b1;
@@ -1480,10 +1555,19 @@ module rptr_tb;
     end
   end
 
-  always @(posedge rx_rst_n) back_pause_until = $realtime + ABANDON_CYCLES * tx_period;
+  // In capture the first edge after the release samples line words
+  always @(posedge rx_rst_n) begin
+    back_pause_until = $realtime + ABANDON_CYCLES * tx_period;
+    if (capture) begin
+      rx_lane0_word = rx_port_line[0];
+      rx_lane1_word = rx_port_line[1];
+    end
+  end
 
   always @(negedge tx_rst_n) begin
     tx_release_edges = 0;
+    fill_armed  = 1'b0;
+    fill_steady = 0;
     if (run_started) begin
       back_mark_risk($realtime + VISIBLE_CYCLES * rx_period);
     end
@@ -1491,11 +1575,13 @@ module rptr_tb;
 
   always @(negedge ring_rst_n) begin
     ring_release_edges = 0;
+    fill_armed  = 1'b0;
+    fill_steady = 0;
     ring_flush();
     config_value = CONFIG_RESET;
   end
 
-  always @(posedge ring_rst_n) correct_record($realtime, CONFIG_RESET[0]);
+  always @(posedge ring_rst_n) correct_record($realtime, $realtime + LOAD_NS, CONFIG_RESET[0]);
 
   // ===========================================================================
   // Scenario steps
@@ -1643,7 +1729,7 @@ module rptr_tb;
           for (int g = 0; g < GROUPS; g++) begin
             arrival = group_arrival(s, g);
             if (arrival_time[s][g][0] == 0 || arrival_time[s][g][1] == 0 || arrival < counters_since) continue;
-            allowed = correct_allowed(arrival, arrival + ENTRY_CYCLES * rx_period);
+            allowed = correct_allowed(group_entry(s, g), group_entry(s, g));
             if (frame_variant[s][g] != 0) allowed = frame_variant[s][g];
             for (int v = 0; v < 2; v++)
               counts[v] = kind ? uncorrectable_count[s][lane][g][v] : corrected_count[s][lane][g][v];
@@ -1736,20 +1822,83 @@ module rptr_tb;
     if (highest - lowest > band) fail($sformatf("%s: latency not steady", label));
   endtask
 
-  // Every window whose WINDOW word follows a FILL_SEL write by the load bound is 23
-  // cycles long, until the fill has moved by the given number of words
+  // Every window chosen after the latest load of a lower FILL_SEL is 23 cycles
+  // long until the fill has moved by the given number of words, and none chosen
+  // before the earliest load is
   task automatic expect_fill_windows(input int first, input realtime written, input int step, input string label);
-    int shortened;
+    int      shortened;
+    realtime choice;
+    realtime request;
     shortened = 0;
+    request   = written + REQUEST_RING * ring_period;
     for (int n = first; n < window_log_time.size(); n++) begin
+      choice = window_log_time[n] - (WINDOW_CHOICE + 1) * tx_period;
       if (window_log_length[n] == 25) fail($sformatf("%s: window of 25 cycles after the fill target fell", label));
-      if (window_log_time[n] >= written + LOAD_NS && shortened < step && window_log_length[n] != 23)
-        fail($sformatf("%s: window sent %0.0f ns after the write is %0d cycles long", label,
-                       window_log_time[n] - written, window_log_length[n]));
+      if (choice > request + LOAD_LATEST * tx_period && shortened < step && window_log_length[n] != 23)
+        fail($sformatf("%s: window chosen %0.1f ns after the write is %0d cycles long", label,
+                       choice - written, window_log_length[n]));
+      if (choice <= request + LOAD_EARLIEST * tx_period && window_log_length[n] == 23)
+        fail($sformatf("%s: window chosen %0.1f ns after the write is 23 cycles long, before the new target can be in use",
+                       label, choice - written));
       if (window_log_length[n] == 23) shortened++;
     end
     $display("%s: %0d windows of 23 cycles after the write", label, shortened);
     if (shortened != step) fail($sformatf("%s: %0d windows of 23 cycles, expected %0d", label, shortened, step));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CONFIG writes placed against the load bounds
+  // ---------------------------------------------------------------------------
+
+  // A transfer started after a ring_clk edge has its STATUS byte sampled 8 edges later
+  localparam int STATUS_EDGE = 8;
+
+  // The STATUS byte is placed so that the next group enters the decoder in the
+  // ring_clk cycle after the latest CORRECT_EN load, or in the one before the earliest
+  task automatic write_config_near_group(input logic [31:0] value, input bit after);
+    realtime entry;
+    realtime status_edge;
+    realtime bound;
+    int      s;
+    int      g;
+    bound = REQUEST_RING * ring_period + (after ? LOAD_LATEST : LOAD_EARLIEST) * rx_period;
+    s = 0;
+    g = 0;
+    entry = 0;
+    while (entry < $realtime + (STATUS_EDGE + 4) * ring_period + bound) begin
+      entry = edge_time(word0_edge(s) + GROUP_WORDS * g + DECODER_ENTRY);
+      g++;
+      if (g == GROUPS) begin
+        g = 0;
+        s++;
+      end
+    end
+    do begin
+      @(posedge ring_clk);
+      status_edge = $realtime + STATUS_EDGE * ring_period;
+    end while (after ? status_edge + bound + ring_period < entry : status_edge + bound < entry);
+    $display("CONFIG %08h written with its STATUS byte %0.2f ns before a group enters the decoder", value,
+             entry - status_edge);
+    write_register(REG_CONFIG, value);
+  endtask
+
+  // The same for the choice of the next sent window and the latest FILL_SEL load
+  task automatic write_config_near_window(input logic [31:0] value);
+    realtime choice;
+    realtime status_edge;
+    realtime bound;
+    int      last;
+    bound = REQUEST_RING * ring_period + LOAD_LATEST * tx_period;
+    last  = window_log_time.size() - 1;
+    choice = window_log_time[last] + (FRAME_WORDS + window_log_length[last]) * tx_period - (WINDOW_CHOICE + 1) * tx_period;
+    while (choice < $realtime + (STATUS_EDGE + 4) * ring_period + bound)
+      choice += (FRAME_WORDS + 24) * tx_period;
+    do begin
+      @(posedge ring_clk);
+      status_edge = $realtime + STATUS_EDGE * ring_period;
+    end while (status_edge + bound + ring_period < choice);
+    $display("CONFIG %08h written with its STATUS byte %0.2f ns before a window is chosen", value, choice - status_edge);
+    write_register(REG_CONFIG, value);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1830,11 +1979,11 @@ module rptr_tb;
     rx_rst_n = 1'b1;
     release_edge = rx_edge;
 
-    // lock within two frames of valid input from the third edge
+    // lock within two frames of valid input from the first edge out of reset
     first_valid = 0;
-    while (word0_edge(first_valid) < release_edge + 3) first_valid++;
+    while (word0_edge(first_valid) < release_edge + reset_edges + 1) first_valid++;
     last_droppable = first_valid;
-    while (word0_edge(last_droppable + 1) <= release_edge + 3 + 2 * PERIOD_WORDS + 1) last_droppable++;
+    while (word0_edge(last_droppable + 1) <= release_edge + reset_edges + 1 + 2 * PERIOD_WORDS + 1) last_droppable++;
     mark_droppable(tx_last_delivered + 1, last_droppable - 1);
     first_armed = 1'b1;
     first_from  = abandon_deadline;
@@ -1900,8 +2049,6 @@ module rptr_tb;
 
   task automatic ring_reset_in_traffic(input string label, input int hold_cycles, input bit mid_frame,
                                        input int first_access);
-    logic [31:0] value;
-    logic [7:0]  status;
     @(posedge ring_clk);
     if (mid_frame) begin
       fork
@@ -1920,10 +2067,31 @@ module rptr_tb;
       #(0.4 * ring_period);
       ring_rst_n = 1'b0;
     end
-    repeat (hold_cycles) @(posedge ring_clk);
-    #(0.3 * ring_period);
-    ring_rst_n = 1'b1;
-    @(posedge ring_clk);
+
+    // In capture the first access has its byte 0 sampled at the first edge after
+    // the release, so it is driven in the last cycle of the reset
+    if (capture && first_access != ACCESS_STATUS_LATER) begin
+      repeat (hold_cycles - 1) @(posedge ring_clk);
+      fork
+        ring_first_access(label, first_access);
+        begin
+          @(posedge ring_clk);
+          #(0.3 * ring_period);
+          ring_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      repeat (hold_cycles) @(posedge ring_clk);
+      #(0.3 * ring_period);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      ring_first_access(label, first_access);
+    end
+    $display("%s: ring reset for %0d cycles", label, hold_cycles);
+  endtask
+
+  task automatic ring_first_access(input string label, input int first_access);
+    logic [31:0] value;
     case (first_access)
       ACCESS_CONFIG_WRITE: write_register(REG_CONFIG, 32'h0000_0100);
       ACCESS_CONFIG_READ: begin
@@ -1932,7 +2100,7 @@ module rptr_tb;
       end
 
       // The first snapshot may not have completed when the COMMAND byte is sampled
-      // at the fourth edge, so STATUS reads 0 or its value
+      // at the edge after the first accepted one, so STATUS reads 0 or its value
       ACCESS_STATUS_FIRST: begin
         read_register(REG_STATUS, value);
         $display("%s: STATUS reads %08h at the first access", label, value);
@@ -1949,7 +2117,6 @@ module rptr_tb;
       end
       default: ;
     endcase
-    $display("%s: ring reset for %0d cycles", label, hold_cycles);
   endtask
 
   // ===========================================================================
@@ -2015,7 +2182,7 @@ module rptr_tb;
     back_enqueue(10);
     wait_delivered(s + 7);
 
-    write_register(REG_CONFIG, 32'h0000_0100);
+    write_config_near_group(32'h0000_0100, 1'b1);
     expect_register(REG_CONFIG, 32'h0000_0100, "CONFIG after write");
     error_mode = ERRORS_LIGHT;
     wait_frames(2);
@@ -2023,7 +2190,7 @@ module rptr_tb;
     frame_plan[s]     = PLAN_UNCORRECTABLE;
     frame_plan[s + 1] = PLAN_PARITY;
     wait_delivered(s + 2);
-    write_register(REG_CONFIG, CONFIG_RESET);
+    write_config_near_group(CONFIG_RESET, 1'b0);
     wait_frames(3);
     settle_and_check("end of errors");
     expect_register(REG_CONFIG, CONFIG_RESET, "CONFIG");
@@ -2196,9 +2363,13 @@ module rptr_tb;
     ring_transfer(8'h00, {1'b0, REG_CONFIG}, random32(), 8'h00, 5, data, status);
     expect_register(REG_CONFIG, CONFIG_RESET, "CONFIG after a cut write");
 
+    // CORRECT_EN changed just before and just after a group enters the decoder
+    for (int n = 0; n < 6; n++) write_config_near_group(n[0] ? CONFIG_RESET : 32'h0000_0100, n < 4);
+    wait_frames(1);
+
     // FILL_SEL 0 with the unused bits set: the latency falls by 16 cycles, one a frame
     first_window = window_log_time.size();
-    write_register(REG_CONFIG, 32'hFFFF_FCFF);
+    write_config_near_window(32'hFFFF_FCFF);
     expect_register(REG_CONFIG, 32'h0000_0001, "CONFIG with unused bits written");
     for (int n = 0; n < 10; n++) begin
       pass_through_frame(7);
@@ -2325,6 +2496,50 @@ module rptr_tb;
     ring_reset_in_traffic("ring reset with STATUS read at the sixth edge", 1, 1'b0, ACCESS_STATUS_LATER);
     wait_frames(1);
     settle_and_check("end of ring reset");
+    run_capture();
+  endtask
+
+  // Capture cycles with test_mode 1 and scan_en 0. Each reset alone in traffic is
+  // released without a synchronizer and followed by an access at the first edge
+  // out of reset. From here the window cycles carry valid sync fields, for the rx
+  // relock bound.
+  task automatic run_capture();
+    valid_window = 1'b1;
+    test_mode    = 1'b1;
+    capture      = 1'b1;
+    reset_edges  = 0;
+    error_mode   = ERRORS_LIGHT;
+    back_enqueue(12);
+    wait_frames(2);
+
+    ring_reset_in_traffic("ring reset in capture with a write first", 3, 1'b1, ACCESS_CONFIG_WRITE);
+    wait_frames(2);
+    expect_register(REG_CONFIG, 32'h0000_0100, "CONFIG written at the first access in capture");
+    ring_reset_in_traffic("ring reset in capture with CONFIG read first", 1, 1'b0, ACCESS_CONFIG_READ);
+    ring_reset_in_traffic("ring reset in capture with STATUS read first", 2, 1'b0, ACCESS_STATUS_FIRST);
+    ring_reset_in_traffic("ring reset in capture with STATUS read at the sixth edge", 1, 1'b0, ACCESS_STATUS_LATER);
+    wait_frames(1);
+    check_counters_in_traffic("after ring resets in capture");
+
+    rx_reset_in_traffic("rx reset in capture", 300, 1'b1, AT_RECEIVED, 100, WRITE_DURING, CONFIG_RESET);
+    error_mode = ERRORS_LIGHT;
+    back_enqueue(12);
+    wait_frames(1);
+    expect_register(REG_CONFIG, CONFIG_RESET, "CONFIG written in rx reset in capture");
+    rx_reset_in_traffic("one-cycle rx reset in capture", 1, 1'b0, AT_RECEIVED, 30, WRITE_NONE, 0);
+    error_mode = ERRORS_LIGHT;
+    wait_frames(1);
+
+    tx_reset_in_traffic("tx reset in capture", 200, 1'b1, 80, TX_PAYLOAD, 120, WRITE_DURING, 32'h0000_0001);
+    expect_register(REG_CONFIG, 32'h0000_0001, "CONFIG written in tx reset in capture");
+    error_mode = ERRORS_LIGHT;
+    back_enqueue(12);
+    wait_frames(1);
+    tx_reset_in_traffic("one-cycle tx reset in capture", 1, 1'b0, 80, TX_WINDOW, 10, WRITE_NONE, 0);
+    error_mode = ERRORS_LIGHT;
+    wait_frames(2);
+    settle_and_check("end of capture");
+    expect_register(REG_STATUS, STATUS_RUNNING, "STATUS at the end of capture");
   endtask
 
   // tx_clk offset from rx_clk, then stepped to the opposite offset: windows of 23 to
@@ -2431,10 +2646,10 @@ module rptr_tb;
       "skew81":      begin lane_delay = '{0, 40}; lane_offset = '{8, 30};  watchdog_frames = 60;  end
       "lockloss":    begin lane_delay = '{0, 60}; lane_offset = '{17, 1};  watchdog_frames = 70;  end
       "backchannel": begin lane_delay = '{0, 80}; lane_offset = '{34, 12}; watchdog_frames = 65;  end
-      "ring":        begin lane_delay = '{0, 0};  lane_offset = '{5, 17};  watchdog_frames = 75;  end
+      "ring":        begin lane_delay = '{0, 7};  lane_offset = '{5, 17};  watchdog_frames = 75;  end
       "rxreset":     begin lane_delay = '{0, 12}; lane_offset = '{19, 2};  watchdog_frames = 100; end
       "txreset":     begin lane_delay = '{20, 0}; lane_offset = '{11, 25}; watchdog_frames = 90;  end
-      "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 65;  end
+      "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 110; end
       "offset":      begin lane_delay = '{3, 0};  lane_offset = '{7, 33};  watchdog_frames = 110; end
       "abandon":     begin lane_delay = '{0, 20}; lane_offset = '{23, 9};  watchdog_frames = 130; end
       default: begin
@@ -2455,7 +2670,7 @@ module rptr_tb;
     clear_rx_counters();
     for (int n = 0; n < 32; n++) window_histogram[n] = 0;
     for (int n = 0; n < 32; n++) begin
-      correct_era_time[n]  = 0;
+      correct_era_from[n]  = 0;
       correct_era_value[n] = 1;
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -2525,6 +2740,7 @@ module rptr_tb;
     $display("frames: %0d generated, %0d sent; back channel: %0d bytes accepted, %0d sent upstream, %0d discarded by resets, %0d windows without turn; %0d ring frames",
              frames_generated, count_frames(FRAME_DELIVERED), back_accepted, back_delivered, back_discarded, turns_refused,
              ring_frames);
+    $display("CONFIG writes: %0d executed, %0d FILL_SEL changes held to the window rule", config_writes, fill_checked);
     $display("FIGURE cycles %0d", rx_edge);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
