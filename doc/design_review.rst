@@ -143,3 +143,72 @@ K12    Clock wires are estimated on met5, but vertical runs of      minor     Br
        moves a group by 0.09 ns. No clock cell may change after
        the tree is built, so a miss at sign-off has no repair.
 =====  ===========================================================  ========  =============================================  ==============================
+
+The review of release 1.0 named four items against the built design. They are listed below with the run
+or test that answers each.
+
+=====  ===========================================================  ========  =============================================  ==============================
+No.    Failing case                                                 Severity  Fix                                            Covered by
+=====  ===========================================================  ========  =============================================  ==============================
+D1     Two port-level tests were missing. Capture (scan_en 0,       serious   The specification describes capture and the    ``+test=ringreset`` (capture
+       test_mode 1) bypasses the reset synchronizers, and the                 outcome of each reset in it. The interface     phase), ``+test=ring`` and
+       specification did not say what the block does then. A                  gives the bounds of a CONFIG write in cycles   ``+test=errors`` (every CONFIG
+       CONFIG write was bounded only by 2 us, so two mutants that             of each clock, and the bench checks them on    write), mutants 25 of 30
+       re-send the rx request without end (447.8 ns against 247.8             every write from the ports.
+       ns) passed.
+D2     rx_clk skew at ss was 0.701 ns against 0.6. The root drove   serious   A clkinv_16 root drives a run to clock         record r14 (trials), record
+       every spine driver over the whole span (about 0.6 pF), the             inverters at the middle of the taps, each for  r15 (release build), skew
+       spine drivers saw a 0.94 ns slew, and insertion reached 2.8            up to 8 taps, sized for equal arrival. The     report
+       to 3.5 ns, of which on-chip variation took 0.31 ns.                    spine level is gone.
+D3     1,729 segments of clock nets above the leaves lay on met1    moderate  Every clock cell stands clear of the met4      rules report, record r15
+       to met3, 104 of them at ends under met4 straps and 395 in              straps after each legalization. Routing the
+       runs on tap and branch nets.                                           trunks first and alone in the detailed router
+                                                                              stopped at 7,543 violations in an earlier
+                                                                              attempt and was not repeated.
+D4     eco_slew.tcl repeated eco_fix.tcl's lock, legalize and       minor     The common code moved into eco_common.tcl      record r15, repair rounds
+       clear-wires block and its antenna-report parsing.                      with the flow change.                          compared in record r14
+=====  ===========================================================  ========  =============================================  ==============================
+
+The clock plan of release 1.1 in the specification was reviewed against the requirements and the
+specification alone before it was built, by working cases through the Liberty tables and the layer RC of
+the platform. Its findings are listed below. The figures in the fix column come from OpenSTA on the trial
+trees of record r14.
+
+=====  ===========================================================  ========  =============================================  ==============================
+No.    Failing case                                                 Severity  Fix                                            Covered by
+=====  ===========================================================  ========  =============================================  ==============================
+K13    From the Liberty tables at ss, the root with 1.9 mm of met5  serious   The stage lines are restated from OpenSTA on   record r14, stage table
+       and six clkinv_16 inputs takes 0.52 ns with a 0.55 ns slew,            the trial trees at the tree stage and at
+       the far trunk inverter 0.64 ns, the port driver 0.27 ns,               global route, where the port stage is 0.16 ns
+       and the latest sink arrives at 2.85 ns, not 2.60 ns.                   and the root 0.47 ns.
+K14    The skew budget sums to 2.66 ns of insertion, its OCV line   serious   The budget is restated from the measured       skew report at three corners,
+       implies a 0.5 ns spread, the routing line rests on met5                earliest and latest latency. The project's     record r15
+       estimates, and the deciding report is not named.                       skew report decides, with no common-path
+                                                                              credit, at all three corners.
+K15    Trunk inverters at the middle drive runs of 0.3 to 1.9 mm,   moderate  The trunk level is sized from clkinv_4 to      record r14 (clkinv_2 trial)
+       so clkinv_4 cannot slow a near one enough to match a far               clkinv_16 for equal arrival. clkinv_2 was
+       clkinv_16, and the far group's slower slew adds 0.08 ns in             tried at global route and made tx_clk worse
+       its taps.                                                              (0.410 to 0.568 ns) through its slew, so it
+                                                                              is not allowed. The rest is left to the lower
+                                                                              levels.
+K16    Gate CLK pins are clock pins, and a tap at 0.15 pF with the  serious   The slew table names 0.35 ns at ss as the      sign-off clocks and electrical
+       far trunk slew gives 0.25 ns at ss and 0.17 ns at tt on                sizing limit of tap outputs, and the sign-off  checks, record r15
+       them.                                                                  holds every clock pin, gate CLK pins
+                                                                              included, to 150 ps at tt.
+K17    Sizing at ss alone leaves the other corners open, and cells  moderate  Hold is repaired on data paths at the tree     sign-off hold at ff, record
+       matched at ss drift apart at ff by their ss-to-ff delay                stage and after every repair round, and the    r15
+       ratios (2.2 for clkinv_16, 3.2 for sdlclkp_4).                         skew report checks every corner.
+K18    The reserved met3 track runs through the middle of every     moderate  The specification says that the input pins     rules report, record r15
+       row, where the input pins of the clock cells lie, so no                reach met4 through a jog of about 1 um to the
+       input pin can go straight up to met4.                                  next free met3 track, within pin access.
+K19    A move clear of straps and taps can reach about 20 um, and   minor     The move skips sites of straps, taps and       tree-stage log (FLW-0608),
+       six trunk inverters do not fit side by side between taps.              other clock cells and reports its count and    record r15
+                                                                              its longest move. The detailed placer spreads
+                                                                              the trunk group over neighbouring rows.
+K20    No check states the polarity. A gate at an odd number of     minor     The skew report requires an even number of     skew report, fault
+       inversions would pulse in the port's low phase.                        inverters before every clock pin of all three  ``skew_polarity``
+                                                                              clocks, gate CLK pins included.
+K21    The slew limits conflict, and none covers the trunk inputs.  minor     One limit per kind of net, in a table.         specification, section Clocks
+K22    The clock port load of a clkinv_16 root is 0.038 pF, 0.031   minor     The specification and the integration notes    integration notes, views
+       pF more than a clkbuf_16, not 0.038 pF more.                           give 0.038 pF (0.041 pF rising).
+=====  ===========================================================  ========  =============================================  ==============================

@@ -418,7 +418,7 @@ Register ring
 
 The register-ring node sits on the chip's daisy-chained register ring and runs on ring_clk. It forwards
 every ring frame with a fixed latency and executes the frames addressed to it. The frame format, the node's
-behaviour and the register map are given in the interface description.
+behaviour, the register map and the timing of a CONFIG write are given in the interface description.
 
 The configuration register lives in the ring domain. The receive and transmit domains use shadow copies
 that are loaded by a toggle handshake. A write of CONFIG toggles the request to both domains, and each
@@ -488,11 +488,14 @@ Resets
 ------
 
 Each domain has its own active-low asynchronous reset (rx_rst_n, tx_rst_n, ring_rst_n). It is asserted
-asynchronously and released through a 2-flop reset synchronizer, which test_mode bypasses. A domain leaves
-reset at the second rising edge of its clock after its reset input rises, and a transfer presented for the
-third rising edge is accepted. A domain in reset accepts nothing at its ports.
+asynchronously and released through a 2-flop reset synchronizer, which test_mode bypasses. With test_mode at
+0 a domain leaves reset at the second rising edge of its clock after its reset input rises, and a transfer
+presented for the third rising edge is accepted. With test_mode at 1 the domain leaves reset as its reset
+input rises, so the first rising edge after that is the first one out of reset, and a transfer presented for
+it is accepted. A domain in reset accepts nothing at its ports.
 
-The outcome of a reset of one domain alone is given below.
+The outcome of a reset of one domain alone is given below. It is the same with test_mode at 0 and at 1, apart
+from the edge at which the domain leaves reset.
 
 ===========  ====================================================================================
 Reset        Outcome
@@ -515,11 +518,51 @@ ring_rst_n   ring_out_frame and ring_out_data are 0 and incoming frames are drop
 Modes and scan
 --------------
 
-There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and all three clocks
-run at 20 MHz. Full scan uses eight chains, each inside one clock domain: chains 0 to 4 on rx_clk, 5 and 6 on
-tx_clk and 7 on ring_clk, on scan_in[i] and scan_out[i]. Chains are balanced within a domain to at most
-1.25 times that domain's mean length. The SRAMs' chip selects are inactive while scan_en is 1, so shifting
-never writes a memory. Clock gates pass the clock while scan_en is 1.
+There are two timed modes. In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and all three
+clocks run at 20 MHz. Full scan uses eight chains, each inside one clock domain: chains 0 to 4 on rx_clk, 5
+and 6 on tx_clk and 7 on ring_clk, on scan_in[i] and scan_out[i]. Chains are balanced within a domain to at
+most 1.25 times that domain's mean length. The SRAMs' chip selects are inactive while scan_en is 1, so
+shifting never writes a memory. Clock gates pass the clock while scan_en is 1.
+
+The capture cycles of a scan test run with scan_en at 0 and test_mode at 1. Every flip-flop then takes its
+functional input, so the block works as in func, and only the resets differ. The three modes compare as
+follows.
+
+=======================  ========================  ========================  ==========================
+Item                     func                      shift                     capture
+=======================  ========================  ========================  ==========================
+scan_en, test_mode       0, 0                      1, 1                      0, 1
+Flip-flop input          functional                scan chain                functional
+Clock gates              functional enable         open                      functional enable
+SRAM chip selects        functional enable         inactive                  functional enable
+Reset release            through the synchronizer  at the reset input        at the reset input
+First edge out of reset  third after the release   first after the release   first after the release
+=======================  ========================  ========================  ==========================
+
+Capture is not a timed mode of its own. Its data paths are those of func, which hold at the func periods, and
+its reset paths are those of shift, where each reset input reaches the flip-flops of its domain through the
+bypass. The clocks therefore run at their func periods or slower. Because the release is not synchronized,
+the tester must release a reset away from the rising edges of its domain's clock. The memories can be
+written in capture, because their chip selects follow the functional enables.
+
+In capture each reset alone has the outcome given in `Resets`_, counted from the first rising edge after its
+release, as follows.
+
+===========  ====================================================================================
+Reset        In capture
+===========  ====================================================================================
+rx_rst_n     The line words sampled at the first rising edge of rx_clk after the release are the
+             first that the aligners use, so the two frames within which a lane relocks count from
+             that edge.
+tx_rst_n     The transmitter leaves reset at the first rising edge of tx_clk after the release. It
+             sends IDLE words until it starts the first receive frame that begins after the restart.
+ring_rst_n   A ring frame whose byte 0 is sampled at the first rising edge of ring_clk after the
+             release is executed, so a CONFIG write or a register read can come at once. A frame
+             that was already running at the last edge in reset is dropped.
+===========  ====================================================================================
+
+test_mode may change only while every reset input is high and every domain has left reset, because a change
+moves each domain's reset between the synchronizer and the reset input.
 
 Units
 =====
@@ -674,8 +717,9 @@ not. The levels are given below.
 =====  ====================================  ==============================================================
 Level  Cell                                  Placement and load
 =====  ====================================  ==============================================================
-0      root, clkbuf_16                       beside the clock pin, driving the spine drivers over met5
-1      spine driver, clkbuf_16               one for up to 8 taps within 1,300 um, at their centre
+0      root, clkinv_16 (ring_clk clkbuf_16)  beside the clock pin, driving one run to the trunk inverters
+1      trunk inverter, clkinv_4 to _16       one for up to 8 taps in x order, all together at the middle
+                                             of the taps' x span, outside the macro halos
 2      tap, clkbuf_16                        one for up to 10 branch cells within 300 um, at their centre
 3      branch, clkbuf_16, or clock gate      a branch buffer for up to 8 leaves within 150 um; a clock gate
                                              for up to 2 leaves within 75 um, copied for larger groups
@@ -683,34 +727,83 @@ Level  Cell                                  Placement and load
 5      register or SRAM clock pin
 =====  ====================================  ==============================================================
 
-rx_clk and tx_clk use all six levels. ring_clk has no spine drivers and no taps, so its root drives the
-branch level directly. A gate's copies share its enable and test inputs and stand among their registers, so
-that a gate carries no more load than a branch buffer and registers behind a gate keep the common depth.
+rx_clk and tx_clk use all six levels. The root and the trunk inverters each invert, so the taps get the
+edge of the port. ring_clk has no trunk and no taps, so its root, a buffer, drives the branch level
+directly. A gate's copies share its enable and test inputs and stand among their registers, so that a gate
+carries no more load than a branch buffer and registers behind a gate keep the common depth.
+
+The trunk replaces one root that drove every spine driver of a clock over the whole span. That root drove
+about 0.6 pF at ss_100C_1v60, with a 0.8 ns output slew, and the spine drivers then took another 0.7 to
+0.9 ns. With the trunk inverters at the middle, the root's run ends there, and each trunk inverter drives
+only the taps of its own stretch of the span. An inverter of the same size drives a long wire faster than
+a buffer, because it has one stage.
+
+Every clock cell stands clear of the met4 power straps. After each legalization that moves clock cells, a
+cell that comes within 0.5 um of a strap moves along its row to the nearest site clear of straps, well taps
+and other clock cells, and the other cells are then legalized around it. No strap then lies over a clock
+cell, so the met4 tracks above it are free. The reserved met3 track runs through the middle of every row,
+where the input pins of the clock cells lie, so a via stack from such a pin reaches met4 through a met1 or
+met2 jog of about 1 um to the next free met3 track. That jog is pin access, within 2.72 um of the cell.
 
 The tree is balanced by cell size alone. The leaves first take sizes of equal delay, which fixes the loads
 above them. The levels are then matched on arrival from the top down, each cell taking the size among the
-clock buffers, the clock delay cells (clkdlybuf4s) or, for a gate, sdlclkp_1 to sdlclkp_4, that brings its
-output closest to a common target at ss_100C_1v60. The target is the one that leaves the narrowest spread.
-No size may give a slew over 0.20 ns at a clock pin or 0.35 ns at a clock cell input at that corner. The
-nets of levels 0 to 3 stay on met4 and met5 apart from pin access. The first repair round after routing
-sizes the tree once more in the same way on the extracted wires. After that, no step resizes or moves a
-clock cell or adds a buffer on a clock net, and hold is repaired on data paths only. Antenna diodes may
-still be added to clock nets.
+clock inverters (trunk level), the clock buffers, the clock delay cells (clkdlybuf4s) or, for a gate,
+sdlclkp_1 to sdlclkp_4, that brings its output closest to a common target at ss_100C_1v60. The target is
+the one that leaves the narrowest spread. The slew limits at that corner are given below.
+
+==========================================  ==========  ==============================================
+Net                                         Slew (ns)   Applies to
+==========================================  ==========  ==============================================
+Root output, at the trunk inputs            none        one fixed clkinv_16, measured in the budget
+Trunk output, at the tap inputs             0.60        sizing of the trunk level
+Tap or branch output, at the next inputs    0.35        sizing of taps and branches, gate CLK included
+Leaf output, at register and SRAM pins      0.20        sizing of the leaves
+==========================================  ==========  ==============================================
+
+Every clock pin, the CLK pins of the gates included, is also held to the limit of 150 ps at tt_025C_1v80 by
+the sign-off's slew check. The first repair round
+after routing sizes the tree once more in the same way on the extracted wires. After that, no step resizes
+or moves a clock cell or adds a buffer on a clock net, and hold is repaired on data paths only. Antenna
+diodes may still be added to clock nets.
+
+The clock nets above the leaves are routed on met4 and met5 apart from pin access. The global router routes
+them first and alone on met4 and met5, and every run that it still leaves on a lower layer for more than
+one gcell is moved to met5 if it is horizontal and to met4 if it is vertical. The signal nets are then
+routed on met1 to met4 around them. The detailed router routes all nets together on those guides.
 
 The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest
-latency. The split at ss_100C_1v60 is given below for an insertion delay of about 2.3 to 2.9 ns.
+latency, with no credit for the common part of two paths. The project's skew report measures exactly this
+at every corner, and it decides. The stages of rx_clk at ss_100C_1v60 are given below as OpenSTA timed them
+on the trial tree of record r14 at the clock-tree stage, with every clock wire estimated on met5.
+
+========================================  ============  ===========  ============  =====
+Stage                                     Delay (ns)    Output slew  Load (pF)     Cells
+========================================  ============  ===========  ============  =====
+Port to root input (buf_4 port driver)    0.16          0.21         0.04          1
+Root to trunk inverters                   0.47          0.48         0.45          1
+Trunk inverter to taps                    0.47 to 0.60  up to 0.51   0.20 to 0.42  6
+Tap to branch cells                       0.37 to 0.59  up to 0.28   up to 0.12    42
+Branch or gate to leaves                  0.24 to 0.48  up to 0.22   up to 0.11    233
+Leaf to sinks                             0.18 to 0.39  up to 0.19   up to 0.05    592
+Latency with derates, earliest to latest  2.00 to 2.55
+========================================  ============  ===========  ============  =====
+
+The skew at ss follows from it as below.
 
 ==========================================  ==========  ==================================================
 Part                                        Skew (ns)   Basis
 ==========================================  ==========  ==================================================
-Levels 0 to 2                               0.10        arrival spread at the taps after sizing
-Branch level, clock gates against buffers   0.10        gates at two leaves, sized from sdlclkp_1 to _4
-Leaf level                                  0.10        sizes and delay cells, 12 sinks within 60 um
-On-chip variation, 5% on each side          0.26        of 2.3 and 2.9 ns
-Total                                       0.56
+Spread without derates at the tree stage    0.32        2.10 to 2.42 ns after sizing
+On-chip variation, 5% on each side          0.23        of 2.10 and 2.42 ns
+Routing against the estimate                0.04        global route after sizing again on its wires
+Total                                       0.59
 ==========================================  ==========  ==================================================
 
-The budget leaves no margin for routing against the placement estimate, which takes every clock wire as
-met5. The tree is judged at the clock-tree stage on that estimate, and the sign-off's parasitics decide.
-The clock-pin slew limit of 150 ps at tt_025C_1v80 sets the leaf cluster size.
+This leaves 0.01 ns against the limit of 0.6 ns, so the extracted wires decide. tx_clk spans fewer taps and
+came to 0.38 ns on the same trial.
+
+The tree is judged at the clock-tree stage on the estimate and again at global route, where the clock
+wires take their routed layers, and the sign-off's parasitics decide. The clock-pin slew limit of 150 ps at
+tt_025C_1v80 sets the leaf cluster size. Because the root of rx_clk and tx_clk is a clkinv_16, each of
+these clock pins loads the port driver with 0.038 pF (0.041 pF rising), 0.031 pF more than a clkbuf_16.

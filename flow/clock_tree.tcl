@@ -127,7 +127,7 @@ proc net_loads {net} {
 }
 
 # Whole tree of one clock below its root: leaves, then gates and branch
-# buffers side by side, then taps and spine drivers where levels are given.
+# buffers side by side, then the upper levels that are given.
 proc build_clock_tree {clock root_net upper_levels} {
     global gate_cell leaf_cell branch_cell leaf_sinks leaf_span branch_leaves branch_span gate_leaves gate_span
     set db [ord::get_db]
@@ -170,6 +170,8 @@ proc equalize_level {groups buffer_sizes gate_sizes slew_limit {mode arrival}} {
     foreach inst [concat {*}$groups] {
         if {[string match $gate_pattern [[$inst getMaster] getName]]} {
             dict set cells $inst [list CLK GCLK $gate_sizes]
+        } elseif {[[$inst getMaster] findMTerm Y] ne "NULL"} {
+            dict set cells $inst [list A Y $buffer_sizes]
         } else {
             dict set cells $inst [list A X $buffer_sizes]
         }
@@ -262,4 +264,145 @@ proc latency_spread {clock} {
         utl::error FLW 607 "Latency report of $clock not read."
     }
     return "$low to $high ns, skew $skew ns"
+}
+
+# --------------------------------------------------------------------------
+# Trunk and strap clearance
+# --------------------------------------------------------------------------
+
+# A y that keeps a cell of the given height out of the macro halos at x
+proc clear_of_macros {x y height} {
+    set halo [ord::microns_to_dbu 10]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x < [$box xMin] - $halo || $x > [$box xMax] + $halo} continue
+        if {$y + $height <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $halo - $height}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+    }
+    return $y
+}
+
+# The root beside the pin drives inverters at the middle of the span of
+# its loads, and each inverter one run of loads in x order, at most
+# max_count of them. The root's run thus ends at the middle.
+proc build_trunk {clock root_net master_name max_count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set items [lsort -integer -index 0 [lmap iterm [lindex [net_loads $root_net] 1] {concat [item_centre $iterm] [list $iterm]}]]
+    set count [expr {int(ceil(double([llength $items]) / $max_count))}]
+    set xs [lmap item $items {lindex $item 0}]
+    set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set middle_y [clear_of_macros $middle_x [lindex [group_centre $items] 1] [$master getHeight]]
+    set trunk {}
+    for {set index 0} {$index < $count} {incr index} {
+        set group [lrange $items [expr {$index * [llength $items] / $count}] [expr {($index + 1) * [llength $items] / $count - 1}]]
+        dict incr ::clock_cells ${clock}_trunk
+        set name ${clock}_trunk_[dict get $::clock_cells ${clock}_trunk]
+        set inst [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $root_net
+        [$inst findITerm Y] connect $out
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $out
+        }
+        place_centred $inst [expr {int($middle_x + ($index - ($count - 1) / 2.0) * [$master getWidth])}] $middle_y
+        lappend trunk $inst
+        dict lappend ::clock_levels ${clock}_trunk $inst
+    }
+    return $trunk
+}
+
+# x ranges of the vertical met4 power straps, each with its y range
+proc strap_spans {} {
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+                if {[$wire getDY] > [$wire getDX]} {
+                    lappend spans [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# Moves each cell along its row to the nearest site where no met4 strap
+# comes within margin of it and no fixed cell or other clock cell lies.
+# Returns the cells left under a strap, the cells moved and the longest
+# move in dbu.
+proc clear_of_straps {insts margin} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set spans [strap_spans]
+    set boxes [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set fixed [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set left {}
+    set moved 0
+    set longest 0
+    foreach inst $insts {
+        lassign [dict get $boxes $inst] x_min y_min x_max y_max
+        set width [expr {$x_max - $x_min}]
+        set blocked {}
+        foreach span $spans {
+            lassign $span low high bottom top
+            if {$top <= $y_min || $bottom >= $y_max} continue
+            lappend blocked [list [expr {$low - $margin - $width}] [expr {$high + $margin}]]
+        }
+        set candidates [list $x_min]
+        foreach range $blocked {
+            lassign $range low high
+            lappend candidates [expr {$origin + int(floor(double($low - $origin) / $site)) * $site}]
+            lappend candidates [expr {$origin + int(ceil(double($high - $origin) / $site)) * $site}]
+        }
+        set best ""
+        foreach x [lsort -integer -unique $candidates] {
+            set free 1
+            foreach range $blocked {
+                if {$x > [lindex $range 0] && $x < [lindex $range 1]} { set free 0; break }
+            }
+            if {!$free} continue
+            dict for {other box} $boxes {
+                if {$other eq $inst} continue
+                lassign $box other_x_min other_y_min other_x_max other_y_max
+                if {$other_y_min < $y_max && $other_y_max > $y_min && $other_x_min < $x + $width && $other_x_max > $x} { set free 0; break }
+            }
+            if {$free && [dict exists $fixed $y_min]} {
+                foreach range [dict get $fixed $y_min] {
+                    if {[lindex $range 0] < $x + $width && [lindex $range 1] > $x} { set free 0; break }
+                }
+            }
+            if {$free && ($best eq "" || abs($x - $x_min) < abs($best - $x_min))} { set best $x }
+        }
+        if {$best eq ""} {
+            lappend left $inst
+        } elseif {$best != $x_min} {
+            $inst setLocation $best [lindex [$inst getLocation] 1]
+            dict set boxes $inst [list $best $y_min [expr {$best + $width}] $y_max]
+            incr moved
+            set longest [expr {max($longest, abs($best - $x_min))}]
+        }
+    }
+    return [list $left $moved $longest]
 }

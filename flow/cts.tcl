@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $trunk_
 
 # Every register and SRAM clock pin of a clock sits at the same depth. A
 # clock gate takes its clock at the branch level and drives leaf buffers,
-# never registers. rx_clk and tx_clk add taps and spine drivers above the
+# never registers. rx_clk and tx_clk add taps and trunk inverters above the
 # branches, and ring_clk's root drives its branches itself.
 set gate_pattern  *dlclkp*
 set gate_cell     sky130_fd_sc_hd__sdlclkp_4
@@ -37,9 +37,9 @@ set clock_cells   [dict create]
 set clock_levels  [dict create]
 source $::env(RPTR_ROOT)/flow/clock_tree.tcl
 
-set upper_levels [list \
-    sky130_fd_sc_hd__clkbuf_16 10 [ord::microns_to_dbu 300]  tap \
-    sky130_fd_sc_hd__clkbuf_16  8 [ord::microns_to_dbu 1300] spine]
+set upper_levels [list sky130_fd_sc_hd__clkbuf_16 10 [ord::microns_to_dbu 300] tap]
+set trunk_cell  sky130_fd_sc_hd__clkinv_16
+set trunk_loads 8
 set core [$block getCoreArea]
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_insts {}
@@ -53,9 +53,12 @@ foreach {clock levels} [list rx_clk $upper_levels tx_clk $upper_levels ring_clk 
         $iterm disconnect
         $iterm connect $root_net
     }
-    set root [odb::dbInst_create $block [$db findMaster $root_cell] ${clock}_root]
+    # A root that feeds trunk inverters inverts too, so the taps get the
+    # port's edge
+    set master [expr {[llength $levels] ? $trunk_cell : $root_cell}]
+    set root [odb::dbInst_create $block [$db findMaster $master] ${clock}_root]
     [$root findITerm A] connect $port_net
-    [$root findITerm X] connect $root_net
+    [$root findITerm [expr {[llength $levels] ? "Y" : "X"}]] connect $root_net
 
     # The root sits just inside the core beside the pin
     lassign [item_centre [lindex [$bterm getBPins] 0]] pin_x pin_y
@@ -64,6 +67,7 @@ foreach {clock levels} [list rx_clk $upper_levels tx_clk $upper_levels ring_clk 
     place_centred $root $x $y
 
     set upper [build_clock_tree $clock $root_net $levels]
+    if {[llength $levels]} { lappend upper {*}[build_trunk $clock $root_net $trunk_cell $trunk_loads] }
     lappend trunk_insts $root {*}$upper
 }
 global_connect
@@ -100,9 +104,10 @@ set tap_sizes    [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 $d
 # Leaves first take sizes of equal delay, which fixes the loads above them.
 # The upper levels are then matched on arrival from the top, and the leaves
 # last, three times, since their sizes move the branch delays a little.
+set trunk_sizes  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set balance_steps [list \
+    trunk  $trunk_sizes  0.60 arrival \
     leaf   $leaf_sizes   0.20 delay \
-    spine  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} 0.35 arrival \
     tap    $tap_sizes    0.35 arrival \
     branch $branch_sizes 0.35 arrival \
     branch $branch_sizes 0.35 arrival \
@@ -138,7 +143,15 @@ foreach net [$block getNets] {
 }
 apply_padding
 detailed_placement
+
+# Clock cells of every level stand clear of the met4 straps, so that their
+# nets can leave the pins straight up to met4. The other cells are then
+# legalized around them.
+set clock_cells_all [lsort -unique [concat $trunk_insts {*}[dict values $clock_levels]]]
+lassign [clear_of_straps $clock_cells_all [ord::microns_to_dbu 0.5]] under_straps moved longest
+utl::info FLW 608 "$moved clock cells moved off the met4 straps, by up to [ord::dbu_to_microns $longest] um, [llength $under_straps] of [llength $clock_cells_all] left under a strap."
 foreach inst $clock_insts { $inst setPlacementStatus FIRM }
+detailed_placement
 write_db $::env(FLOW_BUILD)/7_1_tree.odb
 
 # --------------------------------------------------------------------------

@@ -29,12 +29,12 @@ report_state $report.before.txt
 
 # The tree was balanced on placement estimates, and routing moves its
 # arrivals by up to 0.3 ns. Its cells are sized again on the extracted
-# wires, from the spine drivers down, and keep their nets. Every wire is
+# wires, from the trunk inverters down, and keep their nets. Every wire is
 # routed anew below, the clock nets too.
 set gate_pattern *dlclkp*
 set clock_levels [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(rx_clk|tx_clk|ring_clk)_(leaf|branch|tap|spine)_[0-9]+$} [$inst getName] -> clock level]} {
+    if {[regexp {^(rx_clk|tx_clk|ring_clk)_(leaf|branch|tap|trunk)_[0-9]+$} [$inst getName] -> clock level]} {
         dict lappend clock_levels ${clock}_$level $inst
     } elseif {[string match $gate_pattern [[$inst getMaster] getName]]} {
         foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
@@ -53,7 +53,7 @@ set delay_cells {
 }
 set gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 set balance_steps [list \
-    spine  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} 0.35 \
+    trunk  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4} 0.60 \
     tap    [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 $delay_cells] 0.35 \
     branch [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 $delay_cells] 0.35 \
     branch [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 $delay_cells] 0.35 \
@@ -94,9 +94,12 @@ repair_timing -hold -hold_margin $hold_margin
 global_connect
 apply_padding
 detailed_placement
+lassign [clear_of_straps $clock_insts [ord::microns_to_dbu 0.5]] under_straps moved longest
+utl::info FLW 803 "$moved clock cells moved off the met4 straps, by up to [ord::dbu_to_microns $longest] um, [llength $under_straps] left under a strap."
 foreach inst $clock_insts {
     if {![string match $gate_pattern [[$inst getMaster] getName]]} { $inst setPlacementStatus FIRM }
 }
+detailed_placement
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -121,19 +124,4 @@ detailed_placement
 
 route_guides $report.congestion
 
-# The router needs met5 in its range for the trunks, as in detail_route.tcl.
-set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-fix_routed_antennas $report
-utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
-
-# Extraction drops the router's patches, so the database is written first.
-mark_stage eco
-write_db $::env(FLOW_BUILD)/8_3_eco.odb
-
-# --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
-
-extract_corners eco_after
-report_state $report.after.txt
+finish_round eco $report $::env(FLOW_BUILD)/8_3_eco.odb

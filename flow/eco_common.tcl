@@ -9,14 +9,18 @@ set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 dict for {layer ohms} $cut_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 define_process_corner -ext_model_index 0 X
 
+proc read_corner_parasitics {name} {
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        read_spef -corner $corner $::env(FLOW_BUILD)/reports/$name.$corner.spef
+    }
+}
+
 proc extract_corners {name} {
     foreach {corner rules} [list ss_100C_1v60 $::rcx_rules.max.calibre ff_n40C_1v95 $::rcx_rules.min.calibre] {
         extract_parasitics -ext_model_file $rules
         write_spef $::env(FLOW_BUILD)/reports/$name.$corner.spef
     }
-    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-        read_spef -corner $corner $::env(FLOW_BUILD)/reports/$name.$corner.spef
-    }
+    read_corner_parasitics $name
 }
 
 source $::env(RPTR_ROOT)/flow/clock_tree.tcl
@@ -95,6 +99,64 @@ proc reroute {kind nets} {
     }
 }
 
+# Place and master of every cell, to find what a repair changed
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+# Unchanged cells are locked, so only new and resized cells move.
+proc legalize_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    apply_padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Wires of every net on a new or changed cell, returning how many
+proc clear_changed_wires {before} {
+    set touched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    return $touched
+}
+
+# Net and pin of each violation in an antenna report. The pin is empty
+# where the report names none before the violation.
+proc antenna_violations {report} {
+    set violations {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $net ne ""} { lappend violations [list $net $pin] }
+    }
+    close $file
+    return $violations
+}
+
 # Antenna misses on the routed wires get a diode beside each violating pin,
 # and their nets are routed again, at most three times. Diodes placed at global
 # route miss nets that the detailed router lengthened or that a repair
@@ -105,15 +167,10 @@ proc fix_routed_antennas {report} {
     for {set pass 1} {$pass <= 3} {incr pass} {
         check_antennas -report_file $report.antenna_$pass.txt
         set targets [dict create]
-        set net ""
-        set pin ""
-        set file [open $report.antenna_$pass.txt]
-        foreach line [split [read $file] "\n"] {
-            if {[regexp {^Net: (\S+)} $line -> net]} continue
-            if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
-            if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} { dict set targets "$net $pin" [list $net $pin] }
+        foreach violation [antenna_violations $report.antenna_$pass.txt] {
+            lassign $violation net pin
+            if {$pin ne ""} { dict set targets "$net $pin" [list $net $pin] }
         }
-        close $file
         utl::info FLW 830 "Pass $pass: [dict size $targets] violating pins on routed nets."
         if {[dict size $targets] == 0} return
 
@@ -162,4 +219,20 @@ proc fix_routed_antennas {report} {
         utl::info FLW 832 "Pass $pass: $count diodes added."
     }
     check_antennas -report_file $report.antenna.txt
+}
+
+# Detailed route and antenna repair, then the round's database and reports
+proc finish_round {round report output} {
+    # The router needs met5 in its range for the trunks, as in detail_route.tcl.
+    set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+    fix_routed_antennas $report
+    utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
+
+    # Extraction drops the router's patches, so the database is written first.
+    mark_stage $round
+    write_db $output
+
+    extract_corners ${round}_after
+    report_state $report.after.txt
 }

@@ -15,9 +15,7 @@ file mkdir $::env(FLOW_BUILD)/reports
 set report $::env(FLOW_BUILD)/reports/$round
 
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
-foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner $::env(FLOW_BUILD)/reports/$::env(SLEW_PARASITICS).$corner.spef
-}
+read_corner_parasitics $::env(SLEW_PARASITICS)
 report_state $report.before.txt
 
 # --------------------------------------------------------------------------
@@ -60,17 +58,12 @@ utl::info FLW 840 "[dict size $targets] signal nets over the slew or capacitance
 # split in the same way.
 check_antennas -report_file $report.antenna_before.txt
 set antenna_nets 0
-set net_name ""
-set file [open $report.antenna_before.txt]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
-    if {![string match *VIOLATED* $line] || $net_name eq ""} continue
-    set net [$block findNet $net_name]
+foreach violation [antenna_violations $report.antenna_before.txt] {
+    set net [$block findNet [lindex $violation 0]]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $targets [$net getName]]} continue
     dict set targets [$net getName] $net
     incr antenna_nets
 }
-close $file
 utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 
 # --------------------------------------------------------------------------
@@ -82,10 +75,7 @@ utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 # split by repair on estimated wires, and the routed antenna passes below
 # put back only the diodes that the new wires need. Every other net is
 # dont_touch meanwhile, so repair changes nothing else.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_states]
 
 set removed 0
 dict for {name net} $targets {
@@ -157,46 +147,10 @@ global_connect
 # Legalization and reroute of what changed
 # --------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-apply_padding
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
-}
+legalize_changed_cells $before
+set touched [clear_changed_wires $before]
 utl::info FLW 842 "$touched more routed nets cleared for rerouting."
 
 reroute signal {}
 
-set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-fix_routed_antennas $report
-utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
-
-mark_stage $round
-write_db $::env(FLOW_BUILD)/$::env(SLEW_OUTPUT)
-
-# --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
-
-extract_corners ${round}_after
-report_state $report.after.txt
+finish_round $round $report $::env(FLOW_BUILD)/$::env(SLEW_OUTPUT)

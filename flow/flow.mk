@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures
+.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -271,3 +271,17 @@ clock-pictures:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_DIR=$(FLOW_BUILD)/pictures \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -gui $(FLOW_DIR)/clock_picture.tcl
+
+# --------------------------------------------------------------------------
+# Clock latency by tree level
+# --------------------------------------------------------------------------
+
+# On the parasitics in LEVELS_SPEF (slow corner) when given, on the global
+# route with LEVELS_GLOBAL=1, and on placement estimates otherwise
+LEVELS_ODB    ?= $(FLOW_BUILD)/6_final.odb
+LEVELS_SPEF   ?=
+LEVELS_GLOBAL ?= 0
+
+clock-levels:
+	LEVELS_ODB=$(LEVELS_ODB) LEVELS_SPEF=$(LEVELS_SPEF) LEVELS_GLOBAL=$(LEVELS_GLOBAL) \
+	  $(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/clock_levels.tcl

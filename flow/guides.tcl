@@ -55,7 +55,7 @@ proc route_guides {report} {
 }
 
 # The global router still runs a trunk on met1 to met3 where its pins share
-# a row of gcells (up to 1 mm of met3 on one spine net), in spite of the
+# a row of gcells (up to 1 mm of met3 on one trunk net), in spite of the
 # clock range. Each such run of more than one gcell is moved to met5 if it
 # is horizontal and to met4 if it is vertical. The pin gcells keep their
 # guides and get met4 and met5 above them, so the via stacks still connect.

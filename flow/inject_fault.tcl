@@ -59,6 +59,26 @@ switch $::env(FAULT) {
             }
         }
     }
+    polarity {
+        # An inverter in front of the clock pin of one rx_clk register
+        foreach inst [$block getInsts] {
+            if {![string match *sdfxtp* [[$inst getMaster] getName]]} continue
+            set clock_pin [$inst findITerm CLK]
+            set net [$clock_pin getNet]
+            if {$net eq "NULL" || ![string match rx_clk_leaf_* [[[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getName]]} continue
+            $net setDoNotTouch 0
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1] planted_inverter]
+            set planted [odb::dbNet_create $block planted_inverter_net]
+            $planted setSigType CLOCK
+            $clock_pin disconnect
+            $clock_pin connect $planted
+            [$inverter findITerm A] connect $net
+            [$inverter findITerm Y] connect $planted
+            $inverter setLocation {*}[$inst getLocation]
+            $inverter setPlacementStatus PLACED
+            break
+        }
+    }
     default {
         error "Unknown fault $::env(FAULT)"
     }

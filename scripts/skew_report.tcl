@@ -54,6 +54,55 @@ puts "database $::env(SKEW_ODB)"
 puts "SRAM clock pin loads from the typical model at every corner"
 
 # --------------------------------------------------------------------------
+# Polarity
+# --------------------------------------------------------------------------
+
+# The root and the trunk level of rx_clk and tx_clk invert, so every clock
+# pin must sit behind an even number of inverters to see the port's edge.
+# Clock gates pass their clock on from CLK to GCLK.
+proc clock_parity {bterm} {
+    set parity [dict create]
+    set queue [list [list [$bterm getNet] 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net odd
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *diode* $master]} continue
+            if {[regexp {__(clk)?inv} $master]} {
+                set output [$inst findITerm Y]
+                set next [expr {1 - $odd}]
+            } elseif {[regexp {__(clk)?buf|__clkdlybuf} $master]} {
+                set output [$inst findITerm X]
+                set next $odd
+            } else {
+                dict set parity "[$inst getName]/[[$iterm getMTerm] getName]" $odd
+                if {![string match *dlclkp* $master]} continue
+                set output [$inst findITerm GCLK]
+                set next $odd
+            }
+            if {[$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $next] }
+        }
+    }
+    return $parity
+}
+
+set block [ord::get_db_block]
+foreach clock {rx_clk tx_clk ring_clk} {
+    set parity [clock_parity [$block findBTerm $clock]]
+    set odd [dict keys [dict filter $parity value 1]]
+    set item [format "%-8s polarity" $clock]
+    set detail "[dict size $parity] clock pins, [llength $odd] behind an odd number of inverters"
+    if {[llength $odd]} { append detail " ([lindex $odd 0])" }
+    judge [expr {[dict size $parity] > 0 && [llength $odd] == 0}] $item $detail
+}
+
+# --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------
 
@@ -113,7 +162,6 @@ set_propagated_clock [all_clocks]
 
 # Without a tree the port net drives the registers itself, and the latency
 # spread is only a measure of one overloaded net.
-set block [ord::get_db_block]
 set untreed [dict create]
 foreach clock $skew_clocks {
     set direct 0

@@ -76,15 +76,6 @@ needs   = ["build/flow/2_floorplan.odb", "build/flow/6_detail.odb"]
 says    = "FAIL  padding/placed"
 
 # ------------------------------------------------------------------------------
-# Coverage
-# ------------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "rptr_reset_sync"
-text   = ["assign rst_n = test_mode ? async_rst_n : second;"]
-reason = "test_mode is 1 only in scan shift; the functional bench holds it at 0, and shift is not simulated by the bench"
-
-# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -97,7 +88,7 @@ committed = "views/rptr_*.lib"
 built     = "build/flow/views_out/rptr_*.lib"
 
 # ------------------------------------------------------------------------------
-# Faults of the timing-model check and of the scan chain description
+# Faults of the timing-model check, the skew report and the scan chain description
 # ------------------------------------------------------------------------------
 
 [[fault]]
@@ -113,6 +104,13 @@ build   = "python3 scripts/model_check.py plant-budget --lib build/flow/views_ou
 command = "make model-check"
 needs   = ["build/flow/6_final.odb", "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", "build/flow/views_out/rptr_ss_100C_1v60.lib", "build/flow/views_out/rptr_ss_100C_1v60.spef", "build/flow/views_out/rptr_tt_025C_1v80.lib", "build/flow/views_out/rptr_tt_025C_1v80.spef", "build/flow/views_out/rptr_ff_n40C_1v95.lib", "build/flow/views_out/rptr_ff_n40C_1v95.spef"]
 says    = "FAIL  ss_100C_1v60  rx_lane0_word  rx_lane0_word[0] setup rise from rx_clk"
+
+[[fault]]
+name    = "skew_polarity"
+build   = "FAULT=polarity FAULT_SOURCE=build/flow/6_final.odb FAULT_ODB=build/flow/6_final.odb openroad -exit -no_init flow/inject_fault.tcl"
+command = "make skew-report"
+needs   = ["build/flow/6_final.odb"]
+says    = "FAIL  rx_clk   polarity"
 
 [[fault]]
 name    = "scan_chain_order"
