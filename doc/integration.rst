@@ -325,7 +325,9 @@ With test_mode at 1 the reset synchronizers are bypassed, so rx_rst_n, tx_rst_n 
 flops' asynchronous resets directly and must be held high while the chains shift. A chip test controller
 must hold scan_en and test_mode at 0 in functional mode. Clock gates pass their clocks while scan_en is 1.
 The SRAMs are in no chain, their chip selects are inactive while scan_en is 1, and the block has no memory
-self-test. Only shift was simulated, so no capture result and no fault coverage figure exist.
+self-test. Shift is simulated by the scan flush. Capture is simulated by the testbench for the resets
+and the first accesses after them (specification, section Modes and scan), but no ATPG pattern was run, so
+no fault coverage figure exists.
 
 Chip obligations
 ================

@@ -48,6 +48,8 @@ proc pin_slew {pin}        { get_property [get_pins $pin] slew_max }
 # --------------------------------------------------------------------------
 
 foreach clock {rx_clk tx_clk ring_clk} {
+    set spread [latency_spread $clock]
+
     # Tree walk from the root
     set queue [list [list [[$block findInst ${clock}_root] findITerm A] 0]]
     set levels [dict create]
@@ -81,7 +83,7 @@ foreach clock {rx_clk tx_clk ring_clk} {
             if {![$load_iterm isOutputSignal]} { lappend queue [list $load_iterm $out_odd] }
         }
     }
-    puts "\n$clock latency [latency_spread $clock]"
+    puts "\n$clock latency $spread"
     puts [format "%-7s %5s  %-15s  %-15s  %-13s  %s" level cells "input arrival" "stage delay" "input slew" "net cap pF"]
     foreach level {root trunk spine tap branch leaf sink} {
         if {![dict exists $levels $level]} continue

@@ -104,11 +104,13 @@ Open, with their figures in `signoff/pending`:
 - r12 reused r11's build up to the last repair round. r13, a single run from a fresh clone, reproduced its
   figures and reports, but the GDS and database of r12 were not kept, so the two were not compared byte
   for byte.
-- The scan flush simulation covers shift only (scan_en and test_mode at 1). Capture is not simulated, and
-  no ATPG or fault coverage figure exists.
-- Seven mutants survive the bench. Each was compared with the unmutated design on every bench run and on
-  random reset, CONFIG and clock-offset traffic, with every port compared at both clock edges, and none
-  changes a port for a legal input; one of them changes only the SRAM write strobe, which no port shows.
+- The scan flush simulation covers shift (scan_en and test_mode at 1). Capture (scan_en 0, test_mode 1) is
+  simulated by the bench's ringreset run for the resets and the first accesses after them, but no ATPG
+  pattern is simulated and no fault coverage figure exists.
+- Five mutants survive the bench (25 of 30 against 26). Each was compared with the unmutated design on
+  every bench run and on random reset, CONFIG and clock-offset traffic, with every port compared at both
+  clock edges, and none changes a port for a legal input; one of them changes only the SRAM write strobe,
+  which no port shows.
 - Metal density fill is not inserted, and the sign-off's DRC does not check density.
 - SRAM timing rests on the kit's typical-only Liberty with a 10% derate, so every SRAM path is an estimate.
 - The timing models are for functional mode only, and their outputs carry the latest clock-to-output.
@@ -137,8 +139,9 @@ description), then runs the whole sign-off with `--record` and the project's own
 the skew report on the sign-off's parasitics, the four-state reset check of the RTL and of the final
 netlist, the scan flush with the chain description, and the timing-model check. The flow's stages after
 detailed routing are three repair rounds on the routed database (`eco`, `eco-fix`, `eco-hold`) and two
-rounds that repair the nets still over their slew, capacitance or antenna limits (`eco-slew`, `eco-slew2`). It takes
-about three hours on 8 threads and runs outside CI.
+rounds that repair the nets still over their slew, capacitance or antenna limits (`eco-slew`, `eco-slew2`). Its run
+time depends on the machine (about 2 h 10 min on 8 threads of a 15-core machine for run r13, and
+several hours elsewhere), so it runs outside CI.
 
 ## Layout of the repository
 
