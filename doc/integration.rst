@@ -14,8 +14,10 @@ that they serve, so the PHYs connect by abutment without long routes. The north 
 ring, scan, test mode and the three resets. The south edge has no pins. The block is not signed off, and the
 README lists its open items.
 
-Every figure in these notes names the run that produced it. The figures of run r12 come from the routed
-database of that run, through ``make views`` and ``make model-check``, unless another source is named.
+Every figure in these notes names the run that produced it. The figures of runs r12 and r15 come from the
+routed database of that run, through ``make views`` and ``make model-check``, unless another source is
+named. Pins, pin shapes, reserved tracks, supply straps and scan chains are the same in both runs, and
+r15 is the build of release 1.1.
 
 Hand-off views
 ==============
@@ -154,7 +156,7 @@ cells, as the specification derives in section Power grid, where the met5 straps
 16.4 mV at the middle of the block at 104 mW. The chip's grid must hold its own drop from the bumps to the
 block's supply pins to the other 27 mV.
 
-The sign-off measured 11.92 mV (0.662%) at 84.3 mW on the sign-off workload (run r12, sign-off ir and
+The sign-off measured 12.0 mV (0.666%) at 83.8 mW on the sign-off workload (run r15, sign-off ir and
 power), with each net fed at its supply pins, the 30 VDD and 32 VSS strap ends.
 
 Clocks
@@ -165,28 +167,30 @@ both at 80 MHz and asynchronous to each other. The reframing buffer absorbs up t
 them. ring_clk runs at 10 MHz and is asynchronous to both. In scan shift all three clocks run at 20 MHz.
 
 The insertion delay of each clock from its port to the clock pins of the block's registers is listed below
-in ns (run r12). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
+in ns (run r15). The Min and Max columns are the model's minimum and maximum clock tree paths at the rising
 edge. flow/views.tcl writes this table as rptr_clocks.rst.
 
 ==========  =============  =======  =======  =======
 Clock       Corner             Min     Mean      Max
 ==========  =============  =======  =======  =======
-rx_clk      ss_100C_1v60     2.715    3.075    3.408
-tx_clk      ss_100C_1v60     2.147    2.362    2.565
-ring_clk    ss_100C_1v60     0.877    0.993    1.078
-rx_clk      tt_025C_1v80     1.492    1.693    1.887
-tx_clk      tt_025C_1v80     1.172    1.316    1.438
-ring_clk    tt_025C_1v80     0.469    0.547    0.595
-rx_clk      ff_n40C_1v95     0.973    1.116    1.251
-tx_clk      ff_n40C_1v95     0.775    0.878    0.966
-ring_clk    ff_n40C_1v95     0.309    0.366    0.405
+rx_clk      ss_100C_1v60     2.059    2.371    2.752
+tx_clk      ss_100C_1v60     1.501    1.723    1.921
+ring_clk    ss_100C_1v60     0.886    1.004    1.121
+rx_clk      tt_025C_1v80     1.146    1.313    1.510
+tx_clk      tt_025C_1v80     0.831    0.969    1.082
+ring_clk    tt_025C_1v80     0.474    0.552    0.598
+rx_clk      ff_n40C_1v95     0.774    0.882    1.000
+tx_clk      ff_n40C_1v95     0.559    0.658    0.739
+ring_clk    ff_n40C_1v95     0.313    0.370    0.408
 ==========  =============  =======  =======  =======
 
 The port budgets of the block count from the mean arrival, so the chip balances the PHY registers that
-exchange data with the block to the Mean column of each corner. The spread within the block, 0.701 ns for
-rx_clk at ss (run r12, skew report), misses the 0.6 ns skew target and stands among the open items. tx_clk
-spreads 0.426 ns at ss, and both clocks stay within 0.6 ns at tt and ff. The spread is already inside the
-setup and hold figures of the models, so the chip needs no further margin for it.
+exchange data with the block to the Mean column of each corner. The spread within the block, 0.717 ns for
+rx_clk at ss (run r15, skew report), misses the 0.6 ns skew target and stands among the open items. tx_clk
+spreads 0.443 ns at ss, and both clocks stay within 0.6 ns at tt and ff. The root of rx_clk and tx_clk is a
+clkinv_16, so each of these clock pins loads the chip's clock driver with 0.038 pF (0.041 pF rising). The
+spread is already inside the setup and hold figures of the models, so the chip needs no further margin for
+it.
 
 Timing model
 ============
@@ -213,7 +217,7 @@ arrival at its corner, so a chip hold check at a block output reads a late figur
 holds every output to an earliest arrival at or after the mean clock arrival (the 0 ns minimum output delay
 of the port budgets), which the chip can use for hold instead.
 
-The worst figure of each port group is listed below in ns (run r12). Setup and hold count from the clock
+The worst figure of each port group is listed below in ns (run r15). Setup and hold count from the clock
 edge at the block's clock port, so a negative setup lets data arrive after that edge. Clock-to-output is
 taken with no load beyond the block's own port net. ``make model-check`` writes this table with
 scripts/model_check.py.
@@ -221,44 +225,44 @@ scripts/model_check.py.
 ================  =========  ===============  =============  =============  =============
 Port              Clock      Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ================  =========  ===============  =============  =============  =============
-ring_in_data      ring_clk   hold                    -0.396         -0.133         -0.090
-ring_in_data      ring_clk   setup                    1.061          0.417          0.233
-ring_in_frame     ring_clk   hold                    -0.484         -0.182         -0.119
-ring_in_frame     ring_clk   setup                    1.655          0.754          0.471
-ring_out_data     ring_clk   clock to output          2.092          1.110          0.730
-ring_out_frame    ring_clk   clock to output          2.026          1.080          0.711
-ring_rst_n        ring_clk   setup                   -1.204         -0.662         -0.436
-scan_in           ring_clk   hold                    -0.637         -0.250         -0.165
-scan_in           ring_clk   setup                    1.188          0.500          0.282
-scan_out          ring_clk   clock to output          2.319          1.189          0.762
-bcu_data          rx_clk     clock to output          6.709          3.575          2.251
-bcu_turn          rx_clk     clock to output          4.432          2.424          1.594
-bcu_valid         rx_clk     clock to output          6.574          3.527          2.232
-rx_lane0_word     rx_clk     hold                     1.754          1.044          0.680
-rx_lane0_word     rx_clk     setup                   -1.238         -0.823         -0.561
-rx_lane1_word     rx_clk     hold                     1.836          1.093          0.716
-rx_lane1_word     rx_clk     setup                   -1.223         -0.818         -0.561
-rx_rst_n          rx_clk     setup                   -2.852         -1.537         -1.007
-scan_in           rx_clk     hold                     2.350          1.316          0.889
-scan_in           rx_clk     setup                   -0.113         -0.146         -0.192
-scan_out          rx_clk     clock to output          6.183          3.322          2.129
-bcd_data          tx_clk     hold                     1.121          0.646          0.440
-bcd_data          tx_clk     setup                   -0.446         -0.304         -0.277
-bcd_turn          tx_clk     clock to output          5.107          2.719          1.734
-bcd_valid         tx_clk     hold                     0.142          0.163          0.142
-bcd_valid         tx_clk     setup                    0.323          0.088         -0.002
-scan_in           tx_clk     hold                     1.698          0.982          0.664
-scan_in           tx_clk     setup                   -0.088         -0.216         -0.185
-scan_out          tx_clk     clock to output          3.827          2.090          1.363
-tx_lane0_word     tx_clk     clock to output          3.817          2.078          1.363
-tx_lane1_word     tx_clk     clock to output          3.811          2.075          1.361
-tx_rst_n          tx_clk     setup                   -2.403         -1.325         -0.870
+ring_in_data      ring_clk   hold                    -0.389         -0.130         -0.087
+ring_in_data      ring_clk   setup                    1.060          0.418          0.233
+ring_in_frame     ring_clk   hold                    -0.479         -0.180         -0.117
+ring_in_frame     ring_clk   setup                    1.647          0.751          0.469
+ring_out_data     ring_clk   clock to output          2.095          1.115          0.731
+ring_out_frame    ring_clk   clock to output          2.035          1.083          0.714
+ring_rst_n        ring_clk   setup                   -1.217         -0.669         -0.441
+scan_in           ring_clk   hold                    -0.643         -0.253         -0.165
+scan_in           ring_clk   setup                    1.195          0.502          0.282
+scan_out          ring_clk   clock to output          2.325          1.191          0.765
+bcu_data          rx_clk     clock to output          6.025          3.191          2.021
+bcu_turn          rx_clk     clock to output          3.751          2.052          1.364
+bcu_valid         rx_clk     clock to output          5.815          3.098          1.969
+rx_lane0_word     rx_clk     hold                     0.983          0.631          0.426
+rx_lane0_word     rx_clk     setup                   -0.475         -0.412         -0.307
+rx_lane1_word     rx_clk     hold                     1.076          0.687          0.466
+rx_lane1_word     rx_clk     setup                   -0.447         -0.402         -0.305
+rx_rst_n          rx_clk     setup                   -2.115         -1.144         -0.763
+scan_in           rx_clk     hold                     1.675          0.954          0.663
+scan_in           rx_clk     setup                    0.428          0.137         -0.017
+scan_out          rx_clk     clock to output          5.535          2.962          1.897
+bcd_data          tx_clk     hold                     0.375          0.243          0.181
+bcd_data          tx_clk     setup                    0.536          0.247          0.059
+bcd_turn          tx_clk     clock to output          4.216          2.244          1.435
+bcd_valid         tx_clk     hold                    -0.201         -0.010          0.046
+bcd_valid         tx_clk     setup                    0.873          0.357          0.145
+scan_in           tx_clk     hold                     1.157          0.689          0.485
+scan_in           tx_clk     setup                    0.660          0.198          0.075
+scan_out          tx_clk     clock to output          3.269          1.778          1.167
+tx_lane0_word     tx_clk     clock to output          3.217          1.756          1.162
+tx_lane1_word     tx_clk     clock to output          3.213          1.753          1.160
+tx_rst_n          tx_clk     setup                   -1.650         -0.907         -0.608
 ================  =========  ===============  =============  =============  =============
 
 ``make model-check`` times every port of the routed database at each corner with that corner's parasitics,
 against one clock at a time with no derate, uncertainty, port delay or load, and compares setup, hold,
 clock-to-output, clock insertion and pin capacitance with the model. A figure passes within 2 ps, and a
-missing file, an arc that the check cannot read or a port without an arc fails it. In run r12 all 881
+missing file, an arc that the check cannot read or a port without an arc fails it. In run r15 all 881
 figures of each corner passed. In run r05 the slow model checked as the fast one failed 816 figures, and
 one input's setup moved by 1 ns failed that figure alone (``make model-check-fault``).
 
@@ -362,9 +366,8 @@ Figure                                              Value                      R
 RFM read data to its capture flops, setup at ss     +4.21 ns (lane 0),         r05
                                                     +2.98 ns (lane 1)
 RFM read-address pins, setup at ss                  +8.92 ns and +9.42 ns      r05
-Block power on the sign-off workload at tt          84.3 mW, 42.6 mW of it     r12
-                                                    SRAM
-Static IR drop inside the block, as measured        11.92 mV (0.662%)          r12
+Block power on the sign-off workload at tt          83.8 mW                    r15
+Static IR drop inside the block, as measured        12.0 mV (0.666%)           r15
 ==================================================  =========================  ======
 
 Every setup and hold slack on an SRAM path at ss and ff shares this caveat. No port path of the timing

@@ -800,7 +800,8 @@ Routing against the estimate                0.04        global route after sizin
 Total                                       0.59
 ==========================================  ==========  ==================================================
 
-This leaves 0.01 ns against the limit of 0.6 ns, so the extracted wires decide. tx_clk spans fewer taps and
+This leaves 0.01 ns against the limit of 0.6 ns, so the extracted wires decide. On the sign-off's
+parasitics of run r15 rx_clk came to 0.717 ns, which stays open. tx_clk spans fewer taps and
 came to 0.38 ns on the same trial.
 
 The tree is judged at the clock-tree stage on the estimate and again at global route, where the clock

@@ -18,10 +18,12 @@ r06    879d641     4         detailed route (stopped)     as r05    as r05    as
 r07    b100a2f     4         detailed route (stopped)     -2.887    -9.838    +0.041    0         0       n/a
 r08    e193c63     4         repair rounds, sign-off      +1.831    0.000     +0.078    0         0       1,518,495
 r09    b3d8ca4     4         global route (stopped)       n/a       n/a       n/a       33        n/a     n/a
-r10    4ac5b31     4         first repair round (stopped) n/a       n/a       n/a       0         n/a     n/a
+r10    4ac5b31     4         first repair round, stopped  n/a       n/a       n/a       0         n/a     n/a
 r11    884df4d     4         slew round, sign-off         +2.256    0.000     +0.091    0         0       1,516,249
 r12    dc5e59c     4         two slew rounds, sign-off    +2.273    0.000     +0.090    0         0       1,516,546
 r13    dc5e59c     4         clean clone, sign-off        +2.273    0.000     +0.090    0         0       1,516,546
+r14    1fea68e     4         tree trials, global route    n/a       n/a       n/a       0         n/a     n/a
+r15    1fea68e     4         clean clone, sign-off        +2.242    0.000     +0.099    0         0       1,516,220
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -42,6 +44,11 @@ first floorplan for r02. The records are:
 - r12_release_build.rst: r11 continued with two slew rounds, the release build, its sign-off and own
   reports (rules report in r12_rules_report.txt).
 - r13_clean_clone.rst: make signoff on a fresh clone of commit 46d0d37, which reproduced r12's figures.
+- r14_clock_tree_trials.rst: trials of the release 1.1 clock tree on one placement, at the tree stage and
+  at global route, one of them through the first repair round, and the check of the repair rounds' shared
+  code.
+- r15_release_build.rst: make signoff on a fresh clone of commit 1fea68e, the build of release 1.1, with
+  its release run and rules report (r15_rules_report.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
