@@ -101,6 +101,11 @@ reduced to 1,800 pixels wide with 256 colours. The clock trees at ss on the sign
 runs/images/r15_rx_clk_tree.png, r15_tx_clk_tree.png and r15_ring_clk_tree.png, written by ``make
 clock-pictures``.
 
+The strap clearance moved 226 clock cells at the tree stage, by up to 114.5 um (FLW-0608), and 51 more in
+the first repair round, by up to 109.9 um (FLW-0803). The longest moves are far above the 20 um that the
+design review estimated (finding K19), because the move skips sites held by other clock cells and well
+taps as well as straps.
+
 Not run
 =======
 
