@@ -144,9 +144,9 @@ foreach net [$block getNets] {
 apply_padding
 detailed_placement
 
-# Clock cells of every level stand clear of the met4 straps, so that their
-# nets can leave the pins straight up to met4. The other cells are then
-# legalized around them.
+# Clock cells of every level stand clear of the met4 straps, so that free
+# met4 tracks lie above them. The other cells are then legalized around
+# them.
 set clock_cells_all [lsort -unique [concat $trunk_insts {*}[dict values $clock_levels]]]
 lassign [clear_of_straps $clock_cells_all [ord::microns_to_dbu 0.5]] under_straps moved longest
 utl::info FLW 608 "$moved clock cells moved off the met4 straps, by up to [ord::dbu_to_microns $longest] um, [llength $under_straps] of [llength $clock_cells_all] left under a strap."

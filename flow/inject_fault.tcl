@@ -65,7 +65,7 @@ switch $::env(FAULT) {
             if {![string match *sdfxtp* [[$inst getMaster] getName]]} continue
             set clock_pin [$inst findITerm CLK]
             set net [$clock_pin getNet]
-            if {$net eq "NULL" || ![string match rx_clk_leaf_* [[[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getName]]} continue
+            if {$net eq "NULL" || ![string match rx_clk_leaf_*_net [$net getName]]} continue
             $net setDoNotTouch 0
             set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_1] planted_inverter]
             set planted [odb::dbNet_create $block planted_inverter_net]

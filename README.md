@@ -17,7 +17,9 @@ runs/images/r15_rx_clk_tree.png, r15_tx_clk_tree.png and r15_ring_clk_tree.png.
 
 Release 1.1 is commit 3acf4d7: the design, flow and tests of commit 1fea68e, built by run r15 (`make
 signoff FLOW_CORES=8` on a fresh clone of 1fea68e with an empty build folder, runs/r15_release_build.rst),
-and the hand-off views that r15 wrote. Later commits change only documents and run records. It changes from release 1.0
+and the hand-off views that r15 wrote. Later commits change only documents, run records, one comment in
+flow/cts.tcl and the way flow/inject_fault.tcl finds the register for the polarity fault (it plants the
+inverter at the same pin as before). It changes from release 1.0
 the clock trees (an inverter trunk at the middle of the taps in place of the spine drivers, every clock
 cell clear of the met4 straps, a polarity check in the skew report), the repair rounds' shared code, and
 the testbench (a capture phase and the CONFIG write bounds of the interface on every write). The RTL is
