@@ -236,6 +236,8 @@ bcd_valid at 1 while bcd_turn is 0                  ignored
 Back-channel byte accepted while rx is in reset     discarded with the buffer
 Reset of rx or tx while a CONFIG load is in         the load is repeated after the reset
 progress
+CONFIG written while rx_clk is stopped in an rx     answered and loaded in tx as while rx_clk runs,
+reset                                               and loaded in rx after it leaves reset
 ==================================================  ===================================================
 
 The design meets the response times listed below.
@@ -253,10 +255,44 @@ Ring reset ending to its reset values in use in     2 microseconds
 rx and tx
 rx_rst_n rising to back-channel bytes being kept    12 tx_clk cycles; a byte accepted earlier may be
                                                     discarded
+First rising edge of rx_clk out of a reset of at    more than 2 ring_clk and 6 rx_clk cycles, at most
+least 3 ring_clk cycles to the current CORRECT_EN   3 ring_clk and 7 rx_clk cycles
+in use in rx
 ==================================================  ===================================================
 
 An abandoned frame is followed by IDLE words only, with no WINDOW or FRAME_START word, and IDLE words are on
 the line within the abandon bound above, including the words that were still in the pipeline. The free space
 that decides whether bcd_turn opens is judged at edge T + 3. A reset of rx during a sent window does not
 shorten bcd_turn, which runs its 16 cycles.
+
+rx_clk may stop only while rx_rst_n is low. It may stop at either level at any time after rx_rst_n falls and
+stay stopped for any time. It must run again before rx_rst_n rises, with at least one rising edge before that
+rise and no high or low phase shorter than half its period. rx_rst_n holds rx in reset without any edge of
+rx_clk, so the ports show the outcome of an rx reset as they do while the clock runs. What they show while
+rx_clk is stopped is listed below.
+
+==================================  ==========================================================================
+Port or register                    While rx_clk is stopped
+==================================  ==========================================================================
+bcu_turn, bcu_valid, bcu_data       0
+tx_lane0_word, tx_lane1_word        IDLE words, from the abandon bound above on
+bcd_turn                            0, once a turn already open has run its 16 cycles
+ring_out_frame, ring_out_data       every frame forwarded and executed with its usual timing
+STATUS                              RX_RESET 1, and LOCK0, LOCK1, ALIGNED and TX_FRAMING 0
+rx counters, DECODE_LATENCY         0
+CONFIG write                        answered as given in `CONFIG write timing`_ and read back at once. tx
+                                    loads its field within the bounds given there, and rx loads nothing.
+==================================  ==========================================================================
+
+STATUS and the counters reach these values within the bounds given in `Register map`_. The loads to rx and tx
+do not wait for each other.
+
+When rx_clk runs again, rx leaves reset as given above, counted from the rise of rx_rst_n. After a reset in
+which rx_rst_n was low for at least 3 ring_clk cycles, such as one with rx_clk stopped for that long, rx loads
+the value that CONFIG holds when the ring node sends the reload. Every write executed before rx left reset is
+therefore included, also one made while rx_clk was stopped, and a later write is loaded as given in `CONFIG
+write timing`_. The time until the loaded CORRECT_EN is in use is listed with the response times above. At the
+func periods it is at most 387.5 ns from the first edge out of reset, less than the 32 words that an aligner
+must see before it can lock, so every group received after the reset takes the loaded value. rx then relocks,
+restarts the reframing buffer and counts from 0, as after any rx reset.
 

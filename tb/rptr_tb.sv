@@ -62,6 +62,17 @@ module rptr_tb;
   localparam int  LOAD_EARLIEST  = 3;
   localparam int  LOAD_LATEST    = 4;
 
+  // CORRECT_EN reload after the first rx_clk edge out of a reset that held
+  // rx_rst_n low for RELOAD_RESET_RING ring_clk cycles or more
+  localparam int  RELOAD_RESET_RING = 3;
+  localparam int  RELOAD_RING       = 2;
+  localparam int  RELOAD_EARLIEST   = 6;
+  localparam int  RELOAD_LATEST     = 7;
+
+  // STATUS and counters follow rx and tx within these ring_clk cycles, one
+  // more after a reset of that domain
+  localparam int  STATUS_FOLLOW  = 6;
+
   // Where a setting is taken, against port edges A and T
   localparam int  DECODER_ENTRY  = 10;
   localparam int  WINDOW_CHOICE  = 6;
@@ -188,6 +199,10 @@ module rptr_tb;
   // reset, 2 through the synchronizer and none in capture
   bit          capture              = 1'b0;
   int          reset_edges          = 2;
+
+  // Set while rx_clk is held low in an rx reset
+  bit          rx_clock_held        = 1'b0;
+  bit          rx_clock_phase       = 1'b0;
 
   function automatic void fail(string text);
     error_count++;
@@ -989,6 +1004,7 @@ module rptr_tb;
     rx_edge = rx_edge + 1;
     if (rx_edge == 1) rx_first_edge = $realtime;
     if (rx_rst_n) rx_release_edges = rx_release_edges + 1;
+    if (rx_release_edges == reset_edges + 1) correct_reload();
     if (run_started && rx_edge > 2) bcu_monitor();
     upstream_phy();
   end
@@ -1410,6 +1426,18 @@ module rptr_tb;
     bcd_data  = bcd_data_next;
   end
 
+  // Ports while rx_clk is stopped
+  realtime stop_checked_from = 0;
+
+  always @(posedge tx_clk) begin
+    if (rx_clock_held && $realtime >= stop_checked_from) begin
+      if (bcu_turn !== 1'b0 || bcu_valid !== 1'b0 || bcu_data !== 8'h00)
+        fail("bcu outputs not 0 while rx_clk is stopped");
+      if (tx_lane0_word !== IDLE_WORD || tx_lane1_word !== IDLE_WORD || bcd_turn !== 1'b0)
+        fail($sformatf("words %010h %010h and bcd_turn %b while rx_clk is stopped", tx_lane0_word, tx_lane1_word, bcd_turn));
+    end
+  end
+
   // ===========================================================================
   // Register ring: reference node and driver
   // ===========================================================================
@@ -1467,7 +1495,8 @@ module rptr_tb;
       fill_record(request + LOAD_EARLIEST * tx_period, request + LOAD_LATEST * tx_period, config_value[9:8], value[9:8]);
     end
     config_value = value & CONFIG_MASK;
-    correct_record(request + LOAD_EARLIEST * rx_period, request + LOAD_LATEST * rx_period, config_value[0]);
+    if (!rx_held_in_reset())
+      correct_record(request + LOAD_EARLIEST * rx_period, request + LOAD_LATEST * rx_period, config_value[0]);
   endfunction
 
   function automatic void ring_monitor();
@@ -1544,7 +1573,29 @@ module rptr_tb;
   // Resets seen by the bench
   // ===========================================================================
 
+  realtime rx_fall_time = 0;
+  realtime rx_rise_time = 0;
+  realtime rx_out_time  = 0;
+
+  // From rx_rst_n falling to the edge at which rx leaves reset
+  function automatic bit rx_held_in_reset();
+    return !rx_rst_n || rx_release_edges <= reset_edges;
+  endfunction
+
+  // Called at the first rx_clk edge out of reset: rx loads the value that CONFIG
+  // holds then, writes made while it was in reset included
+  function automatic void correct_reload();
+    realtime earliest;
+    realtime latest;
+    rx_out_time = $realtime;
+    earliest = $realtime + RELOAD_RING * ring_period + RELOAD_EARLIEST * rx_period;
+    latest   = $realtime + (RELOAD_RING + 1) * ring_period + RELOAD_LATEST * rx_period;
+    if (rx_rise_time - rx_fall_time >= RELOAD_RESET_RING * ring_period) correct_record(earliest, latest, config_value[0]);
+    else correct_record($realtime, $realtime + LOAD_NS, config_value[0]);
+  endfunction
+
   always @(negedge rx_rst_n) begin
+    rx_fall_time     = $realtime;
     rx_release_edges = 0;
     fill_armed  = 1'b0;
     fill_steady = 0;
@@ -1557,6 +1608,7 @@ module rptr_tb;
 
   // In capture the first edge after the release samples line words
   always @(posedge rx_rst_n) begin
+    rx_rise_time     = $realtime;
     back_pause_until = $realtime + ABANDON_CYCLES * tx_period;
     if (capture) begin
       rx_lane0_word = rx_port_line[0];
@@ -1672,6 +1724,14 @@ module rptr_tb;
     logic [31:0] data;
     logic [7:0]  status;
     ring_transfer(8'h00, {1'b1, address}, value, 8'h00, 7, data, status);
+  endtask
+
+  task automatic write_config_answered(input logic [31:0] value, input string label);
+    logic [31:0] data;
+    logic [7:0]  status;
+    ring_transfer(8'h00, {1'b1, REG_CONFIG}, value, 8'h00, 7, data, status);
+    if (data !== value || status !== 8'h01)
+      fail($sformatf("%s: CONFIG write of %08h answered with DATA %08h and STATUS %02h", label, value, data, status));
   endtask
 
   task automatic expect_register(input logic [6:0] address, input logic [31:0] expected, input string label);
@@ -1936,12 +1996,54 @@ module rptr_tb;
   localparam int AT_SENT_WORD   = 1;
   localparam int AT_SENT_WINDOW = 2;
 
+  function automatic int fill_words(logic [1:0] select);
+    case (select)
+      2'd0:    return 80;
+      2'd1:    return 96;
+      2'd2:    return 128;
+      default: return 160;
+    endcase
+  endfunction
+
+  function automatic void arm_rx_reset();
+    mark_droppable(tx_last_delivered + 1, frames_generated + 1);
+    abandon_armed    = 1'b1;
+    abandon_before   = $realtime;
+    abandon_deadline = $realtime + ABANDON_CYCLES * tx_period;
+    back_space_from  = $realtime + 4 * PERIOD_WORDS * rx_period;
+  endfunction
+
+  // Lock within two frames of valid input from the first edge out of reset
+  function automatic int arm_rx_relock(string label, realtime held, int release_edge);
+    int first_valid;
+    int last_droppable;
+    first_valid = 0;
+    while (word0_edge(first_valid) < release_edge + reset_edges + 1) first_valid++;
+    last_droppable = first_valid;
+    while (word0_edge(last_droppable + 1) <= release_edge + reset_edges + 1 + 2 * PERIOD_WORDS + 1) last_droppable++;
+    mark_droppable(tx_last_delivered + 1, last_droppable - 1);
+    first_armed = 1'b1;
+    first_from  = abandon_deadline;
+    first_low   = first_valid;
+    first_high  = last_droppable;
+    first_label = label;
+    $display("%s: rx reset from %0.1f ns to %0.1f ns, first frame expected %0d to %0d", label, held, $realtime,
+             first_valid, last_droppable);
+    return last_droppable;
+  endfunction
+
+  // The first frame after the reset starts at the fill target in use
+  task automatic expect_rx_relock(input string label, input int last_droppable);
+    wait_delivered(last_droppable + 1);
+    if (first_frame >= 0)
+      expect_latency(first_frame, base_latency + fill_words(config_value[9:8]) - 96, {label, ", first frame after the rx reset"});
+    expect_register(REG_STATUS, STATUS_RUNNING, {label, ", STATUS after relock"});
+  endtask
+
   task automatic rx_reset_in_traffic(input string label, input int hold_cycles, input bit read_during, input int anchor,
                                      input int position, input int write_mode, input logic [31:0] write_value);
     int   release_edge;
     int   last_droppable;
-    int   first_valid;
-    logic [31:0] value;
     realtime held;
 
     go_clean();
@@ -1959,11 +2061,7 @@ module rptr_tb;
       rx_rst_n = 1'b0;
     end
     held = $realtime;
-    mark_droppable(tx_last_delivered + 1, frames_generated + 1);
-    abandon_armed    = 1'b1;
-    abandon_before   = $realtime;
-    abandon_deadline = $realtime + ABANDON_CYCLES * tx_period;
-    back_space_from    = $realtime + 4 * PERIOD_WORDS * rx_period;
+    arm_rx_reset();
 
     // bytes offered now are accepted while rx is in reset and must be discarded
     back_enqueue(8);
@@ -1978,23 +2076,70 @@ module rptr_tb;
     #(0.5 * rx_period);
     rx_rst_n = 1'b1;
     release_edge = rx_edge;
+    last_droppable = arm_rx_relock(label, held, release_edge);
+    expect_rx_relock(label, last_droppable);
+  endtask
 
-    // lock within two frames of valid input from the first edge out of reset
-    first_valid = 0;
-    while (word0_edge(first_valid) < release_edge + reset_edges + 1) first_valid++;
-    last_droppable = first_valid;
-    while (word0_edge(last_droppable + 1) <= release_edge + reset_edges + 1 + 2 * PERIOD_WORDS + 1) last_droppable++;
-    mark_droppable(tx_last_delivered + 1, last_droppable - 1);
-    first_armed = 1'b1;
-    first_from  = abandon_deadline;
-    first_low   = first_valid;
-    first_high  = last_droppable;
-    first_label = label;
-    $display("%s: rx reset for %0d cycles from %0.1f ns, first frame expected %0d to %0d", label, hold_cycles, held,
-             first_valid, last_droppable);
-    wait_delivered(last_droppable + 1);
-    if (first_frame >= 0) expect_latency(first_frame, base_latency, {label, ", first frame after the rx reset"});
-    expect_register(REG_STATUS, STATUS_RUNNING, {label, ", STATUS after relock"});
+  // rx_clk is held low from the first rising edge after rx_rst_n falls, as a clock
+  // recovery unit that loses lock squelches its output, so only the asynchronous
+  // reset acts on rx
+  task automatic rx_reset_with_clock_stopped(input string label, input int position, input logic [31:0] first_value,
+                                             input logic [31:0] second_value);
+    int          release_edge;
+    int          last_droppable;
+    logic [31:0] value;
+    realtime     held;
+
+    go_clean();
+    back_enqueue(6);
+    wait_lane0_position(position);
+    #(0.4 * rx_period);
+    stop_checked_from = $realtime + ABANDON_CYCLES * tx_period + STATUS_FOLLOW * ring_period;
+    rx_rst_n      = 1'b0;
+    rx_clock_held = 1'b1;
+    held = $realtime;
+    arm_rx_reset();
+    back_enqueue(8);
+
+    // accesses while rx_clk is stopped
+    #(stop_checked_from - $realtime);
+    expect_register(REG_STATUS, 32'h0000_0010, {label, ", STATUS"});
+    write_config_answered(first_value, label);
+    check_counters(label);
+    write_config_answered(second_value, label);
+    expect_register(REG_CONFIG, second_value & CONFIG_MASK, {label, ", CONFIG"});
+    expect_register(REG_STATUS, 32'h0000_0010, {label, ", STATUS at the end of the stop"});
+
+    // The clock restarts in the ring_clk cycle before byte 0 of this read is
+    // sampled, and rx_rst_n rises after its first rising edge
+    @(posedge ring_clk);
+    fork
+      begin
+        read_register(REG_STATUS, value);
+        if (value !== 32'h0000_0010 && value !== 32'h0000_0000)
+          fail($sformatf("%s: STATUS reads %08h at the first access after the restart", label, value));
+      end
+      begin
+        @(posedge ring_clk);
+        #(0.5 * ring_period);
+        rx_clock_held = 1'b0;
+        @(posedge rx_clk);
+        #(0.5 * rx_period);
+        rx_rst_n = 1'b1;
+        release_edge = rx_edge;
+      end
+    join
+    last_droppable = arm_rx_relock(label, held, release_edge);
+
+    // The latest frame that can be the first sent carries parity errors, which
+    // only the loaded CORRECT_EN decodes as expected
+    if (frames_generated > last_droppable) fail("bench plan: the frame for the parity errors is already built");
+    frame_plan[last_droppable] = PLAN_PARITY;
+
+    // The lanes cannot lock before the next FRAME_START
+    while ($realtime < rx_out_time + (STATUS_FOLLOW + 1) * ring_period) @(posedge ring_clk);
+    expect_register(REG_STATUS, 32'h0000_0000, {label, ", STATUS out of reset"});
+    expect_rx_relock(label, last_droppable);
   endtask
 
   task automatic tx_reset_in_traffic(input string label, input int hold_cycles, input bit read_during, input int fill,
@@ -2433,7 +2578,18 @@ module rptr_tb;
     error_mode = ERRORS_LIGHT;
     back_enqueue(12);
     wait_frames(2);
+    settle_and_check("after rx reset in a sent window");
+
+    // rx_clk stopped in a reset, CORRECT_EN from 1 to 0 and FILL_SEL from 1 to 3 and 2
+    write_register(REG_CONFIG, CONFIG_RESET);
+    error_mode = ERRORS_LIGHT;
+    wait_frames(2);
+    rx_reset_with_clock_stopped("rx reset with rx_clk stopped", 40, 32'h0000_0301, 32'h0000_0200);
+    error_mode = ERRORS_LIGHT;
+    back_enqueue(12);
+    wait_frames(2);
     settle_and_check("end of rx reset");
+    expect_register(REG_CONFIG, 32'h0000_0200, "CONFIG written with rx_clk stopped");
   endtask
 
   task automatic run_tx_reset();
@@ -2690,7 +2846,13 @@ module rptr_tb;
     ring_rst_n = 1'b0;
     run_started = 1'b1;
     fork
-      forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+      // Each rising edge that a held rx_clk skips moves the bench's edge times on by one period
+      forever begin
+        #(rx_period / 2.0);
+        rx_clock_phase = !rx_clock_phase;
+        if (!rx_clock_held || !rx_clock_phase) rx_clk = rx_clock_phase;
+        else rx_first_edge += rx_period;
+      end
       begin
         #(0.37 * tx_period);
         forever #(tx_period / 2.0) tx_clk = ~tx_clk;
