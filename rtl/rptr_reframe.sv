@@ -395,9 +395,12 @@ module rptr_reframe #(
   // ---------------------------------------------------------------------------
 
   // A read made while the pointer is held returns no word, so a frame cut by a
-  // restart never carries a stale word. The status is taken only once the
-  // synchronized pointer shows the whole group written, which the framer's read
-  // margin ensures by the group's parity words.
+  // restart never carries a stale word. The word read in the cycle before the
+  // hold is dropped at the last stage, in the cycle in which the framer drops
+  // the FRAME_START ahead of it, so no word leaves without its frame start.
+  // The status is taken only once the synchronized pointer shows the whole
+  // group written, which the framer's read margin ensures by the group's parity
+  // words.
   logic                   status_take;
   logic [STATUS_BITS-1:0] status_read;
   logic [STATUS_BITS-1:0] status_delay;
@@ -425,7 +428,7 @@ module rptr_reframe #(
       read_valid  <= 1'b0;
     end else begin
       valid_delay <= {valid_delay[0], read && !read_hold};
-      read_valid  <= valid_delay[1];
+      read_valid  <= valid_delay[1] && !restarting;
     end
   end
 

@@ -2739,6 +2739,16 @@ module rptr_tb;
     error_mode = ERRORS_LIGHT;
     back_enqueue(8);
     rx_reset_in_traffic("rx reset at the WINDOW word", 1, 1'b0, AT_SENT_WINDOW, 0, WRITE_NONE, 0);
+
+    // Resets at window cycles 15 and 16 reach the transmitter as it starts the next
+    // frame. The first drops FRAME_START, so the words behind it must go too; the
+    // second comes after FRAME_START and cuts the frame at its first words.
+    for (int position = 15; position <= 16; position++) begin
+      error_mode = ERRORS_LIGHT;
+      back_enqueue(8);
+      rx_reset_in_traffic($sformatf("rx reset at window cycle %0d", position), 1, 1'b0, AT_SENT_WINDOW, position,
+                          WRITE_NONE, 0);
+    end
     error_mode = ERRORS_LIGHT;
     wait_frames(1);
     settle_and_check("end of abandon");
@@ -2807,7 +2817,7 @@ module rptr_tb;
       "txreset":     begin lane_delay = '{20, 0}; lane_offset = '{11, 25}; watchdog_frames = 90;  end
       "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 110; end
       "offset":      begin lane_delay = '{3, 0};  lane_offset = '{7, 33};  watchdog_frames = 110; end
-      "abandon":     begin lane_delay = '{0, 20}; lane_offset = '{23, 9};  watchdog_frames = 130; end
+      "abandon":     begin lane_delay = '{0, 20}; lane_offset = '{23, 9};  watchdog_frames = 150; end
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL");
