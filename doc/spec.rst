@@ -761,15 +761,33 @@ Leaf output, at register and SRAM pins      0.20        sizing of the leaves
 ==========================================  ==========  ==============================================
 
 Every clock pin, the CLK pins of the gates included, is also held to the limit of 150 ps at tt_025C_1v80 by
-the sign-off's slew check. The first repair round
-after routing sizes the tree once more in the same way on the extracted wires. After that, no step resizes
-or moves a clock cell or adds a buffer on a clock net, and hold is repaired on data paths only. Antenna
-diodes may still be added to clock nets.
+the sign-off's slew check.
 
-The clock nets above the leaves are routed on met4 and met5 apart from pin access. The global router routes
-them first and alone on met4 and met5, and every run that it still leaves on a lower layer for more than
-one gcell is moved to met5 if it is horizontal and to met4 if it is vertical. The signal nets are then
-routed on met1 to met4 around them. The detailed router routes all nets together on those guides.
+The clock nets above the leaves, the port nets included, are routed before any other net, alone and in
+detail, and keep those wires to the end of the flow. Their global route uses met4 and met5 only, and every
+run that it still leaves on a lower layer for more than one gcell is moved to met5 if it is horizontal and to
+met4 if it is vertical. For their detailed route, met1 to met3 are blocked everywhere except within 1.2 um of
+the nets' own pins, which leaves room for the via stack and the jog to a free met3 track. met1 is also kept
+free over every pin of another net near a clock pin, so that such a pin keeps its access once the clock wires
+are fixed. Where the windows of two clock cells overlap, the router can still join them on a lower layer, so
+every net that then has wire below met4 more than 2.72 um from its cells, or a violation, is routed again
+alone, with the windows of its own pins only. Antenna misses of these nets are mended at the same stage, with
+a diode beside the pin and a new route of the net.
+
+The tree is then sized again on those wires. The leaf nets are routed alone around them for this estimate
+only, and both corners are extracted with the sign-off's rules, maximum RC at ss_100C_1v60 and minimum RC at
+ff_n40C_1v95. The levels are matched on arrival from the trunk down, with the same cells and slew limits as
+at the tree stage. A resized cell keeps its origin, is legalized with every other cell locked and is moved
+clear of the straps again, and each of its nets above the leaves is routed again as above. Two such rounds
+are run, each followed by a repair pass.
+
+From then on no step resizes, moves or adds a cell on a clock net above the leaves or changes one of their
+wires. For every later router pass those nets are special nets whose shapes are fixed, so the router routes
+around them and cannot rip them up. The leaf nets and the signals are routed on met1 to met4, so met5 carries
+clock wire only. Timing repair can still reach a clock gate, and any change to one is undone. The leaf nets
+are routed with the signals and may take antenna diodes. Hold is repaired on data paths only. The final
+stage compares the shapes of every wire of those nets with those that the clock route left, and stops if
+one differs.
 
 The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest

@@ -162,8 +162,8 @@ proc build_clock_tree {clock root_net upper_levels} {
 # on the whole level at once, because a swapped cell keeps no wire
 # estimate until the next estimate. Each group, one clock's cells, has a
 # target of its own. Sizes that break the slew limit at their loads are
-# skipped.
-proc equalize_level {groups buffer_sizes gate_sizes slew_limit {mode arrival}} {
+# skipped, and pin_limit, where given, holds at clock gate CLK pins.
+proc equalize_level {groups buffer_sizes gate_sizes slew_limit {mode arrival} {pin_limit ""}} {
     global gate_pattern
     set db [ord::get_db]
     set cells [dict create]
@@ -194,7 +194,11 @@ proc equalize_level {groups buffer_sizes gate_sizes slew_limit {mode arrival}} {
             set name [$inst getName]
             set delay [expr {[get_property [get_pins $name/$out] arrival_max_rise] - [get_property [get_pins $name/$in] arrival_max_rise]}]
             set time [expr {$mode eq "delay" ? $delay : [dict get $inputs $inst] + $delay}]
-            dict set timing $inst [lindex $sizes $trial] [list $time [max_load_slew [get_pins $name/$out]]]
+            set slew [max_load_slew [get_pins $name/$out]]
+            if {$pin_limit ne ""} {
+                set slew [expr {max($slew, [max_load_slew [get_pins $name/$out] $gate_pattern] * $slew_limit / $pin_limit)}]
+            }
+            dict set timing $inst [lindex $sizes $trial] [list $time $slew]
         }
     }
 
@@ -245,10 +249,11 @@ proc equalize_level {groups buffer_sizes gate_sizes slew_limit {mode arrival}} {
     return $changed
 }
 
-proc max_load_slew {pin} {
+proc max_load_slew {pin {master_pattern *}} {
     set worst 0.0
     foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
         if {[get_property $load direction] ne "input"} continue
+        if {![string match $master_pattern [get_property [get_cells -of_objects $load] ref_name]]} continue
         set worst [expr {max($worst, [get_property $load slew_max])}]
     }
     return $worst

@@ -9,9 +9,11 @@ load_stage $::env(FLOW_BUILD)/8_1_global_route.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# The router takes one layer range for every net, so it must reach met5 for
-# the trunks. Each net follows its global-route guides.
-set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
+# The clock nets above the leaves are frozen, so every net that the router
+# routes stays on met1 to met4.
+source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+clear_special_access
 
 file mkdir $::env(FLOW_BUILD)/reports
 set report $::env(FLOW_BUILD)/reports/route

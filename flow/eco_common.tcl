@@ -74,29 +74,45 @@ proc met5_signal_nets {} {
 # Nets whose wires were removed are routed again by a plain global route,
 # which skips every routed net and so routes them as on an empty grid. The
 # incremental router detoured such nets around congestion instead (3.1 mm
-# of guides for a net of 0.2 mm), and gave signals met5 whenever the clock
-# range reached it. Clock and signal nets therefore take separate passes,
-# and clock nets that wait for their wire stay out of a signal pass.
+# of guides for a net of 0.2 mm). The clock nets above the leaves are
+# frozen by then, so every net routed here takes the signal layers.
 source $::env(RPTR_ROOT)/flow/guides.tcl
+source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
 
-proc reroute {kind nets} {
-    set held {}
-    if {$kind eq "clock"} {
-        set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock met4-met5
-    } else {
-        set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-                $net setSpecial
-                lappend held $net
-            }
+proc reroute {} {
+    set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
+    global_route -allow_congestion
+}
+
+# Detailed route of every unrouted net around the frozen clock wires,
+# which also keep met5 to themselves
+proc route_detail {report} {
+    set_routing_layers -signal $::signal_layer_bottom-$::signal_layer_top -clock $::signal_layer_bottom-$::signal_layer_top
+    clear_special_access
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+
+# A repair may not change a cell on a clock net above the leaves, since
+# its wires are fixed. A clock gate is the one such cell that repair can
+# reach, so any change to one is undone.
+proc restore_clock_cells {before upper} {
+    set block [ord::get_db_block]
+    set restored 0
+    set seen [dict create]
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $seen $name] || ![dict exists $before $name]} continue
+            dict set seen $name 1
+            lassign [dict get $before $name] location master
+            if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setLocation {*}$location
+            incr restored
         }
     }
-    global_route -allow_congestion
-    foreach net $held { $net clearSpecial }
-    if {$kind eq "clock"} {
-        foreach net $nets { lift_guides $net }
-    }
+    return $restored
 }
 
 # Place and master of every cell, to find what a repair changed
@@ -121,7 +137,7 @@ proc legalize_changed_cells {before} {
     apply_padding
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
+    check_placement_frozen -verbose
 }
 
 # Wires of every net on a new or changed cell, returning how many
@@ -212,10 +228,9 @@ proc fix_routed_antennas {report} {
             apply_padding
             detailed_placement
             dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
-            reroute $kind [lsort -unique $nets]
+            reroute
         }
-        set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
-        detailed_route -output_drc $report.antenna_$pass.drc.rpt -droute_end_iter 64 -verbose 1
+        route_detail $report.antenna_$pass.drc.rpt
         utl::info FLW 832 "Pass $pass: $count diodes added."
     }
     check_antennas -report_file $report.antenna.txt
@@ -223,15 +238,16 @@ proc fix_routed_antennas {report} {
 
 # Detailed route and antenna repair, then the round's database and reports
 proc finish_round {round report output} {
-    # The router needs met5 in its range for the trunks, as in detail_route.tcl.
-    set_routing_layers -signal $::signal_layer_bottom-met5 -clock met4-met5
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+    route_detail $report.drc.rpt
     fix_routed_antennas $report
     utl::info FLW 821 "[llength [met5_signal_nets]] signal nets with met5 shapes."
 
-    # Extraction drops the router's patches, so the database is written first.
+    # Extraction drops the router's patches, so the database is written
+    # first, with the clock wires still frozen. They are attached again for
+    # the extraction.
     mark_stage $round
     write_db $output
+    restore_database
 
     extract_corners ${round}_after
     report_state $report.after.txt

@@ -21,10 +21,13 @@ set report $::env(FLOW_BUILD)/reports/$round
 # --------------------------------------------------------------------------
 
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
+restore_database
+lassign [clock_net_classes] upper leaves
 
 # Extraction would drop the router's patches from every wire of this
 # session, so the previous round's own extraction is read instead.
 read_corner_parasitics $::env(FIX_PARASITICS)
+freeze_nets $upper
 
 report_state $report.before.txt
 
@@ -42,6 +45,7 @@ set hold_margin $::env(FIX_HOLD_MARGIN)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+utl::info FLW 813 "[restore_clock_cells $before $upper] clock cells restored after repair."
 global_connect
 
 # --------------------------------------------------------------------------
@@ -52,15 +56,15 @@ legalize_changed_cells $before
 set touched [clear_changed_wires $before]
 utl::info FLW 812 "$touched routed nets cleared for rerouting."
 
-# The last round routes every net anew, trunks and signals apart as at
-# global route.
+# The last round routes every net anew but the frozen clock wires.
+set upper_ids [net_ids $upper]
 if {$::env(FIX_FULL)} {
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net getSigType] ni {POWER GROUND} && ![dict exists $upper_ids [$net getId]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    route_guides $report.congestion
-} else {
-    reroute signal {}
 }
+reroute
 
 finish_round $round $report $::env(FLOW_BUILD)/$::env(FIX_OUTPUT)

@@ -15,7 +15,10 @@ file mkdir $::env(FLOW_BUILD)/reports
 set report $::env(FLOW_BUILD)/reports/$round
 
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
+restore_database
+lassign [clock_net_classes] upper leaves
 read_corner_parasitics $::env(SLEW_PARASITICS)
+freeze_nets $upper
 report_state $report.before.txt
 
 # --------------------------------------------------------------------------
@@ -151,6 +154,6 @@ legalize_changed_cells $before
 set touched [clear_changed_wires $before]
 utl::info FLW 842 "$touched more routed nets cleared for rerouting."
 
-reroute signal {}
+reroute
 
 finish_round $round $report $::env(FLOW_BUILD)/$::env(SLEW_OUTPUT)

@@ -10,6 +10,34 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
+# Clock wires
+# --------------------------------------------------------------------------
+
+# The frozen clock wires are attached again, and each must still match the
+# wire that the clock-route stage left.
+source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
+restore_database
+lassign [clock_net_classes] upper leaves
+file mkdir $::env(FLOW_BUILD)/reports
+set channel [open $::env(FLOW_BUILD)/reports/final.clock_wires.txt w]
+puts $channel [join [wire_signatures $upper] "\n"]
+close $channel
+set channel [open $::env(FLOW_BUILD)/reports/clock_final.wires.txt]
+set routed [split [string trim [read $channel]] "\n"]
+close $channel
+set final [wire_signatures $upper]
+set changed 0
+foreach line $final {
+    if {[lsearch -exact $routed $line] < 0} { incr changed }
+}
+set shapes_routed [tcl::mathop::+ {*}[lmap line $routed {lindex $line end-1}]]
+set shapes_final [tcl::mathop::+ {*}[lmap line $final {lindex $line end-1}]]
+utl::info FLW 901 "Clock wires above the leaves: $shapes_routed shapes after the clock route, $shapes_final now, $changed of [llength $final] nets changed."
+if {$changed || [llength $final] != [llength $routed]} {
+    utl::error FLW 902 "Frozen clock wires changed after the clock route."
+}
+
+# --------------------------------------------------------------------------
 # Filler cells
 # --------------------------------------------------------------------------
 

@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
+.PHONY: synth floorplan pdn scan global detail place cts clock-route global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -128,23 +128,29 @@ place: detail
 cts: detail
 	$(call run_stage,cts,$(FLOW_BUILD)/6_detail.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/7_cts.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/cts.tcl)
 
-global-route: cts
-	$(call run_stage,global-route,$(FLOW_BUILD)/7_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
+# The clock nets above the leaves are routed in detail alone, sized on
+# their extracted wires and frozen for every later stage.
+CLOCK_INPUTS = $(FLOW_DIR)/clock_route.sh $(FLOW_DIR)/clock_route.tcl $(FLOW_DIR)/clock_size.tcl $(FLOW_DIR)/clock_freeze.tcl \
+	$(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
+clock-route: cts
+	$(call run_stage,clock-route,$(FLOW_BUILD)/7_cts.odb $(CLOCK_INPUTS),,$(FLOW_BUILD)/7_2_clock.odb,$(STAGE_ENV) OPENROAD=$(OPENROAD) bash $(FLOW_DIR)/clock_route.sh)
+global-route: clock-route
+	$(call run_stage,global-route,$(FLOW_BUILD)/7_2_clock.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
 
 route: global-route
-	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
+	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
 final: eco-slew2
-	$(call run_stage,final,$(FLOW_BUILD)/8_7_eco_slew2.odb $(FLOW_DIR)/final.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
+	$(call run_stage,final,$(FLOW_BUILD)/8_7_eco_slew2.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
 
 # Repair round on the routed database with its own extracted parasitics:
 # slew, capacitance, hold and antennas. The clock tree is left as built.
 eco: route
-	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,eco,$(FLOW_BUILD)/8_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_freeze.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_3_eco.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/eco.tcl)
 
 # Further rounds on the previous one's routing: slew, capacitance and hold.
 # The first routes only the changed nets again, the last every net.
-FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
+FIX_INPUTS = $(FLOW_DIR)/eco_fix.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_freeze.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
 FIX_ROUND  = FIX_ROUND=$(1) FIX_INPUT=$(2) FIX_PARASITICS=$(3) FIX_OUTPUT=$(4) FIX_HOLD_MARGIN=$(5) FIX_FULL=$(6)
 ECO_FIX    = $(call FIX_ROUND,eco_fix,8_3_eco.odb,eco_after,8_4_eco_fix.odb,0.05,0)
 ECO_HOLD   = $(call FIX_ROUND,eco_hold,8_4_eco_fix.odb,eco_fix_after,8_5_eco_hold.odb,0.10,1)
@@ -158,7 +164,7 @@ eco-hold: eco-fix
 # Nets still over the slew or capacitance limit on the extracted wires, or
 # over the antenna ratio, lose their diodes and are buffered, alone. The
 # second round takes what the first left.
-SLEW_INPUTS = $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
+SLEW_INPUTS = $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_freeze.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON)
 SLEW_ROUND  = SLEW_ROUND=$(1) SLEW_INPUT=$(2) SLEW_PARASITICS=$(3) SLEW_OUTPUT=$(4)
 ECO_SLEW    = $(call SLEW_ROUND,eco_slew,8_5_eco_hold.odb,eco_hold_after,8_6_eco_slew.odb)
 ECO_SLEW2   = $(call SLEW_ROUND,eco_slew2,8_6_eco_slew.odb,eco_slew_after,8_7_eco_slew2.odb)

@@ -5,7 +5,7 @@
 source $::env(RPTR_ROOT)/flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FLOW_BUILD)/7_cts.odb
+load_stage $::env(FLOW_BUILD)/7_2_clock.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -16,10 +16,14 @@ set report $::env(FLOW_BUILD)/reports/route
 # Global route
 # --------------------------------------------------------------------------
 
-# Clock nets above the leaves take met4 and met5, signals met1 to met4.
-# Incremental rerouting does not keep signals off the clock layers, so
-# every step that changes nets is followed by a full global route.
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
+# The clock nets above the leaves were routed in detail at the clock-route
+# stage and stay frozen from here on. Signals and leaf nets take met1 to
+# met4.
+source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
+restore_database
+lassign [clock_net_classes] upper leaves
+freeze_nets $upper
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 
 # Capacity held back per layer. The locator transfer crosses the macro row
 # only in the channels, where met2 and met4 carry it beside the clock ribs,
@@ -35,9 +39,14 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# The frozen clock nets take their own extraction from the clock-route
+# stage, every other net the global route.
 proc route_all {name} {
     global_route -congestion_report_file $::report.$name.rpt -critical_nets_percentage 0 -verbose
     estimate_parasitics -global_routing
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        read_spef -corner $corner -increment $::env(FLOW_BUILD)/reports/clock_final.$corner.spef
+    }
 }
 
 proc legalize {} {
@@ -71,13 +80,13 @@ route_all congestion_repair
 # --------------------------------------------------------------------------
 
 # Diodes only, because a jumper over a met4 segment lands on met5, which
-# signals must not use. Diodes may land on clock nets too, so those leave
+# signals must not use. Diodes may land on leaf nets too, so those leave
 # dont_touch for this step alone. Drivers whose nets took diodes are
 # repaired here, where the load is added, with a wide slew margin.
-set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
-foreach net $clock_nets { $net setDoNotTouch 0 }
+set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
+foreach net $leaf_nets { $net setDoNotTouch 0 }
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
-foreach net $clock_nets { $net setDoNotTouch 1 }
+foreach net $leaf_nets { $net setDoNotTouch 1 }
 legalize
 
 # After repair_antennas the global-route parasitics read as inconsistent
@@ -86,7 +95,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 50 -cap_margin 30
 legalize
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
-check_placement -verbose
+check_placement_frozen -verbose
 check_antennas -report_file $report.antenna_global.txt
 
 sta::redirect_file_begin $report.global_repaired.txt
@@ -100,10 +109,6 @@ sta::redirect_file_end
 # --------------------------------------------------------------------------
 # Guides for detailed routing
 # --------------------------------------------------------------------------
-
-# The trunks and the signals are routed apart, so that no signal takes met5.
-source $::env(RPTR_ROOT)/flow/guides.tcl
-route_guides $report.congestion
 
 mark_stage global_route
 write_guides $::env(FLOW_BUILD)/route.guide

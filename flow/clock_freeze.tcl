@@ -1,0 +1,320 @@
+# ==========================================================================
+# clock_freeze.tcl  Fixed clock wires between routing passes
+# ==========================================================================
+
+# The clock nets above the leaves are routed first and alone, and no later
+# router pass may touch them. The detailed router rips up and reroutes any
+# regular net near a violation, and rewrites the wire of every net it reads,
+# so a frozen net is made special for each pass: its wire is detached from
+# it and kept in the block, and copies of its shapes as special wires stand
+# in as fixed shapes. The next session reattaches the wire.
+
+package require md5
+
+# Clock nets above the leaf level and leaf nets, from the ports down
+proc clock_net_classes {} {
+    set block [ord::get_db_block]
+    set upper {}
+    set leaves {}
+    set queue [lmap port {rx_clk tx_clk ring_clk} {[$block findBTerm $port] getNet}]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+                set leaf 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+        $net setSigType CLOCK
+        if {$leaf} { lappend leaves $net } else { lappend upper $net }
+    }
+    return [list $upper $leaves]
+}
+
+proc net_ids {nets} {
+    return [dict create {*}[concat {*}[lmap net $nets {list [$net getId] 1}]]]
+}
+
+# --------------------------------------------------------------------------
+# Freeze and restore
+# --------------------------------------------------------------------------
+
+proc freeze_nets {nets} {
+    set block [ord::get_db_block]
+    set shapes 0
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] x y
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        $net clearGuides
+        odb::dbIntProperty_create $net clock_frozen [$wire getId]
+        $wire detach
+        $net setSpecial
+    }
+    return $shapes
+}
+
+# Nets left out of one pass
+proc hold_nets {nets} {
+    foreach net $nets {
+        $net setSpecial
+        odb::dbIntProperty_create $net clock_held 1
+    }
+}
+
+# The router fails on stored access points of pins on special nets
+# (a crash in its database update), so they are cleared before each pass.
+proc clear_special_access {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+proc keep_out {layer x1 y1 x2 y2} {
+    set obstruction [odb::dbObstruction_create [ord::get_db_block] $layer $x1 $y1 $x2 $y2]
+    odb::dbIntProperty_create $obstruction clock_window 1
+    return $obstruction
+}
+
+# Everything that a pass left in the database is undone: frozen nets, held
+# nets and pin windows. Returns the three counts.
+proc restore_database {} {
+    set block [ord::get_db_block]
+    set frozen 0
+    set held 0
+    set windows 0
+    foreach obstruction [$block getObstructions] {
+        if {[odb::dbIntProperty_find $obstruction clock_window] ne "NULL"} {
+            odb::dbObstruction_destroy $obstruction
+            incr windows
+        }
+    }
+    foreach net [$block getNets] {
+        set property [odb::dbIntProperty_find $net clock_held]
+        if {$property ne "NULL"} {
+            odb::dbProperty_destroy $property
+            $net clearSpecial
+            incr held
+        }
+        set property [odb::dbIntProperty_find $net clock_frozen]
+        if {$property ne "NULL"} {
+            set wire [odb::dbWire_getWire $block [$property getValue]]
+            odb::dbProperty_destroy $property
+            foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+            $net clearSpecial
+            $wire attach $net
+            incr frozen
+        }
+    }
+    return [list $frozen $held $windows]
+}
+
+# Shape count and digest of each net's wire
+proc wire_signatures {nets} {
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set lines {}
+    foreach net $nets {
+        set wire [$net getWire]
+        set shapes {}
+        if {$wire ne "NULL"} {
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $step]} {
+                    set shape [$step cget -shape]
+                    set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+                    lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                }
+            }
+        }
+        lappend lines [format "%-60s %6d %s" [$net getName] [llength $shapes] [::md5::md5 -hex [join [lsort $shapes] ";"]]]
+    }
+    return [lsort $lines]
+}
+
+# --------------------------------------------------------------------------
+# Pin access of the clock nets
+# --------------------------------------------------------------------------
+
+# Nets of the list with a shape below met4 outside the pin reach of every
+# cell and port of the net, or with no wire at all
+proc off_layer_nets {nets reach_um} {
+    set reach [ord::microns_to_dbu $reach_um]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend found $net
+            continue
+        }
+        set areas {}
+        foreach iterm [$net getITerms] { lappend areas [[$iterm getInst] getBBox] }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] { lappend areas [$bpin getBBox] }
+        }
+        set bad 0
+        $paths begin $wire
+        while {!$bad && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia] || [[$shape getTechLayer] getName] in {met4 met5}} continue
+                set inside 0
+                foreach box $areas {
+                    if {[$shape xMin] >= [$box xMin] - $reach && [$shape yMin] >= [$box yMin] - $reach &&
+                        [$shape xMax] <= [$box xMax] + $reach && [$shape yMax] <= [$box yMax] + $reach} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    set bad 1
+                    break
+                }
+            }
+        }
+        if {$bad} { lappend found $net }
+    }
+    return $found
+}
+
+# Rectangles of the die outside every pin of the nets grown by reach, in
+# horizontal bands between window edges
+proc window_complement {nets reach} {
+    set die [[ord::get_db_block] getDieArea]
+    set windows {}
+    foreach net $nets {
+        set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] { lappend boxes [$bpin getBBox] }
+        }
+        foreach box $boxes {
+            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set ys [list [$die yMin] [$die yMax]]
+    foreach window $windows { lappend ys [lindex $window 1] [lindex $window 3] }
+    set ys [lsort -integer -unique [lmap y $ys {expr {min(max($y, [$die yMin]), [$die yMax])}}]]
+
+    set rects {}
+    for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+        set bottom [lindex $ys $i]
+        set top [lindex $ys [expr {$i + 1}]]
+        set spans {}
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {$y1 <= $bottom && $y2 >= $top} { lappend spans [list $x1 $x2] }
+        }
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x1 x2
+            if {$x1 > $x} { lappend rects [list $x $bottom $x1 $top] }
+            set x [expr {max($x, $x2)}]
+        }
+        if {$x < [$die xMax]} { lappend rects [list $x $bottom [$die xMax] $top] }
+    }
+    return $rects
+}
+
+# The nets may use met1 to met3 only near their own pins, and leave met1
+# free over the pins of other nets beside them, which would otherwise find
+# no access once the clock wires are fixed.
+proc pin_windows {nets reach_um keep_other_pins} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set count 0
+    foreach name {met1 met2 met3} {
+        set layer [$tech findLayer $name]
+        foreach rect [window_complement $nets [ord::microns_to_dbu $reach_um]] {
+            keep_out $layer {*}$rect
+            incr count
+        }
+    }
+
+    if {!$keep_other_pins} { return $count }
+    set bucket [ord::microns_to_dbu 10]
+    set grid [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            dict set grid "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" 1
+        }
+    }
+    set own [net_ids $nets]
+    set met1 [$tech findLayer met1]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $grid "[expr {[$box xMin] / $bucket + $dx}] [expr {[$box yMin] / $bucket + $dy}]"]} { set near 1 }
+            }
+        }
+        if {!$near} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $own [$net getId]]} continue
+            set pin [$iterm getBBox]
+            keep_out $met1 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+            incr count
+        }
+    }
+    return $count
+}
+
+# --------------------------------------------------------------------------
+# Placement check
+# --------------------------------------------------------------------------
+
+# The placement check counts a cell under a special wire on its own layers
+# as blocked (DPL-0010), and every clock cell stands under its own frozen
+# wire. The frozen nets are regular nets for the check alone. Legalization
+# keeps seeing them, so that no new cell lands under a clock wire.
+proc check_placement_frozen {args} {
+    set frozen {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[odb::dbIntProperty_find $net clock_frozen] ne "NULL"} { lappend frozen $net }
+    }
+    foreach net $frozen { $net clearSpecial }
+    set failed [catch {check_placement {*}$args} message options]
+    foreach net $frozen { $net setSpecial }
+    return -options $options $message
+}

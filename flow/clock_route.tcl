@@ -1,0 +1,176 @@
+# ==========================================================================
+# clock_route.tcl  One routing pass of the clock nets above the leaves
+# ==========================================================================
+
+source $::env(RPTR_ROOT)/flow/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(FLOW_BUILD)/$::env(CLOCK_INPUT)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+source $::env(RPTR_ROOT)/flow/eco_common.tcl
+source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
+lassign [restore_database] frozen held windows
+utl::info FLW 660 "Restored $frozen frozen nets, $held held nets, $windows pin windows."
+
+file mkdir $::env(FLOW_BUILD)/reports
+set report $::env(FLOW_BUILD)/reports/$::env(CLOCK_PASS)
+
+# The tree's non-default rules stop the maze router (GRT-0183).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+lassign [clock_net_classes] upper leaves
+set cleared {}
+
+# --------------------------------------------------------------------------
+# New sizes from the last sizing
+# --------------------------------------------------------------------------
+
+# A resized cell keeps its origin. The cells that no longer fit are
+# legalized with every other cell locked and put clear of the straps
+# again, and every clock net above the leaves on a resized cell is routed
+# again.
+if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
+    set before [cell_states]
+    set resized {}
+    set channel [open $::env(FLOW_BUILD)/$::env(CLOCK_SWAPS)]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {$line eq ""} continue
+        lassign $line name master
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $master]
+        if {![string match *dlclkp* $master]} { $inst setDoNotTouch 1 }
+        lappend resized $inst
+    }
+    close $channel
+    foreach inst $resized { $inst setPlacementStatus PLACED }
+    legalize_changed_cells $before
+    lassign [clear_of_straps $resized [ord::microns_to_dbu 0.5]] under_straps moved longest
+    foreach inst $resized { $inst setPlacementStatus FIRM }
+    utl::info FLW 661 "[llength $resized] clock cells resized, $moved moved off the straps by up to [ord::dbu_to_microns $longest] um."
+    set upper_ids [net_ids $upper]
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $upper_ids [$net getId]] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared $net
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Antenna diodes
+# --------------------------------------------------------------------------
+
+# The clock nets are fixed after this stage, so their antenna misses are
+# mended here, with a diode beside each violating pin and a new route.
+if {$::env(CLOCK_PASS) ne "first"} {
+    check_antennas -report_file $report.antenna.txt
+    set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] 1}]]]
+    set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst 1 }
+    }
+    set diodes 0
+    foreach violation [antenna_violations $report.antenna.txt] {
+        lassign $violation net_name pin_name
+        if {$pin_name eq "" || ![dict exists $upper_names $net_name]} continue
+        set net [$block findNet $net_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$inst eq "NULL"} continue
+        set diode [odb::dbInst_create $block $diode_master "ANTENNA_clock_$::env(CLOCK_PASS)_$diodes"]
+        $net setDoNotTouch 0
+        [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch 1
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend cleared $net
+        incr diodes
+    }
+    if {$diodes} {
+        global_connect
+        dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
+        apply_padding
+        detailed_placement
+        dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
+    }
+    utl::info FLW 662 "$diodes antenna diodes added on clock nets."
+}
+
+# --------------------------------------------------------------------------
+# Nets of this pass
+# --------------------------------------------------------------------------
+
+# A repair pass also takes the clock nets named in the last pass's
+# violations, and routes them without the met1 keep-outs over other pins,
+# which a pin of their own can sit against.
+set violating {}
+if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
+    set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] $net}]]]
+    set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[dict exists $upper_names $name]} { lappend violating [dict get $upper_names $name] }
+        }
+    }
+    close $channel
+}
+if {$::env(CLOCK_PASS) eq "first"} {
+    set routed $upper
+} else {
+    set routed [lsort -unique [concat $cleared $violating [off_layer_nets $upper 2.72]]]
+}
+utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last pass's violations."
+utl::info FLW 663 "[llength $routed] of [llength $upper] clock nets above the leaves to route."
+set channel [open $report.nets.txt w]
+puts $channel [join [lmap net $routed {$net getName}] "\n"]
+close $channel
+
+if {[llength $routed]} {
+    set routed_ids [net_ids $routed]
+    foreach net $routed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    freeze_nets [lmap net $upper {expr {[dict exists $routed_ids [$net getId]] ? [continue] : $net}}]
+    hold_nets [lmap net [$block getNets] {expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![dict exists $routed_ids [$net getId]] ? $net : [continue]}}]
+
+    # Global route on met4 and met5, with runs left lower lifted
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.20
+    set_global_routing_layer_adjustment met3 0.10
+    set_global_routing_layer_adjustment met4 0.00
+    set_routing_layers -signal $signal_layer_bottom-met5 -clock met4-met5
+    global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
+    set lifted 0
+    foreach net $routed { incr lifted [lift_guides $net] }
+
+    # Lower layers only near the nets' own pins. A reach of 1.2 um leaves
+    # room for the jog to a free met3 track and keeps the windows of
+    # neighbouring clock cells apart in all but the densest groups, which
+    # the next pass routes again on their own.
+    set windows [pin_windows $routed 1.2 [expr {[llength $violating] == 0}]]
+    utl::info FLW 664 "$lifted guides lifted, $windows pin windows."
+    # Violations left after 24 iterations stay put, and the next pass routes
+    # their nets again.
+    clear_special_access
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 24 -verbose 1
+}
+
+# Every cell on these nets is fixed in place from here on. The check of
+# later legalizations would otherwise count a clock gate whose pin lies
+# under its own frozen wire as a cell on a blocked layer (DPL-0010).
+foreach net $upper {
+    foreach iterm [$net getITerms] { [$iterm getInst] setPlacementStatus FIRM }
+}
+
+mark_stage clock_route
+write_db $::env(FLOW_BUILD)/$::env(CLOCK_OUTPUT)
