@@ -38,11 +38,35 @@ clear_special_access
 detailed_route -output_drc $report.leaf_drc.rpt -droute_end_iter 16 -verbose 1
 restore_database
 
+# A leaf net left in a short stops the extraction (ODB-0390), so the leaf
+# nets named in the router's violations lose their wires and keep the
+# placement estimate.
+set leaf_names [dict create {*}[concat {*}[lmap net $leaves {list [$net getName] $net}]]]
+set dropped [dict create]
+set channel [open $report.leaf_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        if {[dict exists $leaf_names $name]} { dict set dropped $name [dict get $leaf_names $name] }
+    }
+}
+close $channel
+dict for {name net} $dropped {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 651 "[dict size $dropped] leaf nets in violations left to the placement estimate."
+
 # --------------------------------------------------------------------------
 # Extraction with the sign-off's rules
 # --------------------------------------------------------------------------
 
-extract_corners clock_$round
+estimate_parasitics -placement
+foreach {corner rules} [list ss_100C_1v60 $rcx_rules.max.calibre ff_n40C_1v95 $rcx_rules.min.calibre] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(FLOW_BUILD)/reports/clock_$round.$corner.spef
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner -increment $::env(FLOW_BUILD)/reports/clock_$round.$corner.spef
+}
 
 proc level_report {file title} {
     set lines [lmap clock {rx_clk tx_clk ring_clk} {format "%-8s %s" $clock [latency_spread $clock]}]
