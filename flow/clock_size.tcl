@@ -19,46 +19,12 @@ set round $::env(CLOCK_ROUND)
 set report $::env(FLOW_BUILD)/reports/clock_$round
 
 # --------------------------------------------------------------------------
-# Leaf nets routed for the estimate
-# --------------------------------------------------------------------------
-
-# The leaf nets are routed again with the signals later. Here they are
-# routed alone around the fixed clock wires, so that the sizing sees wires
-# close to their final ones. Nothing of this session is written back.
-freeze_nets $upper
-set leaf_ids [net_ids $leaves]
-hold_nets [lmap net [$block getNets] {expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![dict exists $leaf_ids [$net getId]] ? $net : [continue]}}]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.00
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
-global_route -congestion_report_file $report.leaf_congestion.rpt -critical_nets_percentage 0 -verbose
-clear_special_access
-detailed_route -output_drc $report.leaf_drc.rpt -droute_end_iter 16 -verbose 1
-restore_database
-
-# A leaf net left in a short stops the extraction (ODB-0390), so the leaf
-# nets named in the router's violations lose their wires and keep the
-# placement estimate.
-set leaf_names [dict create {*}[concat {*}[lmap net $leaves {list [$net getName] $net}]]]
-set dropped [dict create]
-set channel [open $report.leaf_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        if {[dict exists $leaf_names $name]} { dict set dropped $name [dict get $leaf_names $name] }
-    }
-}
-close $channel
-dict for {name net} $dropped {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 651 "[dict size $dropped] leaf nets in violations left to the placement estimate."
-
-# --------------------------------------------------------------------------
 # Extraction with the sign-off's rules
 # --------------------------------------------------------------------------
 
+# The leaf nets are routed later with the signals, so they keep the
+# placement estimate here. A trial that routed them alone for the estimate
+# stopped in extraction on a short to a pin (ODB-0390).
 estimate_parasitics -placement
 foreach {corner rules} [list ss_100C_1v60 $rcx_rules.max.calibre ff_n40C_1v95 $rcx_rules.min.calibre] {
     extract_parasitics -ext_model_file $rules
