@@ -34,7 +34,6 @@ set cleared {}
 # again, and every clock net above the leaves on a resized cell is routed
 # again.
 if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
-    set before [cell_states]
     set resized {}
     set channel [open $::env(FLOW_BUILD)/$::env(CLOCK_SWAPS)]
     foreach line [split [string trim [read $channel]] "\n"] {
@@ -47,10 +46,24 @@ if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
         lappend resized $inst
     }
     close $channel
+    # The resized cells are legalized first with every other cell locked,
+    # then moved clear of the straps, where they can land on other cells,
+    # which are then legalized around the fixed clock cells.
     foreach inst $resized { $inst setPlacementStatus PLACED }
-    legalize_changed_cells $before
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $resized $inst] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    apply_padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     lassign [clear_of_straps $resized [ord::microns_to_dbu 0.5]] under_straps moved longest
     foreach inst $resized { $inst setPlacementStatus FIRM }
+    apply_padding
+    detailed_placement
+    check_placement -verbose
     utl::info FLW 661 "[llength $resized] clock cells resized, $moved moved off the straps by up to [ord::dbu_to_microns $longest] um."
     set upper_ids [net_ids $upper]
     foreach inst $resized {
