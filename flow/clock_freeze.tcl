@@ -256,8 +256,9 @@ proc window_complement {nets reach} {
 
 # The nets may use met1 to met3 only near their own pins, and leave met1
 # free over the pins of other nets beside them, which would otherwise find
-# no access once the clock wires are fixed.
-proc pin_windows {nets reach_um keep_other_pins} {
+# no access once the clock wires are fixed. The nets of the list open keep
+# no such keep-outs, for a pin of their own that sits against another pin.
+proc pin_windows {nets reach_um open} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set count 0
@@ -269,10 +270,11 @@ proc pin_windows {nets reach_um keep_other_pins} {
         }
     }
 
-    if {!$keep_other_pins} { return $count }
     set bucket [ord::microns_to_dbu 10]
     set grid [dict create]
+    set open_ids [net_ids $open]
     foreach net $nets {
+        if {[dict exists $open_ids [$net getId]]} continue
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             dict set grid "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" 1

@@ -24,20 +24,28 @@ size_round() {
   CLOCK_ROUND=$1 CLOCK_INPUT=$2 CLOCK_SWAPS=$3 CLOCK_SIZE_APPLY=$4 session clock_size.tcl
 }
 
-rm -f clock_pass_*.odb clock_swaps_*.txt reports/first.* reports/repair[0-9].* reports/resize[0-9].* reports/clock_*
+rm -f clock_pass_*.odb clock_swaps_*.txt reports/first.* reports/repair_* reports/resize_* reports/clock_*
 
-# Route and pin-access repair
-route_pass first   7_cts.odb        clock_pass_1.odb
-route_pass repair1 clock_pass_1.odb clock_pass_2.odb
+# Repair passes until one routes nothing, at most six
+repair() {
+  local input=$1 tag=$2 step
+  for step in 1 2 3 4 5 6; do
+    route_pass repair_${tag}_$step "$input" clock_pass_${tag}_$step.odb
+    input=clock_pass_${tag}_$step.odb
+    grep -q . reports/repair_${tag}_$step.nets.txt || break
+  done
+  current=$input
+}
 
-# Two sizing rounds, each followed by a route of the changed nets and a repair
-size_round 1 clock_pass_2.odb clock_swaps_1.txt 1
-route_pass resize1 clock_pass_2.odb clock_pass_3.odb clock_swaps_1.txt
-route_pass repair2 clock_pass_3.odb clock_pass_4.odb
-size_round 2 clock_pass_4.odb clock_swaps_2.txt 1
-route_pass resize2 clock_pass_4.odb clock_pass_5.odb clock_swaps_2.txt
-route_pass repair3 clock_pass_5.odb clock_pass_6.odb
+# Route, then two sizing rounds, each followed by a route of the changed nets
+route_pass first 7_cts.odb clock_pass_0.odb
+repair clock_pass_0.odb 0
+for round in 1 2; do
+  size_round $round "$current" clock_swaps_$round.txt 1
+  route_pass resize_$round "$current" clock_pass_resize_$round.odb clock_swaps_$round.txt
+  repair clock_pass_resize_$round.odb $round
+done
 
 # Extraction, latency and wire signatures of the result
-size_round final clock_pass_6.odb clock_swaps_final.txt 0
-cp clock_pass_6.odb 7_2_clock.odb
+size_round final "$current" clock_swaps_final.txt 0
+cp "$current" 7_2_clock.odb

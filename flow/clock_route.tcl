@@ -124,8 +124,8 @@ if {$::env(CLOCK_PASS) ne "first"} {
 # --------------------------------------------------------------------------
 
 # A repair pass also takes the clock nets named in the last pass's
-# violations, and routes them without the met1 keep-outs over other pins,
-# which a pin of their own can sit against.
+# violations, and routes them without the met1 keep-outs near their pins,
+# since a pin of their own can sit against another net's pin.
 set violating {}
 if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
     set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] $net}]]]
@@ -143,6 +143,44 @@ if {$::env(CLOCK_PASS) eq "first"} {
     set routed [lsort -unique [concat $cleared $violating [off_layer_nets $upper 2.72]]]
 }
 utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last pass's violations."
+
+# Nets whose pin windows would overlap cannot be told apart by the
+# blockages, so a repair pass takes only nets at least 3 um from the pins
+# of the nets it has already taken, and leaves the rest to the next pass.
+if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
+    set bucket [ord::microns_to_dbu 10]
+    set gap [ord::microns_to_dbu 3]
+    set taken [dict create]
+    set kept {}
+    set deferred 0
+    foreach net $routed {
+        set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+        set clash 0
+        foreach box $boxes {
+            set column [expr {[$box xMin] / $bucket}]
+            set row [expr {[$box yMin] / $bucket}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    if {![dict exists $taken "[expr {$column + $dx}] [expr {$row + $dy}]"]} continue
+                    foreach other [dict get $taken "[expr {$column + $dx}] [expr {$row + $dy}]"] {
+                        lassign $other x1 y1 x2 y2
+                        if {[$box xMin] < $x2 + $gap && [$box xMax] > $x1 - $gap && [$box yMin] < $y2 + $gap && [$box yMax] > $y1 - $gap} { set clash 1 }
+                    }
+                }
+            }
+        }
+        if {$clash && [$net getWire] ne "NULL"} {
+            incr deferred
+            continue
+        }
+        lappend kept $net
+        foreach box $boxes {
+            dict lappend taken "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set routed $kept
+    utl::info FLW 666 "$deferred clock nets left to the next pass, their windows beside those of this pass."
+}
 utl::info FLW 663 "[llength $routed] of [llength $upper] clock nets above the leaves to route."
 set channel [open $report.nets.txt w]
 puts $channel [join [lmap net $routed {$net getName}] "\n"]
@@ -170,7 +208,7 @@ if {[llength $routed]} {
     # room for the jog to a free met3 track and keeps the windows of
     # neighbouring clock cells apart in all but the densest groups, which
     # the next pass routes again on their own.
-    set windows [pin_windows $routed 1.2 [expr {[llength $violating] == 0}]]
+    set windows [pin_windows $routed 1.2 $violating]
     utl::info FLW 664 "$lifted guides lifted, $windows pin windows."
     # Violations left after 24 iterations stay put, and the next pass routes
     # their nets again.
