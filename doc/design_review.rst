@@ -222,63 +222,71 @@ No.    Failing case                                                 Severity  Fi
 =====  ===========================================================  ========  =============================================  ==============================
 E1     0.44 of the 0.48 ns spread of rx_clk at ss arose below the   serious   The taps may drive branch buffers with slews   stage table of record r16,
        taps, and the latest path ran through a tap ahead of the               up to 0.45 ns at ss, so that a tap ahead of    skew report on the sign-off's
-       Chien search gate copies. The slew limits allowed 0.60 ns              ungated branches can take a slower cell and    parasitics, record r17
-       at the tap inputs, and a gate copy is slower than a branch             match the gated ones; gate CLK pins keep 0.35
-       buffer at the same level.                                              ns. On the routed clock wires of trial sx4 the
-                                                                              sizing took rx_clk from 0.613 to 0.494 ns,
-                                                                              against 0.604 ns with the old limits.
-E2     The tree was sized on wires that a later step replaced:      serious   The clock nets above the leaves are routed     rules report (clock_layers),
-       0.546 ns at the tree stage, 0.618 ns on the first repair               first, alone and in detail, with met1 to met3  skew report, wire comparison
-       round's extraction, 0.663 ns after its full reroute and                open only near their own pins, sized on that   in the final stage, record r17
-       0.717 ns at sign-off. 16.5 mm of clock wire lay on met1 to             extraction with the sign-off's rules, and
-       met3.                                                                  frozen as fixed shapes for every later pass.
+       Chien search gate copies. The slew limits allowed 0.60 ns              ungated branches can take a slower cell and    parasitics of a release build,
+       at the tap inputs, and a gate copy is slower than a branch             match the gated ones. Gate CLK pins keep 0.35  open
+       buffer at the same level.                                              ns. On the routed clock wires of trial sx4
+                                                                              the sizing took rx_clk from 0.613 to 0.494
+                                                                              ns, against 0.604 ns with the old limits.
+E2     The tree was sized on wires that a later step replaced:      serious   The clock nets above the leaves are routed     clock_layers on the clock
+       0.546 ns at the tree stage, 0.618 ns on the first repair               first, alone and in detail, with met1 to met3  route (trials x7 and r19);
+       round's extraction, 0.663 ns after its full reroute and                open only near their own pins, sized on that   skew report and the wire
+       0.717 ns at sign-off. 16.5 mm of clock wire lay on met1 to             extraction with the sign-off's rules, and      comparison of a release
+       met3.                                                                  frozen as fixed shapes for every later pass.   build, open
                                                                               The flow's and the sign-off's figures agree
                                                                               on one database (0.717 ns on both for r15's
                                                                               last round); the gap came from the rounds
                                                                               after the first, which rerouted clock nets.
-E3     The D2 aim of stages up to about 0.4 ns and trunk input      moderate  Not reached. The Clocks section names the      stage table of record r16
-       slews up to about 0.25 ns was not met, and no record said              root stage (0.47 ns, 0.47 pF) and the trunk
-       why.                                                                   stage (0.47 to 0.60 ns) on the routed wires
+E3     The D2 aim of stages up to about 0.4 ns and trunk input      moderate  Not reached. The Clocks section names the      stage table of trial r19
+       slews up to about 0.25 ns was not met, and no record said              root stage (0.49 ns, 0.51 pF) and the trunk
+       why.                                                                   stage (0.50 to 0.63 ns) on the routed wires
                                                                               as the limit, and a repeater on the root run
                                                                               as the step not tried.
-E4     The interface let a reset last any length but never said     moderate  The interface allows rx_clk to stop only      ``+test=rxreset`` (stopped
+E4     The interface let a reset last any length but never said     moderate  The interface allows rx_clk to stop only       ``+test=rxreset`` (stopped
        whether rx_clk may stop, nor what the ring, STATUS and tx              while rx_rst_n is low, lists what the ports    clock phase); mutant 5 still
        then show.                                                             show meanwhile and bounds the reload of        survives
                                                                               CORRECT_EN after the restart.
 =====  ===========================================================  ========  =============================================  ==============================
 
 The route-first plan was then reviewed against the requirements and the specification alone, by working
-cases through it. Its findings are listed below.
+cases through it. Its findings are listed below. Where the covering run is a release build, none has
+reached that point yet, and the item is open.
 
 =====  ===========================================================  ========  =============================================  ==============================
 No.    Failing case                                                 Severity  Fix                                            Covered by
 =====  ===========================================================  ========  =============================================  ==============================
-F1     The budget's routing line of 0.04 ns belonged to the old     serious   The budget is restated from the route-first    record r17, skew report
-       flow, the only extracted figure was 0.717 ns, and nothing              trials and the release build, with a line
-       said what happens when the frozen tree misses.                         for the change after freezing.
-F2     The estimate routes the clock and leaf nets alone, and the   serious   Measured, not fixed: the change from the       record r17 (clock stage
-       signals later add coupling beside the fixed wires.                     clock stage to the sign-off's parasitics is    against sign-off)
+F1     The budget's routing line of 0.04 ns belonged to the old     serious   The budget is restated from the clock route    trial r19; skew report of a
+       flow, the only extracted figure was 0.717 ns, and nothing              of trial r19 (0.60 ns) with an aim of 0.50 ns  release build, open
+       said what happens when the frozen tree misses.                         and a line for the signal route, not known
+                                                                              yet.
+F2     The estimate routes the clock and leaf nets alone, and the   serious   Not fixed: the leaf nets now keep the          release build, open
+       signals later add coupling beside the fixed wires.                     placement estimate, and the change from the
+                                                                              clock stage to the sign-off's parasitics is
                                                                               a line of the budget. A wider spacing rule
                                                                               for the trunk wires was not tried.
-F3     With the tap limit at 0.35 ns and a ss to tt ratio near      serious   Gate CLK pins keep 0.35 ns at ss, and the      sign-off clocks check, record
-       1.3, gate CLK pins could exceed 150 ps at tt, and the tree             sign-off's clock-pin slew check at tt judges   r17
+F3     With the tap limit at 0.35 ns and a ss to tt ratio near      serious   Gate CLK pins keep 0.35 ns at ss, and the      sign-off clocks check of a
+       1.3, gate CLK pins could exceed 150 ps at tt, and the tree             sign-off's clock-pin slew check at tt judges   release build, open
        is frozen before that check.                                           every clock pin of the frozen tree.
 F4     The port pins lie 10.12 um from the nearest cell, beyond     minor     The rules report counts the port pin shapes    rules report
        the pin reach.                                                         as pins of the net, with the same reach.
-F5     Cells legalized after the clock route can lose pin access    serious   Legalization sees the frozen wires as          detailed-route violations,
-       under a fixed jog.                                                     blockages, so no new cell lands under one.     record r17
-F6     The comparison of shapes contradicts the sizing rounds,      minor     The shapes are compared with those at the end  final stage (FLW-0901), record
-       which change them, and antennas are not checked after the              of the clock-route stage, after both rounds,   r17
+F5     Cells legalized after the clock route can lose pin access    serious   Legalization sees the frozen wires as          record r18 (the stall), trial
+       under a fixed jog.                                                     blockages, and every clock pass keeps met1     r19
+                                                                              free over the pins of other nets, but for
+                                                                              nets in a violation. r18 lost those
+                                                                              keep-outs for whole passes and its signal
+                                                                              route stalled at 4 to 6 violations.
+F6     The comparison of shapes contradicts the sizing rounds,      minor     The shapes are compared with those at the end  final stage (FLW-0901) of a
+       which change them, and antennas are not checked after the              of the clock-route stage, after both rounds,   release build, open
        last reroute.                                                          and every repair pass checks antennas first.
-F7     A clock gate that repair changes is undone, not prevented.   minor     Kept: a gate that is dont_touch refuses the    final stage comparison, record
-                                                                              buffering of its enable net (ODB-1211). The    r17
+F7     A clock gate that repair changes is undone, not prevented.   minor     Kept: a gate that is dont_touch refuses the    repair-round logs of a release
+                                                                              buffering of its enable net (ODB-1211). The    build, open
                                                                               count of undone changes is logged.
-F8     Special nets might be extracted without their wires.         minor     The wires are attached again before every      sign-off's parasitics, skew
-                                                                              extraction and before the final database.      report
-F9     Sizing at ss only, and hold at ff with on-chip variation     minor     Hold is repaired on data paths; the skew       sign-off hold, skew report at
-       on both latencies.                                                     report checks every corner.                    three corners, record r17
-F10    No gated path is shown to match an ungated one.              minor     The stage table gives both, and the tap limit  stage table of record r17
-                                                                              of E1 lets the ungated side slow down.
-F11    The trunk nets cross the macro row in its channels, with     minor     The clock-only global route reports no         clock-route log, record r16
-       no track budget.                                                       overflow on met4 and met5.
+F8     Special nets might be extracted without their wires.         minor     The wires are attached again before every      record r16 (0.085 against
+                                                                              extraction and before the final database.      0.049 pF with them frozen)
+F9     Sizing at ss only, and hold at ff with on-chip variation     minor     Hold is repaired on data paths; the skew       sign-off hold and skew report
+       on both latencies.                                                     report checks every corner.                    of a release build, open
+F10    No gated path is shown to match an ungated one.              minor     The tap limit of E1 lets the ungated side      record r16 (sx trials)
+                                                                              slow down; the stage table of the record
+                                                                              gives both paths.
+F11    The trunk nets cross the macro row in its channels, with     minor     The clock-only global route reports no         clock-route logs of r18 and
+       no track budget.                                                       overflow on met4 and met5.                     r19
 =====  ===========================================================  ========  =============================================  ==============================

@@ -749,16 +749,25 @@ The tree is balanced by cell size alone. The leaves first take sizes of equal de
 above them. The levels are then matched on arrival from the top down, each cell taking the size among the
 clock inverters (trunk level), the clock buffers, the clock delay cells (clkdlybuf4s) or, for a gate,
 sdlclkp_1 to sdlclkp_4, that brings its output closest to a common target at ss_100C_1v60. The target is
-the one that leaves the narrowest spread. The slew limits at that corner are given below.
+the one that leaves the narrowest spread. The slew limits at that corner are given below, at the tree stage
+and at the sizing on the routed clock wires.
 
-==========================================  ==========  ==============================================
-Net                                         Slew (ns)   Applies to
-==========================================  ==========  ==============================================
-Root output, at the trunk inputs            none        one fixed clkinv_16, measured in the budget
-Trunk output, at the tap inputs             0.60        sizing of the trunk level
-Tap or branch output, at the next inputs    0.35        sizing of taps and branches, gate CLK included
-Leaf output, at register and SRAM pins      0.20        sizing of the leaves
-==========================================  ==========  ==============================================
+==========================================  ===========  ===========  ====================================
+Net                                         Tree (ns)    Routed (ns)  Applies to
+==========================================  ===========  ===========  ====================================
+Root output, at the trunk inputs            none         none         one fixed clkinv_16
+Trunk output, at the tap inputs             0.60         0.60         sizing of the trunk level
+Tap output, at branch buffer inputs         0.35         0.45         sizing of the taps
+Tap output, at gate CLK pins                0.35         0.35         sizing of the taps
+Branch or gate output, at leaf inputs       0.35         0.35         sizing of branches and gates
+Leaf output, at register and SRAM pins      0.20         0.20         sizing of the leaves
+==========================================  ===========  ===========  ====================================
+
+A gate copy is slower than a branch buffer at the same level (0.47 against 0.24 to 0.35 ns on the routed
+wires of record r16), and neither a smaller branch buffer nor a delay cell can slow an ungated branch by as
+much within 0.35 ns at the leaf inputs. The tap ahead of ungated branches takes the difference instead, as a
+slower cell, which the limit of 0.45 ns at branch buffer inputs allows. Gate CLK pins are clock pins for the
+sign-off's check of 150 ps at tt_025C_1v80 and keep 0.35 ns.
 
 Every clock pin, the CLK pins of the gates included, is also held to the limit of 150 ps at tt_025C_1v80 by
 the sign-off's slew check.
@@ -771,15 +780,17 @@ the nets' own pins, which leaves room for the via stack and the jog to a free me
 free over every pin of another net near a clock pin, so that such a pin keeps its access once the clock wires
 are fixed. Where the windows of two clock cells overlap, the router can still join them on a lower layer, so
 every net that then has wire below met4 more than 2.72 um from its cells, or a violation, is routed again
-alone, with the windows of its own pins only. Antenna misses of these nets are mended at the same stage, with
+with the windows of its own pins only, in repair passes that take only nets whose pins lie at least 3 um
+from those of the nets already taken. The pins of a net in a violation keep no met1 keep-outs near them.
+Repair passes repeat until one routes nothing, at most six times. Antenna misses of these nets are mended at the same stage, with
 a diode beside the pin and a new route of the net.
 
 The tree is then sized again on those wires. The leaf nets are routed alone around them for this estimate
 only, and both corners are extracted with the sign-off's rules, maximum RC at ss_100C_1v60 and minimum RC at
 ff_n40C_1v95. The levels are matched on arrival from the trunk down, with the same cells and slew limits as
 at the tree stage. A resized cell keeps its origin, is legalized with every other cell locked and is moved
-clear of the straps again, and each of its nets above the leaves is routed again as above. Two such rounds
-are run, each followed by a repair pass.
+clear of the straps again, and the other cells are legalized around it. Each of its nets above the leaves
+is routed again as above. Two such rounds are run, each followed by its repair passes.
 
 From then on no step resizes, moves or adds a cell on a clock net above the leaves or changes one of their
 wires. For every later router pass those nets are special nets whose shapes are fixed, so the router routes
@@ -793,36 +804,56 @@ The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. 
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest
 latency, with no credit for the common part of two paths. The project's skew report measures exactly this
 at every corner, and it decides. The stages of rx_clk at ss_100C_1v60 are given below as OpenSTA timed them
-on the trial tree of record r14 at the clock-tree stage, with every clock wire estimated on met5.
+at the end of the clock-route stage of trial r19, on the extraction of the routed clock wires with the leaf
+nets estimated.
 
-========================================  ============  ===========  ============  =====
-Stage                                     Delay (ns)    Output slew  Load (pF)     Cells
-========================================  ============  ===========  ============  =====
-Port to root input (buf_4 port driver)    0.16          0.21         0.04          1
-Root to trunk inverters                   0.47          0.48         0.45          1
-Trunk inverter to taps                    0.47 to 0.60  up to 0.51   0.20 to 0.42  6
-Tap to branch cells                       0.37 to 0.59  up to 0.28   up to 0.12    42
-Branch or gate to leaves                  0.24 to 0.48  up to 0.22   up to 0.11    233
-Leaf to sinks                             0.18 to 0.39  up to 0.19   up to 0.05    592
-Latency with derates, earliest to latest  2.00 to 2.55
-========================================  ============  ===========  ============  =====
+========================================  ============  ============  ============  =====
+Stage                                     Delay (ns)    Input slew    Load (pF)     Cells
+========================================  ============  ============  ============  =====
+Port to root input (buf_4 port driver)    0.16          0.21          0.04          1
+Root to trunk inverters                   0.49          0.21          0.51          1
+Trunk inverter to taps                    0.50 to 0.63  0.55          0.22 to 0.46  7
+Tap to branch cells                       0.37 to 0.61  0.33 to 0.53  up to 0.23    53
+Branch or gate to leaves                  0.20 to 0.53  up to 0.37    up to 0.16    251
+Leaf to sinks                             0.16 to 0.47  up to 0.27    up to 0.03    628
+Latency with derates, earliest to latest  2.08 to 2.68
+========================================  ============  ============  ============  =====
+
+The levels are matched on arrival, so each level takes up what the one above left. The spread of the
+output arrivals of each level, with derates, is given below with the share that the plan allows it.
+
+==========================================  ================  ==============================================
+Level outputs                               Spread in r19     Allowed
+==========================================  ================  ==============================================
+Trunk                                       0.13 ns           0.15 ns, with three trunk sizes
+Tap                                         0.33 ns           0.35 ns, taken up by the branch level
+Branch or gate                              0.44 ns           0.40 ns, taken up by the leaves
+Leaf, at the sinks                          0.38 ns           0.35 ns
+==========================================  ================  ==============================================
 
 The skew at ss follows from it as below.
 
 ==========================================  ==========  ==================================================
 Part                                        Skew (ns)   Basis
 ==========================================  ==========  ==================================================
-Spread without derates at the tree stage    0.32        2.10 to 2.42 ns after sizing
-On-chip variation, 5% on each side          0.23        of 2.10 and 2.42 ns
-Routing against the estimate                0.04        global route after sizing again on its wires
-Total                                       0.59
+Spread without derates                      0.36        2.19 to 2.55 ns at the end of the clock route
+On-chip variation, 5% on each side          0.24        of 2.19 and 2.55 ns
+Signal route beside the fixed clock wires   not known   no build has reached the sign-off's parasitics
+Total at the end of the clock route         0.60
 ==========================================  ==========  ==================================================
 
-This leaves 0.01 ns against the limit of 0.6 ns, so the extracted wires decide. On the sign-off's
-parasitics of run r15 rx_clk came to 0.717 ns, which stays open. tx_clk spans fewer taps and
-came to 0.38 ns on the same trial.
+The plan aims at 0.50 ns at the end of the clock route, so that the signal route may add up to 0.10 ns.
+Trial r19 reached 0.60 ns, and the earlier build r18 0.51 ns with the fault of its repair passes. The
+sizing of each round predicts less than its route gives (0.60 predicted and 0.68 ns routed after the first
+round of r19, 0.55 and 0.60 ns after the second), because resized cells are legalized and moved clear of
+the straps before their nets are routed again.
 
-The tree is judged at the clock-tree stage on the estimate and again at global route, where the clock
-wires take their routed layers, and the sign-off's parasitics decide. The clock-pin slew limit of 150 ps at
+The root and trunk stages limit the tree. The root drives 0.51 pF, the run to the trunk inverters and their
+seven inputs, with a 0.55 ns slew at the trunk inputs, and the trunk inverters take 0.50 to 0.63 ns into
+loads of up to 0.46 pF. A repeater on the root run and a second trunk inverter for the heaviest tap groups
+were not tried. Every 0.1 ns of insertion saved is worth 0.01 ns of skew through the derates.
+
+The tree is judged at the clock-tree stage on the estimate and at the end of the clock-route stage on its
+routed wires, and the sign-off's parasitics decide. The clock-pin slew limit of 150 ps at
 tt_025C_1v80 sets the leaf cluster size. Because the root of rx_clk and tx_clk is a clkinv_16, each of
 these clock pins loads the port driver with 0.038 pF (0.041 pF rising), 0.031 pF more than a clkbuf_16.

@@ -24,6 +24,11 @@ r12    dc5e59c     4         two slew rounds, sign-off    +2.273    0.000     +0
 r13    dc5e59c     4         clean clone, sign-off        +2.273    0.000     +0.090    0         0       1,516,546
 r14    1fea68e     4         tree trials, global route    n/a       n/a       n/a       0         n/a     n/a
 r15    1fea68e     4         clean clone, sign-off        +2.242    0.000     +0.099    0         0       1,516,220
+r16    a2070be     4         clock route trials           n/a       n/a       n/a       0         n/a     n/a
+r17    a230f92     4         clock route (stopped)        n/a       n/a       n/a       n/a       n/a     n/a
+r17b   a0e800c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
+r18    a0e800c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
+r19    69fd616     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -49,6 +54,13 @@ first floorplan for r02. The records are:
   code.
 - r15_release_build.rst: make signoff on a fresh clone of commit 1fea68e, the build of release 1.1, with
   its release run and rules report (r15_rules_report.txt).
+- r16_clock_route_trials.rst: trials of the route-first clock plan on the placement of r15, from the clock
+  route alone to the signal route around the frozen clock wires.
+- r18_release_attempts.rst: make signoff on fresh clones of commits a230f92 (r17) and a0e800c (r18), the
+  release builds of release 1.2, and r17b, a check of the later stages that reused r17's stages up to the
+  clock tree. None reached the repair rounds.
+- r19_clock_route_repair.rst: the repaired clock-route passes of commit 69fd616 on the tree stage of r18,
+  followed by the global and detailed route, which did not converge.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -37,6 +37,28 @@ causes and attempts.
 Release 1.0 (commit d9da28a, run r12, reproduced by r13) is described in runs/r12_release_build.rst and
 runs/r13_clean_clone.rst.
 
+## Work toward release 1.2
+
+Main holds the design, flow and tests meant for release 1.2, and no build of them has finished, so release
+1.1 above stays the current release and its views are still the committed ones. Main differs from release
+1.1 as follows.
+
+- The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
+  wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). On the
+  clock route alone the trials brought the segments off met4 and met5 from 1,742 to none (record r16), and
+  rx_clk read 0.508 ns at ss at the end of the stage in r18, against 0.717 ns at sign-off in r15.
+- The interface description allows rx_clk to stop during an rx reset, and the bench's rxreset run tests it.
+- An rx reset inside a sent window no longer lets a payload word leave without its FRAME_START. A new case
+  in the abandon run found it, and the RTL change is commit f0b3e10, the first since 7f9abc0.
+
+The release builds r17 and r18 stopped before the repair rounds (runs/r18_release_attempts.rst): r17 on
+overlapping cells after a resize, fixed in a0e800c, and r18 in a detailed route that did not converge
+around the fixed clock wires. Record r19 gives the repair of the clock-route passes that followed: every
+pass of its clock route ended clean, but its detailed route of the signals also stayed at 10 to 15
+violations around the fixed clock wires and was stopped, so the route-first flow does not yet complete.
+Because
+the RTL changed, the figures of the table below, which come from r15, describe release 1.1 and not main.
+
 ## Targets and results
 
 Every figure below comes from run r15 (flow and tests of commit 1fea68e, RTL of commit 7f9abc0) unless the
@@ -95,11 +117,15 @@ rebuilds from a clean clone with no stamp written by hand.
 
 Open, with their figures in `signoff/pending`:
 
-- Mutants, 25 of 30 against 26, after four attempts; each of the five survivors is argued in the pending
+- Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
-- Skew of rx_clk at ss, 0.717 ns against 0.6 ns, after six attempts (best 0.701 ns in release 1.0).
-- Clock nets above the leaves that leave met4 and met5 (1,742 segments, 16.5 mm), after six attempts,
-  sorted by cause in the rules report.
+- Skew of rx_clk at ss, 0.717 ns against 0.6 ns in r15, after seven attempts; the seventh, the route-first
+  clock plan, has not reached sign-off (0.508 ns in r18 and 0.601 ns in trial r19 at the end of the
+  clock-route stage).
+- Clock nets above the leaves that leave met4 and met5 (1,742 segments, 16.5 mm in r15), after seven
+  attempts; the route-first plan left none at the end of the clock-route stage in trial r19, and no
+  routed database of it exists yet.
+- The release build of main (the route-first flow and the RTL of commit f0b3e10) has not finished.
 
 ## Known limits of the checks and of the design
 
@@ -147,8 +173,10 @@ description), then runs the whole sign-off with `--record` and the project's own
 the skew report on the sign-off's parasitics, the four-state reset check of the RTL and of the final
 netlist, the scan flush with the chain description, and the timing-model check. The flow's stages after
 detailed routing are three repair rounds on the routed database (`eco`, `eco-fix`, `eco-hold`) and two
-rounds that repair the nets still over their slew, capacitance or antenna limits (`eco-slew`, `eco-slew2`). Its run
-time depends on the machine (about 2 h 10 min on 8 threads of a 15-core machine for run r13, and
+rounds that repair the nets still over their slew, capacitance or antenna limits (`eco-slew`, `eco-slew2`).
+Between the clock tree and the global route, the `clock-route` stage routes the clock nets above the leaves
+alone, sizes the tree on their wires and freezes them (flow/clock_route.sh). Its run time depends on the
+machine (about 2 h 10 min on 8 threads of a 15-core machine for run r13, before the clock-route stage, and
 several hours elsewhere), so it runs outside CI.
 
 ## Layout of the repository
