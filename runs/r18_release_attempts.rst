@@ -37,7 +37,8 @@ stopped at iteration 34 and r17b at iteration 52, so neither report of the remai
 written. The cause found in the scripts was that a repair pass that rerouted a net from the last pass's
 violations dropped the met1 keep-outs over other nets' pins for every net of the pass, not for that net
 alone. The resize passes of both rounds (373 and 308 nets) therefore routed most clock wires without the
-keep-outs, and a fixed clock wire over another net's pin cannot be ripped up. Record r19 covers the fix.
+keep-outs, and a fixed clock wire over another net's pin cannot be ripped up. Record r19 covers the fix, and
+the violations that were left after it, most of them at SRAM data pins.
 
 =========================================  ================================  ================================
 Figure                                     r15 (release 1.1)                 r18, clock-route stage

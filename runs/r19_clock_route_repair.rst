@@ -58,14 +58,30 @@ detailed route fell from 20,172 violations to 10 by its tenth iteration and then
 
    20172 9995 9509 1428 252 77 52 49 49 10 10 10 10 10 14 14 12 12 10 10 10 10 15 13 13 11 11 11 11
 
-The run was stopped at its 54th iteration, where each stubborn-tile iteration took several minutes, so the
-router's report of the remaining violations was not written and their kind is not known. r18 stalled the
-same way at 4 to 6 violations before the keep-outs were mended, so the keep-outs were not the whole cause.
-The next step is a report of those violations, from a detailed route with fewer iterations, before any
-other change.
+The run was stopped at its 54th iteration, where each stubborn-tile iteration took several minutes. A
+detailed route of the same global-route database with 12 iterations on 14 threads gave the same counts to
+its twelfth iteration and wrote the report of the 10 violations left, summarized below.
+
+==============================================================  =====  ======================================
+Violation                                                       Count  Where
+==============================================================  =====  ======================================
+Short, signal net into an SRAM against a frozen clock net       4      met4 at the SRAM pin rows (y 229.4 to
+                                                                       230.1 um and 630.1 to 630.9 um), against
+                                                                       rx_clk_trunk_7, rx_clk_branch_27 and
+                                                                       rx_clk_root nets
+Short, signal net against a frozen clock net                    2      met1, beside tx_clk_tap_8_net
+Metal spacing, signal net against a frozen clock net            1      met1, beside rx_clk_tap_43_net
+Metal spacing, signal net against an SRAM                       3      met3, one net beside the delay SRAM
+==============================================================  =====  ======================================
+
+The frozen met4 clock wires run across the pin access of the SRAM data inputs, which lie on met4 along the
+macro edges, and the keep-outs protect only met1 over standard-cell pins. A fixed clock wire there leaves
+the SRAM net no way in. The next step is a keep-out on met4 over the SRAM pins and their access during the
+clock route, and met1 keep-outs that also cover the pins beside the two taps named above.
 
 Not done
 ========
 
 The repair rounds, the final stage and the sign-off did not run on the route-first flow. No run measured
-the tree after the signal route, at tt or at ff.
+the tree after the signal route, at tt or at ff. The diagnostic route used 14 threads, not the flow's 8,
+and its database was not used further.

@@ -56,6 +56,8 @@ overlapping cells after a resize, fixed in a0e800c, and r18 in a detailed route 
 around the fixed clock wires. Record r19 gives the repair of the clock-route passes that followed: every
 pass of its clock route ended clean, but its detailed route of the signals also stayed at 10 to 15
 violations around the fixed clock wires and was stopped, so the route-first flow does not yet complete.
+Most of those violations are signal nets into SRAM data pins, on met4 along the macro edges, that the
+frozen met4 clock wires cross.
 Because
 the RTL changed, the figures of the table below, which come from r15, describe release 1.1 and not main.
 
