@@ -316,7 +316,7 @@ proc check_placement_frozen {args} {
         if {[odb::dbIntProperty_find $net clock_frozen] ne "NULL"} { lappend frozen $net }
     }
     foreach net $frozen { $net clearSpecial }
-    set failed [catch {check_placement {*}$args} message options]
+    catch {check_placement {*}$args} message options
     foreach net $frozen { $net setSpecial }
     return -options $options $message
 }

@@ -50,15 +50,12 @@ if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
     # then moved clear of the straps, where they can land on other cells,
     # which are then legalized around the fixed clock cells.
     foreach inst $resized { $inst setPlacementStatus PLACED }
-    set locked {}
+    set resized_ids [dict create {*}[concat {*}[lmap inst $resized {list [$inst getId] 1}]]]
+    set others [dict create]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $resized $inst] >= 0} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized_ids [$inst getId]]} { dict set others $inst 1 }
     }
-    apply_padding
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    legalize_around $others
     lassign [clear_of_straps $resized [ord::microns_to_dbu 0.5]] under_straps moved longest
     foreach inst $resized { $inst setPlacementStatus FIRM }
     apply_padding
@@ -86,7 +83,6 @@ if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
 if {$::env(CLOCK_PASS) ne "first"} {
     check_antennas -report_file $report.antenna.txt
     set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] 1}]]]
-    set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
     set placed [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst 1 }
@@ -98,23 +94,13 @@ if {$::env(CLOCK_PASS) ne "first"} {
         set net [$block findNet $net_name]
         set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
         if {$inst eq "NULL"} continue
-        set diode [odb::dbInst_create $block $diode_master "ANTENNA_clock_$::env(CLOCK_PASS)_$diodes"]
-        $net setDoNotTouch 0
-        [$diode findITerm DIODE] connect $net
-        $net setDoNotTouch 1
-        lassign [$inst getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        add_antenna_diode $net $inst "ANTENNA_clock_$::env(CLOCK_PASS)_$diodes"
         lappend cleared $net
         incr diodes
     }
     if {$diodes} {
         global_connect
-        dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
-        apply_padding
-        detailed_placement
-        dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
+        legalize_around $placed
     }
     utl::info FLW 662 "$diodes antenna diodes added on clock nets."
 }

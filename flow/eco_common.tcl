@@ -157,6 +157,28 @@ proc clear_changed_wires {before} {
     return $touched
 }
 
+# A diode on the net at the origin of the violating pin's cell, with the
+# net's wire removed for the new route
+proc add_antenna_diode {net inst name} {
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm DIODE] connect $net
+    $net setDoNotTouch $kept
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    return $diode
+}
+
+# Legalization that moves only the placed cells outside the dict fixed
+proc legalize_around {fixed} {
+    dict for {inst flag} $fixed { $inst setPlacementStatus LOCKED }
+    apply_padding
+    detailed_placement
+    dict for {inst flag} $fixed { $inst setPlacementStatus PLACED }
+}
+
 # Net and pin of each violation in an antenna report. The pin is empty
 # where the report names none before the violation.
 proc antenna_violations {report} {
@@ -179,7 +201,6 @@ proc antenna_violations {report} {
 # round made anew.
 proc fix_routed_antennas {report} {
     set block [ord::get_db_block]
-    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     for {set pass 1} {$pass <= 3} {incr pass} {
         check_antennas -report_file $report.antenna_$pass.txt
         set targets [dict create]
@@ -201,7 +222,6 @@ proc fix_routed_antennas {report} {
                 expr {($net ne "NULL" && [$net getSigType] eq "CLOCK") == ($kind eq "clock")}
             }]
             if {[dict size $group] == 0} continue
-            set nets {}
             dict for {key target} $group {
                 lassign $target net_name pin_name
                 set net [$block findNet $net_name]
@@ -211,23 +231,11 @@ proc fix_routed_antennas {report} {
                     utl::warn FLW 831 "Antenna target $net_name $pin_name not found."
                     continue
                 }
-                set diode [odb::dbInst_create $block $diode_master "ANTENNA_[file tail $report]_${pass}_$count"]
-                set kept [$net isDoNotTouch]
-                $net setDoNotTouch 0
-                [$diode findITerm DIODE] connect $net
-                $net setDoNotTouch $kept
-                set location [[$iterm getInst] getLocation]
-                $diode setLocation [lindex $location 0] [lindex $location 1]
-                $diode setPlacementStatus PLACED
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                lappend nets $net
+                add_antenna_diode $net [$iterm getInst] "ANTENNA_[file tail $report]_${pass}_$count"
                 incr count
             }
             global_connect
-            dict for {inst flag} $placed { $inst setPlacementStatus LOCKED }
-            apply_padding
-            detailed_placement
-            dict for {inst flag} $placed { $inst setPlacementStatus PLACED }
+            legalize_around $placed
             reroute
         }
         route_detail $report.antenna_$pass.drc.rpt

@@ -11,7 +11,6 @@ load_stage $::env(FLOW_BUILD)/$::env(FIX_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock met4-met5
 
 file mkdir $::env(FLOW_BUILD)/reports
 set report $::env(FLOW_BUILD)/reports/$round
