@@ -82,6 +82,10 @@ clock route, and met1 keep-outs that also cover the pins beside the two taps nam
 Not done
 ========
 
+The repair passes of r19 may not repeat exactly. A repair pass takes its nets in the order of their
+handles, which follows memory addresses, and a later session that ran r19's first repair pass again on the
+same database, with the same scripts, deferred 4 nets and routed 30, where r19 deferred 6 and routed 28.
+
 The repair rounds, the final stage and the sign-off did not run on the route-first flow. No run measured
 the tree after the signal route, at tt or at ff. The diagnostic route used 14 threads, not the flow's 8,
 and its database was not used further.
