@@ -143,7 +143,53 @@ proc restore_database {} {
     return [list $frozen $held $windows]
 }
 
-# Shape count and digest of each net's wire
+# --------------------------------------------------------------------------
+# Clock cells
+# --------------------------------------------------------------------------
+
+# Place, orientation and master of one cell, and of every cell, to find
+# what a repair changed
+proc cell_state {inst} {
+    return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# A repair may not change a cell on a clock net above the leaves, since
+# its wires are fixed. A clock gate is the one such cell that repair can
+# reach: repair moved 21 of them and left them PLACED in r19, where the
+# next legalization moved them off their frozen wires. Any change to one is
+# undone, and every cell on those nets is FIRM again.
+proc restore_clock_cells {before upper} {
+    set restored 0
+    set seen [dict create]
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            if {[dict exists $before $name] && [dict get $before $name] ne [cell_state $inst]} {
+                lassign [dict get $before $name] location orient master
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst setOrient $orient
+                $inst setLocation {*}$location
+                incr restored
+            }
+            $inst setPlacementStatus FIRM
+        }
+    }
+    return $restored
+}
+
+# Shape count and digest of each net's wire, and a digest of the place,
+# orientation and master of each cell on it
 proc wire_signatures {nets} {
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
@@ -162,7 +208,8 @@ proc wire_signatures {nets} {
                 }
             }
         }
-        lappend lines [format "%-60s %6d %s" [$net getName] [llength $shapes] [::md5::md5 -hex [join [lsort $shapes] ";"]]]
+        set cells [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[cell_state [$iterm getInst]]}]]
+        lappend lines [format "%-60s %6d %s %s" [$net getName] [llength $shapes] [::md5::md5 -hex [join [lsort $shapes] ";"]] [::md5::md5 -hex [join $cells ";"]]]
     }
     return [lsort $lines]
 }
@@ -255,8 +302,9 @@ proc window_complement {nets reach} {
 }
 
 # The nets may use met1 to met3 only near their own pins, and leave met1
-# free over the pins of other nets beside them, which would otherwise find
-# no access once the clock wires are fixed. The nets of the list open keep
+# free over the pins of other nets beside them and met4 free beside the
+# macro pins, which would otherwise find no access once the clock wires
+# are fixed. The nets of the list open keep
 # no such keep-outs, for a pin of their own that sits against another pin.
 proc pin_windows {nets reach_um open} {
     set block [ord::get_db_block]
@@ -296,6 +344,31 @@ proc pin_windows {nets reach_um open} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $own [$net getId]]} continue
             set pin [$iterm getBBox]
             keep_out $met1 [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+            incr count
+        }
+    }
+
+    # The SRAM pins lie on met4 in a row along one edge. Clock wires and
+    # vias on met4 beside them took the access of data pins in r19 (shorts
+    # up to 2.2 um outside the pin row), so met4 stays free within 3 um of
+    # every macro pin on met4.
+    set met4 [$tech findLayer met4]
+    set margin [ord::microns_to_dbu 3.0]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $own [$net getId]]} continue
+            set on_met4 0
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] eq $met4} { set on_met4 1 }
+                }
+            }
+            if {!$on_met4} continue
+            set pin [$iterm getBBox]
+            keep_out $met4 [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] \
+                [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]
             incr count
         }
     }

@@ -126,7 +126,8 @@ if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
 if {$::env(CLOCK_PASS) eq "first"} {
     set routed $upper
 } else {
-    set routed [lsort -unique [concat $cleared $violating [off_layer_nets $upper 2.72]]]
+    # By name, so that a pass takes the same nets on every run
+    set routed [lmap name [lsort -unique [lmap net [concat $cleared $violating [off_layer_nets $upper 2.72]] {$net getName}]] {$block findNet $name}]
 }
 utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last pass's violations."
 

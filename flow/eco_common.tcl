@@ -92,45 +92,13 @@ proc route_detail {report} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
 
-# A repair may not change a cell on a clock net above the leaves, since
-# its wires are fixed. A clock gate is the one such cell that repair can
-# reach, so any change to one is undone.
-proc restore_clock_cells {before upper} {
-    set block [ord::get_db_block]
-    set restored 0
-    set seen [dict create]
-    foreach net $upper {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {[dict exists $seen $name] || ![dict exists $before $name]} continue
-            dict set seen $name 1
-            lassign [dict get $before $name] location master
-            if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setLocation {*}$location
-            incr restored
-        }
-    }
-    return $restored
-}
-
-# Place and master of every cell, to find what a repair changed
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $states
-}
-
 # Unchanged cells are locked, so only new and resized cells move.
 proc legalize_changed_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        if {[dict get $before $name] ne [cell_state $inst]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -145,7 +113,7 @@ proc clear_changed_wires {before} {
     set touched 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

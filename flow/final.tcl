@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 # --------------------------------------------------------------------------
 
 # The frozen clock wires are attached again, and each must still match the
-# wire that the clock-route stage left.
+# wire that the clock-route stage left, with every cell on it in the same
+# place, orientation and size.
 source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
 restore_database
 lassign [clock_net_classes] upper leaves
@@ -30,11 +31,11 @@ set changed 0
 foreach line $final {
     if {[lsearch -exact $routed $line] < 0} { incr changed }
 }
-set shapes_routed [tcl::mathop::+ {*}[lmap line $routed {lindex $line end-1}]]
-set shapes_final [tcl::mathop::+ {*}[lmap line $final {lindex $line end-1}]]
-utl::info FLW 901 "Clock wires above the leaves: $shapes_routed shapes after the clock route, $shapes_final now, $changed of [llength $final] nets changed."
+set shapes_routed [tcl::mathop::+ {*}[lmap line $routed {lindex $line 1}]]
+set shapes_final [tcl::mathop::+ {*}[lmap line $final {lindex $line 1}]]
+utl::info FLW 901 "Clock wires above the leaves: $shapes_routed shapes after the clock route, $shapes_final now, $changed of [llength $final] nets changed in wire or cells."
 if {$changed || [llength $final] != [llength $routed]} {
-    utl::error FLW 902 "Frozen clock wires changed after the clock route."
+    utl::error FLW 902 "Frozen clock wires or their cells changed after the clock route."
 }
 
 # --------------------------------------------------------------------------

@@ -68,10 +68,14 @@ sta::redirect_file_end
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------
 
+# Repair may move a clock gate, whose wires are frozen, so any change to a
+# cell on a clock net above the leaves is undone before legalization.
+set before [cell_states]
 set hold_margin 0.03
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+utl::info FLW 701 "[restore_clock_cells $before $upper] clock cells restored after repair."
 legalize
 route_all congestion_repair
 
@@ -93,6 +97,7 @@ legalize
 # (EST-0104) to repair_design, so it works on placement estimates here.
 estimate_parasitics -placement
 repair_design -slew_margin 50 -cap_margin 30
+utl::info FLW 702 "[restore_clock_cells $before $upper] clock cells restored after antenna repair."
 legalize
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
 check_placement_frozen -verbose
