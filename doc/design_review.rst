@@ -269,17 +269,22 @@ F3     With the tap limit at 0.35 ns and a ss to tt ratio near      serious   Ga
 F4     The port pins lie 10.12 um from the nearest cell, beyond     minor     The rules report counts the port pin shapes    rules report
        the pin reach.                                                         as pins of the net, with the same reach.
 F5     Cells legalized after the clock route can lose pin access    serious   Legalization sees the frozen wires as          record r18 (the stall), trial
-       under a fixed jog.                                                     blockages, and every clock pass keeps met1     r19
+       under a fixed jog.                                                     blockages, and every clock pass keeps met1     r19, record r20
                                                                               free over the pins of other nets, but for
                                                                               nets in a violation. r18 lost those
                                                                               keep-outs for whole passes and its signal
-                                                                              route stalled at 4 to 6 violations.
+                                                                              route stalled at 4 to 6 violations. SRAM
+                                                                              pins lie on met4, so met4 stays free within
+                                                                              3 um of them (r19: four shorts there).
 F6     The comparison of shapes contradicts the sizing rounds,      minor     The shapes are compared with those at the end  final stage (FLW-0901) of a
        which change them, and antennas are not checked after the              of the clock-route stage, after both rounds,   release build, open
        last reroute.                                                          and every repair pass checks antennas first.
-F7     A clock gate that repair changes is undone, not prevented.   minor     Kept: a gate that is dont_touch refuses the    repair-round logs of a release
-                                                                              buffering of its enable net (ODB-1211). The    build, open
-                                                                              count of undone changes is logged.
+F7     A clock gate that repair changes is undone, not prevented.   serious   Kept: a gate that is dont_touch refuses the    record r20 (26 of 436 nets
+       The global-route stage of r19 did not undo it: repair moved            buffering of its enable net (ODB-1211). Every  changed in r19's databases,
+       21 gates or left them PLACED, its legalization moved them              stage that repairs undoes any change to a      0 after the undo); final stage
+       off their frozen wires, and two of them stood in the met1              cell on those nets and fixes every such cell   (FLW-0901) of a release
+       shorts of its detailed route.                                          again; the final stage compares the cells on   build, open
+                                                                              each clock net as well as its wire.
 F8     Special nets might be extracted without their wires.         minor     The wires are attached again before every      record r16 (0.085 against
                                                                               extraction and before the final database.      0.049 pF with them frozen)
 F9     Sizing at ss only, and hold at ff with on-chip variation     minor     Hold is repaired on data paths; the skew       sign-off hold and skew report

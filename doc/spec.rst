@@ -777,8 +777,8 @@ detail, and keep those wires to the end of the flow. Their global route uses met
 run that it still leaves on a lower layer for more than one gcell is moved to met5 if it is horizontal and to
 met4 if it is vertical. For their detailed route, met1 to met3 are blocked everywhere except within 1.2 um of
 the nets' own pins, which leaves room for the via stack and the jog to a free met3 track. met1 is also kept
-free over every pin of another net near a clock pin, so that such a pin keeps its access once the clock wires
-are fixed. Where the windows of two clock cells overlap, the router can still join them on a lower layer, so
+free over every pin of another net near a clock pin, and met4 within 3 um of every SRAM pin (all on met4,
+along one edge of the macro), so that such a pin keeps its access once the clock wires are fixed. Where the windows of two clock cells overlap, the router can still join them on a lower layer, so
 every net that then has wire below met4 more than 2.72 um from its cells, or a violation, is routed again
 with the windows of its own pins only, in repair passes that take only nets whose pins lie at least 3 um
 from those of the nets already taken. The pins of a net in a violation keep no met1 keep-outs near them.
@@ -795,10 +795,12 @@ is routed again as above. Two such rounds are run, each followed by its repair p
 From then on no step resizes, moves or adds a cell on a clock net above the leaves or changes one of their
 wires. For every later router pass those nets are special nets whose shapes are fixed, so the router routes
 around them and cannot rip them up. The leaf nets and the signals are routed on met1 to met4, so met5 carries
-clock wire only. Timing repair can still reach a clock gate, and any change to one is undone. The leaf nets
-are routed with the signals and may take antenna diodes. Hold is repaired on data paths only. The final
-stage compares the shapes of every wire of those nets with those that the clock route left, and stops if
-one differs.
+clock wire only. Timing repair can still reach a clock gate, so at the global route and in every repair
+round any change to a cell on those nets is undone before legalization, and every such cell is fixed (FIRM)
+again, since a clock gate that legalization moves leaves its frozen wire open. The leaf nets are routed with
+the signals and may take antenna diodes. Hold is repaired on data paths only. The final stage compares the
+shapes of every wire of those nets, and the place, orientation and size of every cell on them, with those
+that the clock route left, and stops if one differs.
 
 The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest

@@ -46,6 +46,12 @@ for round in 1 2; do
   repair clock_pass_resize_$round.odb $round
 done
 
+# A violation between fixed clock wires cannot be mended by any later stage
+if [ -n "$last" ] && grep -q "violation type" "reports/$last.drc.rpt"; then
+  echo "clock_route: violations left after the last repair pass, reports/$last.drc.rpt" >&2
+  exit 1
+fi
+
 # Extraction, latency and wire signatures of the result
 size_round final "$current" clock_swaps_final.txt 0
 cp "$current" 7_2_clock.odb

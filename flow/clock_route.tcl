@@ -113,12 +113,23 @@ if {$::env(CLOCK_PASS) ne "first"} {
 # violations, and routes them without the met1 keep-outs near their pins,
 # since a pin of their own can sit against another net's pin.
 set violating {}
+set partners [dict create]
 if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
     set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] $net}]]]
     set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).drc.rpt]
     foreach line [split [read $channel] "\n"] {
+        set names {}
         foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            if {[dict exists $upper_names $name]} { lappend violating [dict get $upper_names $name] }
+            if {[dict exists $upper_names $name]} {
+                lappend violating [dict get $upper_names $name]
+                lappend names $name
+            }
+        }
+        # Clock nets in one violation with each other
+        foreach name $names {
+            foreach other $names {
+                if {$other ne $name} { dict set partners "$name $other" 1 }
+            }
         }
     }
     close $channel
@@ -134,6 +145,9 @@ utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last p
 # Nets whose pin windows would overlap cannot be told apart by the
 # blockages, so a repair pass takes only nets at least 3 um from the pins
 # of the nets it has already taken, and leaves the rest to the next pass.
+# Two clock nets in one violation with each other are taken together,
+# since in r20 a short between a tap net and the frozen output net of the
+# gate beside it stayed through six passes that took the tap net alone.
 if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
     set bucket [ord::microns_to_dbu 10]
     set gap [ord::microns_to_dbu 3]
@@ -150,7 +164,8 @@ if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
                 foreach dy {-1 0 1} {
                     if {![dict exists $taken "[expr {$column + $dx}] [expr {$row + $dy}]"]} continue
                     foreach other [dict get $taken "[expr {$column + $dx}] [expr {$row + $dy}]"] {
-                        lassign $other x1 y1 x2 y2
+                        lassign $other x1 y1 x2 y2 other_name
+                        if {[dict exists $partners "[$net getName] $other_name"]} continue
                         if {[$box xMin] < $x2 + $gap && [$box xMax] > $x1 - $gap && [$box yMin] < $y2 + $gap && [$box yMax] > $y1 - $gap} { set clash 1 }
                     }
                 }
@@ -162,7 +177,7 @@ if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
         }
         lappend kept $net
         foreach box $boxes {
-            dict lappend taken "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend taken "[expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
         }
     }
     set routed $kept
