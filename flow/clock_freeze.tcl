@@ -375,6 +375,58 @@ proc pin_windows {nets reach_um open} {
     return $count
 }
 
+# The blockages outside the pin windows exist for one pass only, so a
+# violation between a single net and such blockages alone is no rule
+# violation of the layout: it is dropped from the list that the next pass
+# and the end of the stage read, unless a lasting obstruction (a reserved
+# track) lies within 0.5 um of it. Every other violation is kept as the
+# router wrote it. Returns the counts kept and dropped.
+proc window_violations {report output} {
+    set block [ord::get_db_block]
+    set near [ord::microns_to_dbu 0.5]
+    set lasting {}
+    foreach obstruction [$block getObstructions] {
+        if {[odb::dbIntProperty_find $obstruction clock_window] ne "NULL"} continue
+        set box [$obstruction getBBox]
+        lappend lasting [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set out [open $output w]
+    set kept 0
+    set dropped 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        if {![string match "violation type:*" [lindex $lines $i]]} continue
+        set entry [lrange $lines $i [expr {$i + 2}]]
+        lassign $entry type srcs where
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $where -> x1 y1 x2 y2 layer]} {
+            utl::error FLW 668 "Unparsed violation in $report: $where"
+        }
+        set nets [llength [regexp -all -inline {net:\S+} $srcs]]
+        set others [regsub -all {net:\S+|obstruction:|srcs:|\s} $srcs ""]
+        set artefact [expr {$nets == 1 && $others eq "" && [string match "*obstruction:*" $srcs]}]
+        if {$artefact} {
+            lassign [lmap v [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $v}] bx1 by1 bx2 by2
+            foreach box $lasting {
+                lassign $box name ox1 oy1 ox2 oy2
+                if {$name eq $layer && $bx1 < $ox2 + $near && $bx2 > $ox1 - $near && $by1 < $oy2 + $near && $by2 > $oy1 - $near} {
+                    set artefact 0
+                    break
+                }
+            }
+        }
+        if {$artefact} {
+            incr dropped
+        } else {
+            puts $out [join $entry "\n"]
+            incr kept
+        }
+    }
+    close $out
+    return [list $kept $dropped]
+}
+
 # --------------------------------------------------------------------------
 # Placement check
 # --------------------------------------------------------------------------

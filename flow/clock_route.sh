@@ -17,7 +17,7 @@ session() {
 last=""
 route_pass() {
   CLOCK_PASS=$1 CLOCK_INPUT=$2 CLOCK_OUTPUT=$3 CLOCK_SWAPS=${4:-} CLOCK_LAST_DRC=$last session clock_route.tcl
-  if [ -f "reports/$1.drc.rpt" ]; then last=$1; else last=""; fi
+  if [ -f "reports/$1.violations.txt" ]; then last=$1; else last=""; fi
 }
 
 size_round() {
@@ -26,10 +26,10 @@ size_round() {
 
 rm -f clock_pass_*.odb clock_swaps_*.txt reports/first.* reports/repair_* reports/resize_* reports/clock_*
 
-# Repair passes until one routes nothing, at most six
+# Repair passes until one routes nothing, at most ten
 repair() {
   local input=$1 tag=$2 step
-  for step in 1 2 3 4 5 6; do
+  for step in 1 2 3 4 5 6 7 8 9 10; do
     route_pass repair_${tag}_$step "$input" clock_pass_${tag}_$step.odb
     input=clock_pass_${tag}_$step.odb
     grep -q . reports/repair_${tag}_$step.nets.txt || break
@@ -47,8 +47,8 @@ for round in 1 2; do
 done
 
 # A violation between fixed clock wires cannot be mended by any later stage
-if [ -n "$last" ] && grep -q "violation type" "reports/$last.drc.rpt"; then
-  echo "clock_route: violations left after the last repair pass, reports/$last.drc.rpt" >&2
+if [ -n "$last" ] && grep -q "violation type" "reports/$last.violations.txt"; then
+  echo "clock_route: violations left after the last repair pass, reports/$last.violations.txt" >&2
   exit 1
 fi
 

@@ -116,7 +116,7 @@ set violating {}
 set partners [dict create]
 if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
     set upper_names [dict create {*}[concat {*}[lmap net $upper {list [$net getName] $net}]]]
-    set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).drc.rpt]
+    set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).violations.txt]
     foreach line [split [read $channel] "\n"] {
         set names {}
         foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
@@ -131,6 +131,13 @@ if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
                 if {$other ne $name} { dict set partners "$name $other" 1 }
             }
         }
+    }
+    close $channel
+    # Nets that the last pass left to this one, whose violations with other
+    # fixed wires the router would not report again
+    set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).deferred.txt]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        if {$name ne ""} { lappend violating [dict get $upper_names $name] }
     }
     close $channel
 }
@@ -148,12 +155,12 @@ utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last p
 # Two clock nets in one violation with each other are taken together,
 # since in r20 a short between a tap net and the frozen output net of the
 # gate beside it stayed through six passes that took the tap net alone.
+set deferred {}
 if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
     set bucket [ord::microns_to_dbu 10]
     set gap [ord::microns_to_dbu 3]
     set taken [dict create]
     set kept {}
-    set deferred 0
     foreach net $routed {
         set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
         set clash 0
@@ -172,7 +179,7 @@ if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
             }
         }
         if {$clash && [$net getWire] ne "NULL"} {
-            incr deferred
+            lappend deferred [$net getName]
             continue
         }
         lappend kept $net
@@ -181,9 +188,12 @@ if {$::env(CLOCK_PASS) ne "first" && [llength $routed]} {
         }
     }
     set routed $kept
-    utl::info FLW 666 "$deferred clock nets left to the next pass, their windows beside those of this pass."
+    utl::info FLW 666 "[llength $deferred] clock nets left to the next pass, their windows beside those of this pass."
 }
 utl::info FLW 663 "[llength $routed] of [llength $upper] clock nets above the leaves to route."
+set channel [open $report.deferred.txt w]
+puts $channel [join $deferred "\n"]
+close $channel
 set channel [open $report.nets.txt w]
 puts $channel [join [lmap net $routed {$net getName}] "\n"]
 close $channel
@@ -216,6 +226,8 @@ if {[llength $routed]} {
     # their nets again.
     clear_special_access
     detailed_route -output_drc $report.drc.rpt -droute_end_iter 24 -verbose 1
+    lassign [window_violations $report.drc.rpt $report.violations.txt] kept dropped
+    utl::info FLW 667 "$kept violations kept, $dropped against pin windows only."
 }
 
 # Every cell on these nets is fixed in place from here on. The check of
