@@ -61,6 +61,10 @@ first floorplan for r02. The records are:
   clock tree. None reached the repair rounds.
 - r19_clock_route_repair.rst: the repaired clock-route passes of commit 69fd616 on the tree stage of r18,
   followed by the global and detailed route, which did not converge.
+- r20_frozen_clock_cells.rst: why r19 stalled (clock gates moved off their frozen wires by the global-route
+  stage's repair, clock wires at the SRAM pin rows), trial r20 of the fix, whose signal route converged,
+  the release builds r21 (stopped by hand) and r22 (stopped by its clock route's end check) of release 1.2,
+  scratch passes on r22, and the release build r23.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -1,0 +1,108 @@
+==========================================================
+r20 to r23 Clock cells on their frozen wires, SRAM pins
+==========================================================
+
+This record covers the work of release 1.2 after record r19: a probe of r19's databases that found why its
+signal route did not converge, trial r20 of the fix, the release builds r21 and r22, which did not finish,
+scratch passes on r22's clock route, and the release build r23.
+
+Cause of r19's stall
+====================
+
+A probe script (not committed) read r19's databases at the end of the clock route (7_2_clock.odb), after the
+global route (8_1_global_route.odb) and after the 12-iteration diagnostic detailed route, and listed the
+cells and frozen shapes at each violation of the diagnostic route.
+
+- The two met1 violations beside tx_clk_tap_8 and rx_clk_tap_43 were the frozen clock nets' own via1
+  landings, left where the CLK pin of a clock gate had been. Between the clock route and the global route,
+  21 clock gates on the nets above the leaves had changed: 15 moved (by one row, or by up to 3.7 um along
+  it, some with a new orientation) and 6 more had lost their FIRM status. The global-route stage repaired
+  timing and did not undo changes to clock gates, as the repair rounds do, and its legalization then moved
+  the gates that repair had left PLACED. Each such gate's frozen clock wire ended at the old pin: an open
+  that the detailed router cannot see on a special net, and a via on the pin of the cell that moved in.
+- The four shorts at the SRAM pin rows were frozen met4 clock wires and via4 landings at 1.4 to 2.2 um
+  outside the SRAM's met4 data pins (all SRAM pins lie on met4 along one edge), where the data nets' access
+  ran.
+
+Commit 87e1a53 fixed both. The global-route stage undoes every repair change to a cell on a clock net above
+the leaves and sets every such cell FIRM (restore_clock_cells, now also restoring orientation); the wire
+signatures that the final stage compares carry a digest of the cells on each clock net; and the clock-route
+passes keep met4 free within 3 um of every macro pin on met4 (456 keep-outs, 76 for each SRAM). The new
+comparison, run on r19's own databases, found 26 of 436 clock nets changed between the clock route and the
+global route, and none once the restore had run on the global-route database.
+
+Trial r20
+=========
+
+r20 ran commit 87e1a53 with ``make route FLOW_CORES=6`` in a build folder holding copies of r19's stages up
+to the clock tree (content stamps matched, so the clock route was the first stage to run).
+
+- Clock route: the repair passes routed and left the violations below (nets routed / violations). The
+  first round ran out of its six passes with one short between tx_clk_tap_8 and the frozen output net of the
+  gate beside it, which the 3 um rule deferred in every pass once the tap net was taken first in name
+  order; the last round ended with a short between rx_clk_branch_87 and rx_clk_trunk_7 and six spacing
+  violations against the one-pass blockages. Without a check at the end of the stage, r20 went on.
+
+  ===========  ==========================================================
+  Round        Passes
+  ===========  ==========================================================
+  First route  30/6, 9/3, 4/4, 5/1, 2/1, 2/1
+  First size   26/3, 10/3, 4/11, 4/4, 2/4, 3/8
+  Second size  22/5, 11/4, 2/8, 2/8, 2/8, 2/8
+  ===========  ==========================================================
+
+- Latency at ss_100C_1v60 at the end of the stage (clock wires extracted, leaf nets estimated): rx_clk 2.073
+  to 2.687 ns, skew 0.614 ns; tx_clk 1.690 to 2.169 ns, 0.479 ns; ring_clk 0.894 to 1.061 ns, 0.167 ns. One
+  clock net above the leaves had wire below met4 beyond pin access.
+- Global route: no overflow; the restore undid 0 changes after the first repair and 28 after the antenna
+  repair; setup +3.307 ns and hold +0.056 ns after repair.
+- Detailed route of the signals and leaf nets: 19,952, 10,045, 9,042, 1,539, 139, 28 and 0 violations, clean
+  at the seventh iteration in 11 min 45 s. The stall of r18 and r19 is gone. The router does not report a
+  violation between two fixed wires, so the clock-to-clock short that the clock route left is not in this
+  count, and r20 was not taken further.
+
+Release build r21
+=================
+
+r21 was ``make signoff FLOW_CORES=8`` on a fresh clone of commit 87e1a53, started beside r20. It was stopped
+by hand in its clock route once r20 had shown the deferred short, since a clock-to-clock short cannot be
+mended by any later stage.
+
+Release build r22 and scratch passes
+====================================
+
+Commit dd0d87f routes two clock nets named in one violation with each other in the same pass, and stops
+the clock-route stage if the last repair pass leaves a violation. The same pass, run alone on r20's sixth
+database of the first round, routed tx_clk_tap_8, the gate net and rx_clk_trunk_2 together to 0 violations.
+
+r22 was ``make signoff FLOW_CORES=8`` on a fresh clone of dd0d87f. Its stages up to the clock tree took about
+12 minutes. The clock route ran its three rounds, and the last repair pass of the second sizing round left 15
+violations, so the stage stopped with "clock_route: violations left after the last repair pass" (the new
+end check failing on a real case). Violations by pass (nets routed / violations):
+
+===========  ==========================================================
+Round        Passes
+===========  ==========================================================
+First route  30/6, 10/2, 3/3, 5/0, 1/0, 1/0
+First size   26/4, 9/5, 8/2, 5/1, 3/2, 2/3
+Second size  17/9, 7/13, 6/17, 6/8, 3/12, 3/15
+===========  ==========================================================
+
+Of the 15, four were shorts on met4 of tx_clk_trunk_2 against gate output nets in the turnaround sequencer
+and one a short of tx_clk_branch_2 against tx_clk_tap_1; the other ten were spacing violations of a single
+clock net against nothing but the blockages outside its pin windows, which exist for one pass only and are
+no rule violation of the layout.
+
+Commit f4ad3a1 leaves such blockage-only violations out (unless a lasting obstruction, a reserved met3
+track, lies within 0.5 um), carries the nets that the 3 um rule deferred into the next pass, since the
+router does not report a violation between two fixed wires, and allows ten repair passes. Passes with
+these changes, run on r22's last database (scratch folder, 8 threads), went on as follows: 5 nets routed, 1
+violation kept and 3 left out; 2 nets routed, 0 kept and 5 left out; then nothing to route. A pass of the
+committed script on r22's seventh database, with one net named in the deferred list, took that net and its
+partner and ended with 0 violations kept.
+
+Release build r23
+=================
+
+r23 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit f4ad3a1, started at 12:41. Its result is
+not part of this record yet.

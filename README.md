@@ -53,13 +53,13 @@ Main holds the design, flow and tests meant for release 1.2, and no build of the
 
 The release builds r17 and r18 stopped before the repair rounds (runs/r18_release_attempts.rst): r17 on
 overlapping cells after a resize, fixed in a0e800c, and r18 in a detailed route that did not converge
-around the fixed clock wires. Record r19 gives the repair of the clock-route passes that followed: every
-pass of its clock route ended clean, but its detailed route of the signals also stayed at 10 to 15
-violations around the fixed clock wires and was stopped, so the route-first flow does not yet complete.
-Most of those violations are signal nets into SRAM data pins, on met4 along the macro edges, that the
-frozen met4 clock wires cross.
-Because
-the RTL changed, the figures of the table below, which come from r15, describe release 1.1 and not main.
+around the fixed clock wires, as did trial r19 (runs/r19_clock_route_repair.rst). Record r20 gives the cause
+and the fix: the global-route stage's repair moved 21 clock gates off their frozen wires, and frozen met4
+clock wires took the access of SRAM pins. With the fix, the detailed route of trial r20 was clean at its
+seventh iteration. The release build r22 then stopped in its clock route, whose new end check found
+clock-to-clock violations left after the last repair pass; commit f4ad3a1 mends the repair passes, and the
+release build r23 of that commit had not finished when this was written. Because the RTL changed, the
+figures of the table below, which come from r15, describe release 1.1 and not main.
 
 ## Targets and results
 
@@ -122,11 +122,12 @@ Open, with their figures in `signoff/pending`:
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
 - Skew of rx_clk at ss, 0.717 ns against 0.6 ns in r15, after seven attempts; the seventh, the route-first
-  clock plan, has not reached sign-off (0.508 ns in r18 and 0.601 ns in trial r19 at the end of the
-  clock-route stage).
+  clock plan, has not reached sign-off (0.508 ns in r18, 0.601 ns in trial r19 and 0.614 ns in trial r20
+  at the end of the clock-route stage).
 - Clock nets above the leaves that leave met4 and met5 (1,742 segments, 16.5 mm in r15), after seven
-  attempts; the route-first plan left none at the end of the clock-route stage in trial r19, and no
-  routed database of it exists yet.
+  attempts; the route-first plan left none at the end of the clock-route stage in trial r19 and one net
+  in trial r20, whose signal route was clean but which kept a clock-to-clock short from its clock route, so
+  no complete routed database of the plan exists yet.
 - The release build of main (the route-first flow and the RTL of commit f0b3e10) has not finished.
 
 ## Known limits of the checks and of the design
