@@ -264,17 +264,19 @@ proc off_layer_nets {nets reach_um} {
 
 # Rectangles of the die outside every pin of the nets grown by reach, in
 # horizontal bands between window edges
-proc window_complement {nets reach} {
+proc window_complement {nets reach {wide {}} {wide_reach 0}} {
     set die [[ord::get_db_block] getDieArea]
     set windows {}
+    set wide_ids [net_ids $wide]
     foreach net $nets {
+        set grow [expr {[dict exists $wide_ids [$net getId]] ? $wide_reach : $reach}]
         set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
         foreach bterm [$net getBTerms] {
             foreach bpin [$bterm getBPins] { lappend boxes [$bpin getBBox] }
         }
         foreach box $boxes {
-            lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
         }
     }
     set ys [list [$die yMin] [$die yMax]]
@@ -304,15 +306,17 @@ proc window_complement {nets reach} {
 # The nets may use met1 to met3 only near their own pins, and leave met1
 # free over the pins of other nets beside them and met4 free beside the
 # macro pins, which would otherwise find no access once the clock wires
-# are fixed. The nets of the list open keep
-# no such keep-outs, for a pin of their own that sits against another pin.
+# are fixed. The nets of the list open keep no such keep-outs, for a pin of
+# their own that sits against another pin, and take windows of twice the
+# reach: in r23 a gate output net kept the same spacing violation to a
+# reserved met3 track through nine passes with windows of 1.2 um.
 proc pin_windows {nets reach_um open} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set count 0
     foreach name {met1 met2 met3} {
         set layer [$tech findLayer $name]
-        foreach rect [window_complement $nets [ord::microns_to_dbu $reach_um]] {
+        foreach rect [window_complement $nets [ord::microns_to_dbu $reach_um] $open [ord::microns_to_dbu [expr {2 * $reach_um}]]] {
             keep_out $layer {*}$rect
             incr count
         }
