@@ -136,16 +136,25 @@ if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
     # Nets that the last pass left to this one, whose violations with other
     # fixed wires the router would not report again
     set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).deferred.txt]
+    set carried {}
     foreach name [split [string trim [read $channel]] "\n"] {
-        if {$name ne ""} { lappend violating [dict get $upper_names $name] }
+        if {$name ne ""} { lappend carried [dict get $upper_names $name] }
     }
     close $channel
+    set violating [concat $violating $carried]
+} else {
+    set carried {}
 }
 if {$::env(CLOCK_PASS) eq "first"} {
     set routed $upper
 } else {
-    # By name, so that a pass takes the same nets on every run
-    set routed [lmap name [lsort -unique [lmap net [concat $cleared $violating [off_layer_nets $upper 2.72]] {$net getName}]] {$block findNet $name}]
+    # By name, so that a pass takes the same nets on every run, with the
+    # nets that the last pass deferred first: in r23 a trunk net deferred
+    # its neighbour, later in name order, through six passes.
+    set carried_names [lsort -unique [lmap net $carried {$net getName}]]
+    set names [lsort -unique [lmap net [concat $cleared $violating [off_layer_nets $upper 2.72]] {$net getName}]]
+    set names [concat $carried_names [lmap name $names {expr {$name in $carried_names ? [continue] : $name}}]]
+    set routed [lmap name $names {$block findNet $name}]
 }
 utl::info FLW 665 "[llength [lsort -unique $violating]] clock nets in the last pass's violations."
 
