@@ -782,7 +782,8 @@ along one edge of the macro), so that such a pin keeps its access once the clock
 every net that then has wire below met4 more than 2.72 um from its cells, or a violation, is routed again
 with the windows of its own pins only, in repair passes that take only nets whose pins lie at least 3 um
 from those of the nets already taken. The pins of a net in a violation keep no met1 keep-outs near them, and its windows reach 2.4 um.
-Two clock nets in one violation with each other are routed in the same pass. A violation between one net
+Two clock nets in one violation with each other are routed in the same pass, and the nets that a pass
+leaves to the next one are taken first there. A violation between one net
 and the blockages outside its windows alone, with no lasting obstruction within 0.5 um, is no rule violation
 of the layout, since those blockages exist for one pass only, and is left out. Repair passes repeat until one
 routes nothing, at most ten times, and a violation left after the last pass stops the stage. Antenna misses of these nets are mended at the same stage, with

@@ -104,5 +104,35 @@ partner and ended with 0 violations kept.
 Release build r23
 =================
 
-r23 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit f4ad3a1, started at 12:41. Its result is
-not part of this record yet.
+r23 was ``make signoff FLOW_CORES=8`` on a fresh clone of commit f4ad3a1, started at 12:41. Its stages up
+to the clock tree ended at 12:52, and its clock route stopped at 13:17 on the end check. The passes (nets
+routed / violations kept / nets deferred) were:
+
+===========  ==========================================================================
+Round        Passes
+===========  ==========================================================================
+First route  30/4/3, 9/0/2, 2/2/1, 3/0/1, 1/0/1, 1/0/1, 1/0/1, 1/0/1, 1/0/1, 1/0/0
+First size   788 cells resized; 31/3/4, 11/1/3, 6/0/1, 1/0/0, then none
+Second size  705 cells resized; 21/6/2, 11/1/1, 2/1/0, then 1/1/0 seven times
+===========  ==========================================================================
+
+The last seven passes each routed the output net of one turnaround gate alone and left the same met3
+spacing violation, at (2559.60, 700.93) um, against the blockages and a reserved met3 track within 0.5 um,
+which the filter rightly kept: a wire on the reserved track would break that spacing. A pass routes a net
+the same way from the same database, so repeating it could not help. Commit 4484411 gives the nets of the
+last pass's violations pin windows of twice the reach (2.4 um); one such pass on r23's last database
+routed the net with no violation.
+
+Builds r24 and r25
+==================
+
+r24 was ``make signoff FLOW_CORES=8`` on a fresh clone of commit 4484411, in a build folder holding copies of
+r23's stages up to the clock tree (content stamps matched; the stages before the clock route have the same
+inputs in both commits). It was stopped by hand in its first repair pass, once r23's passes had shown a
+second fault: the carried deferred net rx_clk_trunk_3 came after rx_clk_trunk_2 in name order in six
+passes of the first round, and trunk_2, taken first each time, deferred it again. Commit 329affb takes the
+carried nets first; the same pass on r23's fifth database of the first round took both nets with no
+violation.
+
+r25 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit 329affb, with r23's stages up to the clock
+tree copied in the same way. It started at 13:21. Its result is not part of this record yet.
