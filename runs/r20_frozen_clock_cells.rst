@@ -134,5 +134,37 @@ passes of the first round, and trunk_2, taken first each time, deferred it again
 carried nets first; the same pass on r23's fifth database of the first round took both nets with no
 violation.
 
-r25 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit 329affb, with r23's stages up to the clock
-tree copied in the same way. It started at 13:21. Its result is not part of this record yet.
+r25 was ``make signoff FLOW_CORES=8`` on a fresh clone of commit 329affb, with r23's stages up to the clock
+tree copied in the same way, started at 13:21.
+
+- Clock route, 13:21 to 13:36 (nets routed / violations kept / nets deferred; a pass that routes nothing
+  ends a round):
+
+  ===========  ==========================================================
+  Round        Passes
+  ===========  ==========================================================
+  First route  30/4/3, 9/0/2, 4/0/0, 1/0/0, then none
+  First size   863 cells resized (33 moved off the straps by up to 55.2 um); 26/0/2, 8/1/0, 3/0/0,
+               then none
+  Second size  700 cells resized (31 moved, up to 64.86 um); 18/3/2, 8/1/1, 2/0/0, 1/0/0, then none
+  ===========  ==========================================================
+
+  Every round ended clean, and no clock net above the leaves had wire below met4 beyond pin access. The
+  latency at ss_100C_1v60 at the end of the stage (clock wires extracted, leaf nets estimated) read rx_clk
+  2.072 to 2.587 ns, skew 0.514 ns; tx_clk 1.654 to 2.105 ns, 0.451 ns; ring_clk 0.913 to 1.130 ns, 0.218
+  ns. This is the first build of the route-first flow whose clock route met both conditions for starting
+  the signal route (skew of both clocks at ss at most about 0.55 ns, no wire off met4 and met5); rx_clk
+  is 0.014 ns above the plan's aim of 0.50 ns.
+- Global route: no overflow; the restore undid 0 changes after the first repair and 19 after the antenna
+  repair; setup +3.198 ns and hold +0.062 ns after repair.
+- Detailed route: 19,983, 9,911, 9,218, 1,464, 264, 72, 7, 7 and 0 violations, clean at the ninth
+  iteration (13:38 to 13:50).
+- First repair round (eco): 0 clock cells restored after repair. Its detailed route, which routes every
+  wire but the frozen clock wires anew, fell to 3 violations by its 13th iteration and then stayed between
+  3 and 14 up to its 53rd. At 14:35 a ``pkill`` meant for a scratch copy of the same round matched r25's
+  process too and ended it, so r25 has no violation report and stopped in its first repair round.
+
+A scratch copy of the first repair round on r20's routed database (6 threads) had shown the same course
+before it was stopped: 20,241 violations at first, 3 by the 10th iteration, then 3 to 22 up to the 25th.
+Diagnostic runs of the round with a violation report every four iterations were started on r20's and
+r25's routed databases at 14:36 and 14:38.

@@ -56,9 +56,13 @@ overlapping cells after a resize, fixed in a0e800c, and r18 in a detailed route 
 around the fixed clock wires, as did trial r19 (runs/r19_clock_route_repair.rst). Record r20 gives the cause
 and the fix: the global-route stage's repair moved 21 clock gates off their frozen wires, and frozen met4
 clock wires took the access of SRAM pins. With the fix, the detailed route of trial r20 was clean at its
-seventh iteration. The release build r22 then stopped in its clock route, whose new end check found
-clock-to-clock violations left after the last repair pass; commit f4ad3a1 mends the repair passes, and the
-release build r23 of that commit had not finished when this was written. Because the RTL changed, the
+seventh iteration. The builds r22 and r23 then stopped in their clock routes, whose new end check found
+violations left after the last repair pass, and the repair passes were mended in f4ad3a1, 4484411 and
+329affb. Build r25 (329affb, stages up to the clock tree reused from r23) ended its clock route clean, with
+no clock wire off met4 and met5 and rx_clk at 0.514 ns at ss there, and its detailed route was clean at the
+ninth iteration; its first repair round, which routes every other wire anew, stayed at 3 to 14 violations
+for 40 iterations and was ended by a mistaken ``pkill``, so no build of the route-first flow has reached
+sign-off. Because the RTL changed, the
 figures of the table below, which come from r15, describe release 1.1 and not main.
 
 ## Targets and results
@@ -122,12 +126,11 @@ Open, with their figures in `signoff/pending`:
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
 - Skew of rx_clk at ss, 0.717 ns against 0.6 ns in r15, after seven attempts; the seventh, the route-first
-  clock plan, has not reached sign-off (0.508 ns in r18, 0.601 ns in trial r19 and 0.614 ns in trial r20
-  at the end of the clock-route stage).
+  clock plan, has not reached sign-off (0.508 ns in r18, 0.601 ns in trial r19, 0.614 ns in trial r20
+  and 0.514 ns in r25 at the end of the clock-route stage).
 - Clock nets above the leaves that leave met4 and met5 (1,742 segments, 16.5 mm in r15), after seven
-  attempts; the route-first plan left none at the end of the clock-route stage in trial r19 and one net
-  in trial r20, whose signal route was clean but which kept a clock-to-clock short from its clock route, so
-  no complete routed database of the plan exists yet.
+  attempts; the route-first plan left none at the end of the clock-route stage in trial r19 and r25, and
+  r25's signal route was clean, but no build of the plan has passed its repair rounds yet.
 - The release build of main (the route-first flow and the RTL of commit f0b3e10) has not finished.
 
 ## Known limits of the checks and of the design
