@@ -166,5 +166,21 @@ tree copied in the same way, started at 13:21.
 
 A scratch copy of the first repair round on r20's routed database (6 threads) had shown the same course
 before it was stopped: 20,241 violations at first, 3 by the 10th iteration, then 3 to 22 up to the 25th.
-Diagnostic runs of the round with a violation report every four iterations were started on r20's and
-r25's routed databases at 14:36 and 14:38.
+Diagnostic runs of the round (a scratch copy of the flow with ``-droute_end_iter 16 -drc_report_iter_step
+4`` in route_detail, not committed) ran on r20's routed database (6 threads) and r25's (8 threads). Both
+reached 3 violations, r25's at its 13th iteration and still at its 16th, and both reports name the same
+nets at the same places, all on met1 against frozen clock tap nets:
+
+==============================================  =====  ==========================================
+Violation                                       Count  Where
+==============================================  =====  ==========================================
+Short, net3391 against rx_clk_tap_44_net        2      met1 at (2311.14, 730.01) um
+Metal spacing, net3481 against rx_clk_tap_36    1      met1 at (2166.69, 762.92) um
+==============================================  =====  ==========================================
+
+The two signal nets carry the same names and places in both builds, although their clock routes differ,
+so they come from the round's own repair, whose new cells were legalized beside the taps' frozen met1 pin
+jogs. The met1 keep-outs of the clock route protect only the pins that existed then. The next step is to
+keep new and moved cells of every repair round, and of the global-route stage, clear of the frozen met1
+shapes by a blockage around them at each legalization, then a clean build. The diagnostic runs were stopped
+once their reports were read.

@@ -62,7 +62,8 @@ violations left after the last repair pass, and the repair passes were mended in
 no clock wire off met4 and met5 and rx_clk at 0.514 ns at ss there, and its detailed route was clean at the
 ninth iteration; its first repair round, which routes every other wire anew, stayed at 3 to 14 violations
 for 40 iterations and was ended by a mistaken ``pkill``, so no build of the route-first flow has reached
-sign-off. Because the RTL changed, the
+sign-off. A diagnostic copy of that round traced its last 3 violations to cells that the round's repair
+placed beside the taps' frozen met1 pin jogs. Because the RTL changed, the
 figures of the table below, which come from r15, describe release 1.1 and not main.
 
 ## Targets and results
