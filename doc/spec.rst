@@ -781,7 +781,8 @@ free over every pin of another net near a clock pin, and met4 within 3 um of eve
 along one edge of the macro), so that such a pin keeps its access once the clock wires are fixed. Where the windows of two clock cells overlap, the router can still join them on a lower layer, so
 every net that then has wire below met4 more than 2.72 um from its cells, or a violation, is routed again
 with the windows of its own pins only, in repair passes that take only nets whose pins lie at least 3 um
-from those of the nets already taken. The pins of a net in a violation keep no met1 keep-outs near them, and its windows reach 2.4 um.
+from those of the nets already taken. The pins of a net in a violation, or left over by the last pass, keep no met1 keep-outs near them, and
+its windows reach 2.4 um.
 Two clock nets in one violation with each other are routed in the same pass, and the nets that a pass
 leaves to the next one are taken first there. A violation between one net
 and the blockages outside its windows alone, with no lasting obstruction within 0.5 um, is no rule violation

@@ -134,7 +134,9 @@ if {[info exists ::env(CLOCK_LAST_DRC)] && $::env(CLOCK_LAST_DRC) ne ""} {
     }
     close $channel
     # Nets that the last pass left to this one, whose violations with other
-    # fixed wires the router would not report again
+    # fixed wires the router would not report again. They are treated as
+    # nets in a violation: no met1 keep-outs near their pins, and windows
+    # of twice the reach.
     set channel [open $::env(FLOW_BUILD)/reports/$::env(CLOCK_LAST_DRC).deferred.txt]
     set carried {}
     foreach name [split [string trim [read $channel]] "\n"] {
