@@ -432,6 +432,69 @@ proc window_violations {report output} {
 }
 
 # --------------------------------------------------------------------------
+# Legalization beside the frozen clock wires
+# --------------------------------------------------------------------------
+
+# Rectangles of the met1 shapes, and of the vias with a met1 layer, in the
+# special wires of the frozen nets
+proc frozen_met1_rects {} {
+    set met1 [[ord::get_db_tech] findLayer met1]
+    set rects {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[odb::dbIntProperty_find $net clock_frozen] eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    if {[$via getBottomLayer] ne $met1 && [$via getTopLayer] ne $met1} continue
+                } elseif {[$box getTechLayer] ne $met1} {
+                    continue
+                }
+                lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $rects
+}
+
+# Legalization does not see the met1 of a special wire over a cell, so it
+# may put a cell with its pins under the met1 pin jog of a frozen clock
+# wire, where the pins have no access left. In copies of r25's first repair
+# round, the three violations left were pins of two cells that the round's
+# legalization had moved one row, unchanged, under the met1 jogs of two
+# taps. Each legalization after the clock route therefore locks every
+# placed cell whose place, orientation and master are those of the dict
+# before, and the cells that may move keep off hard placement blockages
+# over the frozen met1 shapes, widened by half a micron on the left and
+# right, which stand for that legalization alone. Returns the counts of
+# locked cells and of blockages.
+proc legalize_beside_clock {before} {
+    set block [ord::get_db_block]
+    set grow [ord::microns_to_dbu 0.5]
+    set blockages {}
+    foreach rect [frozen_met1_rects] {
+        lassign $rect x1 y1 x2 y2
+        lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $grow}] $y1 [expr {$x2 + $grow}] $y2]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    global_connect
+    apply_padding
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    utl::info FLW 705 "Legalization beside the clock wires: [llength $locked] cells locked, [llength $blockages] met1 blockages."
+    return [list [llength $locked] [llength $blockages]]
+}
+
+# --------------------------------------------------------------------------
 # Placement check
 # --------------------------------------------------------------------------
 

@@ -24,8 +24,8 @@ extract_corners eco_before
 
 report_state $report.before.txt
 
-# Frozen from here on, so that legalization keeps new cells from under the
-# clock wires
+# Frozen from here on: the routers keep the clock wires, and legalization
+# keeps the cells that move off their met1 shapes
 freeze_nets $upper
 
 # --------------------------------------------------------------------------
@@ -40,9 +40,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 utl::info FLW 803 "[restore_clock_cells $before $upper] clock cells restored after repair."
-global_connect
-apply_padding
-detailed_placement
+legalize_beside_clock $before
 check_placement_frozen -verbose
 
 # --------------------------------------------------------------------------
@@ -64,11 +62,10 @@ global_route -congestion_report_file $report.congestion_first.rpt -critical_nets
 # Diodes may land on leaf nets, which leave dont_touch for this step
 set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
 foreach net $leaf_nets { $net setDoNotTouch 0 }
+set before_antennas [cell_states]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 30
 foreach net $leaf_nets { $net setDoNotTouch 1 }
-global_connect
-apply_padding
-detailed_placement
+legalize_beside_clock $before_antennas
 global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
 
 finish_round eco $report $::env(FLOW_BUILD)/8_3_eco.odb

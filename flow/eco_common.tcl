@@ -92,19 +92,10 @@ proc route_detail {report} {
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
 
-# Unchanged cells are locked, so only new and resized cells move.
+# Unchanged cells are locked, so only new and resized cells move, and
+# those keep off the frozen met1 clock shapes.
 proc legalize_changed_cells {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[dict get $before $name] ne [cell_state $inst]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    apply_padding
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    legalize_beside_clock $before
     check_placement_frozen -verbose
 }
 
@@ -179,10 +170,7 @@ proc fix_routed_antennas {report} {
         utl::info FLW 830 "Pass $pass: [dict size $targets] violating pins on routed nets."
         if {[dict size $targets] == 0} return
 
-        set placed [dict create]
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $inst 1 }
-        }
+        set before [cell_states]
         set count 0
         foreach kind {clock signal} {
             set group [dict filter $targets script {key target} {
@@ -202,8 +190,7 @@ proc fix_routed_antennas {report} {
                 add_antenna_diode $net [$iterm getInst] "ANTENNA_[file tail $report]_${pass}_$count"
                 incr count
             }
-            global_connect
-            legalize_around $placed
+            legalize_beside_clock $before
             reroute
         }
         route_detail $report.antenna_$pass.drc.rpt

@@ -49,11 +49,6 @@ proc route_all {name} {
     }
 }
 
-proc legalize {} {
-    global_connect
-    apply_padding
-    detailed_placement
-}
 
 route_all congestion
 
@@ -69,14 +64,16 @@ sta::redirect_file_end
 # --------------------------------------------------------------------------
 
 # Repair may move a clock gate, whose wires are frozen, so any change to a
-# cell on a clock net above the leaves is undone before legalization.
+# cell on a clock net above the leaves is undone before legalization. Each
+# legalization moves only the cells that changed since its snapshot, and
+# keeps them off the frozen met1 shapes.
 set before [cell_states]
 set hold_margin 0.03
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 utl::info FLW 701 "[restore_clock_cells $before $upper] clock cells restored after repair."
-legalize
+legalize_beside_clock $before
 route_all congestion_repair
 
 # --------------------------------------------------------------------------
@@ -89,16 +86,18 @@ route_all congestion_repair
 # repaired here, where the load is added, with a wide slew margin.
 set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
 foreach net $leaf_nets { $net setDoNotTouch 0 }
+set before_antennas [cell_states]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
 foreach net $leaf_nets { $net setDoNotTouch 1 }
-legalize
+legalize_beside_clock $before_antennas
 
 # After repair_antennas the global-route parasitics read as inconsistent
 # (EST-0104) to repair_design, so it works on placement estimates here.
 estimate_parasitics -placement
+set before_slew [cell_states]
 repair_design -slew_margin 50 -cap_margin 30
 utl::info FLW 702 "[restore_clock_cells $before $upper] clock cells restored after antenna repair."
-legalize
+legalize_beside_clock $before_slew
 global_route -congestion_report_file $report.congestion_antenna.rpt -critical_nets_percentage 0 -verbose
 check_placement_frozen -verbose
 check_antennas -report_file $report.antenna_global.txt
