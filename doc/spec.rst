@@ -802,8 +802,11 @@ wires. For every later router pass those nets are special nets whose shapes are 
 around them and cannot rip them up. The leaf nets and the signals are routed on met1 to met4, so met5 carries
 clock wire only. Timing repair can still reach a clock gate, so at the global route and in every repair
 round any change to a cell on those nets is undone before legalization, and every such cell is fixed (FIRM)
-again, since a clock gate that legalization moves leaves its frozen wire open. The leaf nets are routed with
-the signals and may take antenna diodes. Hold is repaired on data paths only. The final stage compares the
+again, since a clock gate that legalization moves leaves its frozen wire open. Every legalization from the
+global route on moves only the cells that are new or changed since the step before it, with every other cell
+locked, and keeps them off the met1 shapes of the frozen wires, widened by 0.5 um on the left and right: the
+legalizer does not see met1 of a special wire over a cell, and a pin under a met1 pin jog of a clock wire has
+no access left. The leaf nets are routed with the signals and may take antenna diodes. Hold is repaired on data paths only. The final stage compares the
 shapes of every wire of those nets, and the place, orientation and size of every cell on them, with those
 that the clock route left, and stops if one differs.
 

@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts clock-route global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
+.PHONY: synth floorplan pdn scan global detail place cts clock-route global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault window-filter-check window-filter-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -236,6 +236,31 @@ flow-check-fault: detail
 	done; \
 	echo "$$caught passed, $$missed failed"; \
 	[ $$missed -eq 0 ]
+
+# --------------------------------------------------------------------------
+# Violation filter of the clock route
+# --------------------------------------------------------------------------
+
+# Planted violations beside a reserved track of the floorplan; the fault
+# sets the reach of lasting obstructions to 0, and the check must then fail
+# on the case beside the track and on the counts, and on nothing else.
+FILTER_RUN = RPTR_ROOT=$(RPTR_ROOT) CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
+	$(OPENROAD) -exit -no_init -no_splash $(RPTR_ROOT)/scripts/window_filter_check.tcl
+
+window-filter-check: floorplan
+	FILTER_WORK=$(FLOW_BUILD)/window_filter $(FILTER_RUN)
+
+window-filter-check-fault: floorplan
+	@mkdir -p $(FLOW_BUILD)/window_filter_fault
+	@status=0; log=$(FLOW_BUILD)/window_filter_fault/check.log; \
+	FILTER_FAULT=near FILTER_WORK=$(FLOW_BUILD)/window_filter_fault $(FILTER_RUN) > $$log 2>&1 || status=$$?; \
+	grep '^FAIL' $$log; \
+	misses=$$(grep -c '^FAIL' $$log || true); \
+	if [ $$status -ne 0 ] && [ "$$misses" -eq 2 ] && grep -q '^FAIL  filter/near_track ' $$log && grep -q '^FAIL  filter/counts ' $$log; then \
+	  echo "fault near: caught on the case beside the track and the counts alone"; \
+	else \
+	  echo "fault near: not caught as expected (exit $$status, $$misses FAIL lines)"; exit 1; \
+	fi
 
 # --------------------------------------------------------------------------
 # CI: synthesis through global placement

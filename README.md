@@ -172,7 +172,9 @@ sky130_sram_macros and the sky130_fd_pr SPICE models).
 `.ci/run` calls it. It runs the reference model's self-test, the unit benches, `signoff run
 signoff/rptr.toml --only lock,design,bench,mutants,coverage`, the four-state reset check of the RTL and of
 the synthesized netlist with their planted faults, the flow from synthesis through global placement with
-the floorplan check and its planted faults, and `signoff run --early` on the placed database.
+the floorplan check and its planted faults, the check of the clock route's violation filter on planted
+violations beside a reserved track of the floorplan, with its planted fault, and `signoff run --early` on
+the placed database.
 
 `make signoff` rebuilds everything from the RTL to GDS and the hand-off views (`make views`: abstract LEF,
 Liberty at three corners with each corner's own RC rules, netlist, SPEF, SDC per mode, scan chain
