@@ -29,6 +29,12 @@ r17    a230f92     4         clock route (stopped)        n/a       n/a       n/
 r17b   a0e800c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
 r18    a0e800c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
 r19    69fd616     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
+r20    87e1a53     4         detailed route (trial)       n/a       n/a       n/a       0         n/a     n/a
+r21    87e1a53     4         clock route (stopped)        n/a       n/a       n/a       n/a       n/a     n/a
+r22    dd0d87f     4         clock route (end check)      n/a       n/a       n/a       n/a       n/a     n/a
+r23    f4ad3a1     4         clock route (end check)      n/a       n/a       n/a       n/a       n/a     n/a
+r24    4484411     4         clock route (stopped)        n/a       n/a       n/a       n/a       n/a     n/a
+r25    329affb     4         first repair round (stopped) n/a       n/a       n/a       0         n/a     n/a
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -64,7 +70,9 @@ first floorplan for r02. The records are:
 - r20_frozen_clock_cells.rst: why r19 stalled (clock gates moved off their frozen wires by the global-route
   stage's repair, clock wires at the SRAM pin rows), trial r20 of the fix, whose signal route converged,
   the release builds r21 (stopped by hand) and r22 (stopped by its clock route's end check) of release 1.2,
-  scratch passes on r22, and the release build r23.
+  scratch passes on r22, the release builds r23 (stopped by the end check), r24 (stopped by hand) and r25
+  (clock and signal routes clean, first repair round stalled and stopped), and diagnostic copies of that
+  round. r20, r24 and r25 reused earlier builds' stages up to the clock tree.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
