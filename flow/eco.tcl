@@ -59,12 +59,15 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 global_route -congestion_report_file $report.congestion_first.rpt -critical_nets_percentage 0 -verbose
 
-# Diodes may land on leaf nets, which leave dont_touch for this step
+# Diodes may land on leaf nets, which leave dont_touch for this step. The
+# antenna repair legalizes at each iteration and can move fixed clock
+# gates, so their changes are undone before the next legalization.
 set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
 foreach net $leaf_nets { $net setDoNotTouch 0 }
 set before_antennas [cell_states]
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 30
 foreach net $leaf_nets { $net setDoNotTouch 1 }
+utl::info FLW 804 "[restore_clock_cells $before $upper] clock cells restored after the antenna diodes."
 legalize_beside_clock $before_antennas
 global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
 
