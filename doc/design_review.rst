@@ -258,11 +258,13 @@ F1     The budget's routing line of 0.04 ns belonged to the old     serious   Th
        flow, the only extracted figure was 0.717 ns, and nothing              of trial r19 (0.60 ns) with an aim of 0.50 ns  release build, open
        said what happens when the frozen tree misses.                         and a line for the signal route, not known
                                                                               yet.
-F2     The estimate routes the clock and leaf nets alone, and the   serious   Not fixed: the leaf nets now keep the          release build, open
-       signals later add coupling beside the fixed wires.                     placement estimate, and the change from the
-                                                                              clock stage to the sign-off's parasitics is
-                                                                              a line of the budget. A wider spacing rule
-                                                                              for the trunk wires was not tried.
+F2     The estimate routes the clock and leaf nets alone, and the   serious   Not fixed: the leaf nets now keep the          record r26 (r25: 0.514 to
+       signals later add coupling beside the fixed wires.                     placement estimate, and the change from the    0.857 ns for rx_clk; 0.6 to
+                                                                              clock stage to the sign-off's parasitics is    0.8 pF of coupling a level;
+                                                                              a line of the budget. Free met4 tracks         trial r27s), release build
+                                                                              beside the clock segments took 10 to 15% of    r27
+                                                                              the coupling away (r27s) and were not kept.
+                                                                              A wider spacing rule was not tried.
 F3     With the tap limit at 0.35 ns and a ss to tt ratio near      serious   Gate CLK pins keep 0.35 ns at ss, and the      sign-off clocks check of a
        1.3, gate CLK pins could exceed 150 ps at tt, and the tree             sign-off's clock-pin slew check at tt judges   release build, open
        is frozen before that check.                                           every clock pin of the frozen tree.

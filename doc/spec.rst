@@ -802,7 +802,8 @@ wires. For every later router pass those nets are special nets whose shapes are 
 around them and cannot rip them up. The leaf nets and the signals are routed on met1 to met4, so met5 carries
 clock wire only. Timing repair can still reach a clock gate, so at the global route and in every repair
 round any change to a cell on those nets is undone before legalization, and every such cell is fixed (FIRM)
-again, since a clock gate that legalization moves leaves its frozen wire open. Every legalization from the
+again, since a clock gate that legalization moves leaves its frozen wire open. The antenna repair
+legalizes on its own and moves such gates too, so the undo also runs right after it. Every legalization from the
 global route on moves only the cells that are new or changed since the step before it, with every other cell
 locked, and keeps them off the met1 shapes of the frozen wires, widened by 0.5 um on the left and right: the
 legalizer does not see met1 of a special wire over a cell, and a pin under a met1 pin jog of a clock wire has
@@ -848,11 +849,16 @@ Part                                        Skew (ns)   Basis
 ==========================================  ==========  ==================================================
 Spread without derates                      0.36        2.19 to 2.55 ns at the end of the clock route
 On-chip variation, 5% on each side          0.24        of 2.19 and 2.55 ns
-Signal route beside the fixed clock wires   not known   no build has reached the sign-off's parasitics
+Signal route beside the fixed clock wires   not known   no build had reached a routed database
 Total at the end of the clock route         0.60
 ==========================================  ==========  ==================================================
 
-The plan aims at 0.50 ns at the end of the clock route, so that the signal route may add up to 0.10 ns.
+The plan aims at 0.50 ns at the end of the clock route, so that the signal route may add up to 0.10 ns. It
+adds far more. In r25 rx_clk read 0.514 ns at the end of the clock route and 0.857 ns on the extraction of
+its routed database, tx_clk 0.451 and 0.932 ns (record r26): the signals routed beside and below the fixed
+wires couple to the nets above the leaves by 0.6 to 0.8 pF a level, 15 to 35% of their capacitance, which
+the tree, sized with no signal beside it, does not see. Keeping the next met4 track free beside each clock
+segment took away only 10 to 15% of that coupling (trial r27s). The plan has no remedy for it yet.
 Trial r19 reached 0.60 ns, and the earlier build r18 0.51 ns with the fault of its repair passes. The
 sizing of each round predicts less than its route gives (0.60 predicted and 0.68 ns routed after the first
 round of r19, 0.55 and 0.60 ns after the second), because resized cells are legalized and moved clear of
