@@ -297,10 +297,10 @@ F10    No gated path is shown to match an ungated one.              minor     Th
 F11    The trunk nets cross the macro row in its channels, with     minor     The clock-only global route reports no         clock-route logs of r18 and
        no track budget.                                                       overflow on met4 and met5.                     r19
 F12    The legalizer does not see met1 of a special wire over a     serious   Every legalization from the global route on    record r26 (probe of the
-       cell. The first repair round legalized every cell, and moved           locks each cell unchanged since the step       round on r25's database; full
-       two unchanged cells one row, under the met1 pin jogs of two            before it and keeps the cells that move off    first repair round of r25
-       taps, where their pins had no access: the three violations             hard blockages over the frozen met1 shapes,    with the fix), release build
-       that the round's full reroute kept (r25).                              widened by 0.5 um left and right (FLW-0705).   r26
+       cell. The first repair round legalized every cell and                  locks each cell unchanged since the step       round on r25's database; full
+       moved two unchanged cells one row, under the met1 pin jogs             before it and keeps the cells that move off    first repair round of r25
+       of two taps, where their pins had no access: the three                 hard blockages over the frozen met1 shapes,    with the fix), release build
+       violations that the round's full reroute kept (r25).                   widened by 0.5 um left and right (FLW-0705).   r27
 =====  ===========================================================  ========  =============================================  ==============================
 
 F12 is not a finding of that review: it comes from a probe of a copy of r25's first repair round on r25's
