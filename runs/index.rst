@@ -34,7 +34,7 @@ r21    87e1a53     4         clock route (stopped)        n/a       n/a       n/
 r22    dd0d87f     4         clock route (end check)      n/a       n/a       n/a       n/a       n/a     n/a
 r23    f4ad3a1     4         clock route (end check)      n/a       n/a       n/a       n/a       n/a     n/a
 r24    4484411     4         clock route (stopped)        n/a       n/a       n/a       n/a       n/a     n/a
-r25    329affb     4         first repair round (stopped) n/a       n/a       n/a       0         n/a     n/a
+r25    329affb     4         repair round (stopped)       n/a       n/a       n/a       0         n/a     n/a
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
