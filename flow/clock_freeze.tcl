@@ -188,8 +188,12 @@ proc restore_clock_cells {before upper} {
     return $restored
 }
 
-# Shape count and digest of each net's wire, and a digest of the place,
-# orientation and master of each cell on it
+# Shape count and digest of each net's wire, a digest of the place,
+# orientation and master of each cell on it, and the count of the wire's
+# entries. The shapes that the path walk returns leave out the router's
+# patches, which an extraction drops from every attached wire (r27: 874
+# met3 areas under the minimum on the clock nets, with the same shapes);
+# the entry count shows them.
 proc wire_signatures {nets} {
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
@@ -209,7 +213,8 @@ proc wire_signatures {nets} {
             }
         }
         set cells [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[cell_state [$iterm getInst]]}]]
-        lappend lines [format "%-60s %6d %s %s" [$net getName] [llength $shapes] [::md5::md5 -hex [join [lsort $shapes] ";"]] [::md5::md5 -hex [join $cells ";"]]]
+        set entries [expr {$wire eq "NULL" ? 0 : [$wire count]}]
+        lappend lines [format "%-60s %6d %s %s %6d" [$net getName] [llength $shapes] [::md5::md5 -hex [join [lsort $shapes] ";"]] [::md5::md5 -hex [join $cells ";"]] $entries]
     }
     return [lsort $lines]
 }

@@ -14,6 +14,11 @@ source $::env(RPTR_ROOT)/flow/clock_freeze.tcl
 restore_database
 lassign [clock_net_classes] upper leaves
 
+# The signatures that the final stage compares are taken before the
+# extraction below, which drops the router's patches from the wires in this
+# session (the database is not written here).
+set signatures [wire_signatures $upper]
+
 file mkdir $::env(FLOW_BUILD)/reports
 set round $::env(CLOCK_ROUND)
 set report $::env(FLOW_BUILD)/reports/clock_$round
@@ -123,5 +128,5 @@ utl::info FLW 653 "[llength $swaps] clock cells to resize."
 set off [off_layer_nets $upper 2.72]
 utl::info FLW 654 "[llength $off] clock nets above the leaves with wire off met4 and met5 beyond pin access."
 set channel [open $report.wires.txt w]
-puts $channel [join [wire_signatures $upper] "\n"]
+puts $channel [join $signatures "\n"]
 close $channel

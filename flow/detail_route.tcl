@@ -31,3 +31,12 @@ check_antennas -report_file $report.antenna_detail.txt
 
 mark_stage route
 write_db $::env(FLOW_BUILD)/8_2_route.odb
+
+# The first repair round reads this extraction. Extraction drops the
+# router's patches from every attached wire, so it runs here, after the
+# database is written; in r27 the round extracted its own input and kept
+# the frozen clock wires without their patches (874 met3 areas under the
+# minimum at sign-off).
+source $::env(RPTR_ROOT)/flow/eco_common.tcl
+restore_database
+extract_corners route_after

@@ -20,7 +20,10 @@ set report $::env(FLOW_BUILD)/reports/eco
 source $::env(RPTR_ROOT)/flow/eco_common.tcl
 restore_database
 lassign [clock_net_classes] upper leaves
-extract_corners eco_before
+
+# The route stage's extraction of this database; an extraction here would
+# drop the router's patches from the clock wires, which this round keeps.
+read_corner_parasitics route_after
 
 report_state $report.before.txt
 

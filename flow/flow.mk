@@ -138,7 +138,7 @@ global-route: clock-route
 	$(call run_stage,global-route,$(FLOW_BUILD)/7_2_clock.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_1_global_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/route.tcl)
 
 route: global-route
-	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
+	$(call run_stage,route,$(FLOW_BUILD)/8_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_freeze.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/guides.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/8_2_route.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/detail_route.tcl)
 
 final: eco-slew2
 	$(call run_stage,final,$(FLOW_BUILD)/8_7_eco_slew2.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/clock_freeze.tcl $(STAGE_COMMON),,$(FLOW_BUILD)/6_final.odb,$(STAGE_ENV) $(OPENROAD_STAGE) $(FLOW_DIR)/final.tcl)
