@@ -301,7 +301,16 @@ F12    The legalizer does not see met1 of a special wire over a     serious   Ev
        moved two unchanged cells one row, under the met1 pin jogs             before it and keeps the cells that move off    first repair round of r25
        of two taps, where their pins had no access: the three                 hard blockages over the frozen met1 shapes,    with the fix), release build
        violations that the round's full reroute kept (r25).                   widened by 0.5 um left and right (FLW-0705).   r27
+F13    An extraction drops the router's patches from every wire     serious   The route stage extracts after writing its     record r26 (signatures on
+       attached in its session. The first repair round extracted              database, the round reads that extraction,     r27's databases), sign-off
+       its input and froze the clock wires again without them:                and the final comparison counts each wire's    routing and drc of the next
+       874 met3 areas under the minimum in r27.                               entries (commit 9cd30e0).                      build, open
+F14    The leaf cells are frozen at sizes chosen on the placement   serious   Not fixed. A clock buffer on each leaf net     sign-off clocks of r27 (664
+       estimate of the leaf nets, which carry up to 0.122 pF once             with a slow sink edge was tried on r27's       pins over 150 ps at tt),
+       routed beside the signals (0.026 pF estimated).                        first repair round (worst edge at ss 0.931     open
+                                                                              to 0.296 ns) and not kept.
 =====  ===========================================================  ========  =============================================  ==============================
 
-F12 is not a finding of that review: it comes from a probe of a copy of r25's first repair round on r25's
-routed database, which compared each cell of the violating nets with its place before the round.
+F12 to F14 are not findings of that review: F12 comes from a probe of a copy of r25's first repair round on
+r25's routed database, which compared each cell of the violating nets with its place before the round, and
+F13 and F14 from the sign-off of r27 and probes of its databases.

@@ -808,8 +808,10 @@ global route on moves only the cells that are new or changed since the step befo
 locked, and keeps them off the met1 shapes of the frozen wires, widened by 0.5 um on the left and right: the
 legalizer does not see met1 of a special wire over a cell, and a pin under a met1 pin jog of a clock wire has
 no access left. The leaf nets are routed with the signals and may take antenna diodes. Hold is repaired on data paths only. The final stage compares the
-shapes of every wire of those nets, and the place, orientation and size of every cell on them, with those
-that the clock route left, and stops if one differs.
+shapes of every wire of those nets, the count of its entries, and the place, orientation and size of every
+cell on them, with those that the clock route left, and stops if one differs. An extraction drops the
+router's patches from every wire attached in its session, so no stage writes a database after extracting
+it: the route stage extracts the routed database after writing it, for the first repair round.
 
 The skew limit of 0.6 ns within rx_clk and within tx_clk holds at every corner. OpenSTA applies the 5%
 derates to the whole of each path, so on-chip variation adds 0.05 times the sum of the shortest and longest

@@ -35,6 +35,9 @@ r22    dd0d87f     4         clock route (end check)      n/a       n/a       n/
 r23    f4ad3a1     4         clock route (end check)      n/a       n/a       n/a       n/a       n/a     n/a
 r24    4484411     4         clock route (stopped)        n/a       n/a       n/a       n/a       n/a     n/a
 r25    329affb     4         repair round (stopped)       n/a       n/a       n/a       0         n/a     n/a
+r26    3a5509d     4         global route (stopped)       n/a       n/a       n/a       n/a       n/a     n/a
+r27    bf323c9     4         clean clone, sign-off        +2.799    0.000     +0.084    0         874     1,508,596
+r27s   bf323c9     4         detailed route (trial)       n/a       n/a       n/a       0         n/a     n/a
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -73,6 +76,12 @@ first floorplan for r02. The records are:
   scratch passes on r22, the release builds r23 (stopped by the end check), r24 (stopped by hand) and r25
   (clock and signal routes clean, first repair round stalled and stopped), and diagnostic copies of that
   round. r20, r24 and r25 reused earlier builds' stages up to the clock tree.
+- r26_release_build.rst: why r25's first repair round stalled (legalization moved unchanged cells under
+  the met1 jogs of frozen clock wires) and its fix, a copy of the round with the fix, the check of the
+  clock route's violation filter, the release build r26 (stopped at the global route by clock gates that
+  the antenna repair had moved), trial r27s (free met4 tracks beside the clock wires), the release build
+  r27, the first build of the route-first flow to reach sign-off (SIGNOFF FAIL), the causes of its misses
+  and the fixes made after it.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -54,8 +54,8 @@ Copy of the first repair round with the fix
 
 A copy of the first repair round (flow/eco.tcl of 3a5509d, 6 threads, build folder outside the project)
 ran on r25's routed database from 15:55 to 16:27. Its full reroute fell from 20,481 violations after the
-first iteration to 0 at the 11th optimization iteration, where r25's own round had stayed at 3 to 14 from
-iteration 13 to 53. Its three antenna passes on the routed wires added 126, 12 and 5 diodes, each routed
+first iteration to 0 after 12 iterations, where r25's own round had stayed at 3 to 14 from iteration 13
+to 53. Its three antenna passes on the routed wires added 126, 12 and 5 diodes, each routed
 clean, and 2 nets stayed over the antenna ratio, which the slew rounds take up. No signal net had a met5
 shape. The flow's own figures after the round (its extraction): setup +1.874 ns, hold +0.023 ns.
 
@@ -98,7 +98,7 @@ r27s ran the global-route and detailed-route stages of commit bf323c9 with one c
 the clock nets are frozen, route.tcl put an obstruction on met4 on each side of every frozen met4 clock
 segment longer than 2 um, from the segment's spacing to the far edge of the next track (3,832 obstructions),
 which stayed for the detailed route. It ran on r25's clock-route database with 6 threads from 17:01 to
-17:32. The global route had no overflow, and the detailed route was clean at its 10th iteration. On the
+17:32. The global route had no overflow, and the detailed route was clean after 10 iterations. On the
 extraction of the routed layout (flow's rules, ss):
 
 ==============================  ================  ================
@@ -166,4 +166,77 @@ placement check: 30 clock cells restored after the antenna diodes, 0 after the s
 Release build r27
 =================
 
-RESULT_R27
+r27 ran ``make signoff FLOW_CORES=8`` on a fresh clone of commit bf323c9 with an empty build folder, from
+17:01 to 19:34 (synthesis to the tree 10 min, clock route 16 min, global route 2 min, detailed route 11 min,
+the five repair rounds 88 min, final, GDS and views 4 min, sign-off and the project's reports 22 min). It is
+the first build of the route-first flow to reach sign-off.
+
+- Clock route: the same figures as r25 and r26 (rx_clk 0.514 ns, tx_clk 0.451 ns, ring_clk 0.218 ns at
+  ss, leaf nets estimated).
+- Global route: 0 overflow; 30 clock cells restored after the antenna diodes (FLW-0703), 0 after the slew
+  repair. Detailed route clean after 9 iterations.
+- First repair round: 12 clock cells restored after its antenna diodes (FLW-0804); its full reroute clean
+  after 10 iterations, where r25's had stalled. Every later round ended with 0 violations. The flow's
+  own latency report read rx_clk 1.154 ns after the first round and 0.803 ns after the last, tx_clk 0.854
+  and 0.858 ns.
+- Final stage: 16,325 clock wire shapes after the clock route and at the end, 0 of 436 nets changed in
+  wire or cells (FLW-0901), the count of E2.
+
+``signoff run signoff/rptr.toml --record`` read SIGNOFF FAIL, 24 checks passing. Setup slack +2.799 ns,
+hold +0.084 ns, power 82.97 mW, die 3.3364e6 um2, 33,319 cells after synthesis (runs/signoff.csv, written
+by that run). The misses:
+
+==========  ================================================================================================
+Check       Miss
+==========  ================================================================================================
+routing     874 met3 areas under the minimum (Min_Area), all on clock nets above the leaves
+drc         the same 874, rule m3.6 (0.240 um2)
+clocks      clock-pin slew at tt_025C_1v80 342.11 ps against 150 ps, 664 of 5,271 pins over, worst
+            u_deskew/out_index[2] (r15: 128.4 ps)
+electrical  one SRAM address pin, u_decoder0/u_delay_sram/u_macro/addr1[5], 1.8 ns at ss against 1.5 ns
+rebuilt     the committed views are release 1.1's, which r27 does not replace
+mutants     open, 25 of 30 as before
+==========  ================================================================================================
+
+The project's reports on the same build: the rules report passed every item, with clock_layers at 0
+segments (0.0 um) off met4 and met5 beyond pin access for the 436 nets above the leaves (r15: 1,742
+segments); reserved tracks 0 shapes on 165 tracks, padding 0 of 6,314 cells, signal layers 0 shapes,
+utilization 47.66%. The skew report on the sign-off's parasitics failed at ss on both clocks: rx_clk 0.803
+ns (latency 2.321 to 3.124 ns; r15: 0.717 ns) and tx_clk 0.858 ns (1.819 to 2.677 ns; r15: 0.443 ns); at
+tt 0.493 and 0.449 ns and at ff 0.338 and 0.299 ns pass, and polarity passes on all three clocks. Both
+reset checks, the scan flush (eight chains, 782 x 5, 581, 582 and 198 flops) and the timing-model check
+passed. The release run was not started, since the build has misses that no pending row held.
+
+Causes found on r27's databases:
+
+- The met3 areas: the first repair round extracted its own input, and an extraction drops the router's
+  patches from every attached wire (on rx_clk_branch_100_net the wire went from 43 entries to 7 in a
+  probe session). The clock nets were frozen after that extraction, so they kept the wires without the
+  patches that fill the met3 landings of their via stacks. The signals were routed anew by the round and
+  kept theirs. The final stage's comparison did not see it: the path walk that it compares returns the same
+  shapes without the patches, and its reference was taken after the clock route's own extraction.
+  Signatures with each wire's entry count, computed on r27's databases (script not committed), differ for
+  all 436 nets between the clock-route database and the first repair round's output, and for none between
+  the clock-route and routed databases.
+- The clock-pin slew: the leaf nets are routed with the signals and are sized at the clock route on the
+  placement estimate. On the first round's extraction the leaf nets carried 0.002 to 0.122 pF, against at
+  most 0.026 pF at the clock route, and rx_clk_leaf_431, a clkdlybuf4s18_2 that the sizing chose, drove
+  three registers 265 um away with a 0.93 ns edge at ss.
+- The skew: the coupling of the signals to the frozen clock wires (see above) and the leaf nets.
+- The SRAM address pin: the slew rounds leave the SRAM address and mask pins to the sign-off's macro pin
+  list, and this one ends above the SDC's 1.5 ns.
+
+Fixes after r27
+===============
+
+Commit 9cd30e0 moves the first repair round's extraction into the route stage, after its database is
+written (reports/route_after), and the round reads it; the clock-route stage takes the signatures before
+its extraction, and the signatures carry the entry count of each wire.
+
+A trial of a leaf split (not committed): in a slew round on r27's first-round database, each leaf net whose
+slowest sink edge at ss exceeded 0.30 ns on the extracted wires gave its sinks to a clkbuf_8 beside its leaf
+cell. It split 30 leaf nets, routed clean, and on its own extraction the worst sink edge of rx_clk at ss fell
+from 0.931 to 0.296 ns and the rx_clk skew from 1.154 to 0.873 ns, while tx_clk rose from 0.854 to 0.890 ns.
+At 0.30 ns at ss the limit does not follow from the 150 ps at tt, and no sign-off ran on it.
+
+No build contains these fixes, so no release 1.2 was made: the views stay release 1.1's.

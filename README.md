@@ -39,32 +39,42 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2, and no build of them has finished, so release
-1.1 above stays the current release and its views are still the committed ones. Main differs from release
-1.1 as follows.
+Main holds the design, flow and tests meant for release 1.2. Its first complete build, r27 (`make signoff
+FLOW_CORES=8` on a fresh clone of commit bf323c9, runs/r26_release_build.rst), read SIGNOFF FAIL, so there
+is no release 1.2 yet: release 1.1 above stays the current release, and its views are still the committed
+ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
-  wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). On the
-  clock route alone the trials brought the segments off met4 and met5 from 1,742 to none (record r16), and
-  rx_clk read 0.508 ns at ss at the end of the stage in r18, against 0.717 ns at sign-off in r15.
+  wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
+  no clock wire above the leaves left met4 and met5 beyond pin access (rules report, 0 segments against
+  1,742 in r15), and the 16,325 clock wire shapes and every cell on those nets were unchanged from the
+  clock route to the final database (FLW-0901).
+- Every legalization after the clock route moves only new and changed cells and keeps them off the frozen
+  met1 clock shapes, and changes that the repairs and the antenna repair make to clock cells are undone
+  (records r20 and r26).
 - The interface description allows rx_clk to stop during an rx reset, and the bench's rxreset run tests it.
 - An rx reset inside a sent window no longer lets a payload word leave without its FRAME_START. A new case
   in the abandon run found it, and the RTL change is commit f0b3e10, the first since 7f9abc0.
+- `make test` checks the clock route's violation filter on planted cases, with a planted fault.
 
-The release builds r17 and r18 stopped before the repair rounds (runs/r18_release_attempts.rst): r17 on
-overlapping cells after a resize, fixed in a0e800c, and r18 in a detailed route that did not converge
-around the fixed clock wires, as did trial r19 (runs/r19_clock_route_repair.rst). Record r20 gives the cause
-and the fix: the global-route stage's repair moved 21 clock gates off their frozen wires, and frozen met4
-clock wires took the access of SRAM pins. With the fix, the detailed route of trial r20 was clean at its
-seventh iteration. The builds r22 and r23 then stopped in their clock routes, whose new end check found
-violations left after the last repair pass, and the repair passes were mended in f4ad3a1, 4484411 and
-329affb. Build r25 (329affb, stages up to the clock tree reused from r23) ended its clock route clean, with
-no clock wire off met4 and met5 and rx_clk at 0.514 ns at ss there, and its detailed route was clean at the
-ninth iteration; its first repair round, which routes every other wire anew, stayed at 3 to 14 violations
-for 40 iterations and was ended by a mistaken ``pkill``, so no build of the route-first flow has reached
-sign-off. A diagnostic copy of that round traced its last 3 violations to cells that the round's repair
-placed beside the taps' frozen met1 pin jogs. Because the RTL changed, the
-figures of the table below, which come from r15, describe release 1.1 and not main.
+r27's sign-off passed 24 checks, among them setup (+2.799 ns), hold (+0.084 ns), LVS, antennas, IR drop,
+gate-level simulation, equivalence and crossings, and the project's rules report, both reset checks, the
+scan flush and the timing-model check passed on the same build. It failed on:
+
+- routing and drc: 874 met3 areas under the minimum on clock nets above the leaves. The first repair round
+  extracted its input before freezing the clock wires again, which dropped their patches; fixed on main
+  after r27, and not yet in a full build.
+- clocks: clock-pin slew at tt of 342 ps against 150 ps on 664 of 5,271 pins (r15: 128 ps). The leaf cells
+  keep the sizes chosen on the placement estimate of the leaf nets, which carry far more once routed.
+- electrical: one SRAM address pin at 1.8 ns against 1.5 ns at ss.
+- The skew report: rx_clk 0.803 ns and tx_clk 0.858 ns at ss against 0.6 ns (r15: 0.717 and 0.443 ns).
+  The signals routed beside and below the frozen clock wires add 15 to 35% to those nets' capacitance,
+  which the tree's sizing does not see. The route-first plan thus met the clock-layer target and lost the
+  skew that release 1.1 had on tx_clk.
+
+These stand in `signoff/pending` with their causes and attempts. The pictures of r27 are
+runs/images/r27_routed.png and r27_rx_clk_tree.png, r27_tx_clk_tree.png and r27_ring_clk_tree.png. The
+figures of the table below come from r15 and describe release 1.1, not main.
 
 ## Targets and results
 
@@ -101,7 +111,8 @@ row names another run. The release 1.0 figure of a row that changed is given in 
 | Timing models | match the block's STA | 881 figures a corner, 0 misses within 2 ps | r15, model check |
 | Sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL (30 pass; mutants fails); `make signoff`: rebuilt failed on the release 1.0 views, mutants open | r15, `--release` with the r15 views |
 
-The figures of the sign-off also stand in `runs/signoff.csv`, which `signoff run --record` wrote in r15.
+The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r27, which `signoff run --record`
+wrote in that build.
 
 ## Closed and open
 
@@ -126,13 +137,14 @@ Open, with their figures in `signoff/pending`:
 
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
-- Skew of rx_clk at ss, 0.717 ns against 0.6 ns in r15, after seven attempts; the seventh, the route-first
-  clock plan, has not reached sign-off (0.508 ns in r18, 0.601 ns in trial r19, 0.614 ns in trial r20
-  and 0.514 ns in r25 at the end of the clock-route stage).
-- Clock nets above the leaves that leave met4 and met5 (1,742 segments, 16.5 mm in r15), after seven
-  attempts; the route-first plan left none at the end of the clock-route stage in trial r19 and r25, and
-  r25's signal route was clean, but no build of the plan has passed its repair rounds yet.
-- The release build of main (the route-first flow and the RTL of commit f0b3e10) has not finished.
+- Skew at ss: rx_clk 0.717 ns in r15 and 0.803 ns in r27, tx_clk 0.858 ns in r27 (0.443 ns in r15),
+  against 0.6 ns, after nine attempts; the route-first plan reached 0.514 and 0.451 ns at the end of its
+  clock route and lost it to the coupling of the signals routed later (record r26).
+- Clock nets above the leaves on met4 and met5: met in r27 (0 segments), but only in a build that is not
+  a release; release 1.1 has 1,742 segments.
+- From r27: 874 met3 areas under the minimum on clock nets (routing and drc; fixed on main, not yet
+  built), clock-pin slew at tt (664 pins over 150 ps), and one SRAM address pin over its slew limit.
+- Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
 
