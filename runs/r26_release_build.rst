@@ -231,7 +231,14 @@ Fixes after r27
 
 Commit 9cd30e0 moves the first repair round's extraction into the route stage, after its database is
 written (reports/route_after), and the round reads it; the clock-route stage takes the signatures before
-its extraction, and the signatures carry the entry count of each wire.
+its extraction, and the signatures carry the entry count of each wire. A copy of the route stage and the
+first repair round of 9cd30e0 (flow files as committed, 6 threads) on r27's global-route database ran from
+19:26 to 20:13. The route stage's new extraction gave the first round the same figures as r27's round had
+from its own (setup +1.497 ns, hold -0.003 ns, rx_clk 0.815 ns and tx_clk 0.923 ns in its report before
+repair), the round's full reroute and its three antenna passes ended clean, and the signatures with entry
+counts of its output equal those of r27's clock-route database for all 436 nets (rx_clk_branch_100_net
+keeps its 43 entries). The sign-off's routing and drc checks were not run on it, and the later rounds,
+the final stage and sign-off of a build with the fix are still to come.
 
 A trial of a leaf split (not committed): in a slew round on r27's first-round database, each leaf net whose
 slowest sink edge at ss exceeded 0.30 ns on the extracted wires gave its sinks to a clkbuf_8 beside its leaf
