@@ -81,7 +81,7 @@ first floorplan for r02. The records are:
   clock route's violation filter, the release build r26 (stopped at the global route by clock gates that
   the antenna repair had moved), trial r27s (free met4 tracks beside the clock wires), the release build
   r27, the first build of the route-first flow to reach sign-off (SIGNOFF FAIL), the causes of its misses
-  and the fixes made after it.
+  and the fixes made after it (report lines in r27_report_excerpts.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -205,7 +205,11 @@ utilization 47.66%. The skew report on the sign-off's parasitics failed at ss on
 ns (latency 2.321 to 3.124 ns; r15: 0.717 ns) and tx_clk 0.858 ns (1.819 to 2.677 ns; r15: 0.443 ns); at
 tt 0.493 and 0.449 ns and at ff 0.338 and 0.299 ns pass, and polarity passes on all three clocks. Both
 reset checks, the scan flush (eight chains, 782 x 5, 581, 582 and 198 flops) and the timing-model check
-passed. The release run was not started, since the build has misses that no pending row held.
+passed. The release run was not started, since the build has misses that no pending row held. The check
+lines of the sign-off and the lines of the rules and skew reports are copied in runs/r27_report_excerpts.txt;
+the pictures of the build are runs/images/r27_routed.png (``make flow-picture`` on 6_final.odb, reduced to
+1,800 pixels wide with 256 colours) and r27_rx_clk_tree.png, r27_tx_clk_tree.png and r27_ring_clk_tree.png
+(``make clock-pictures`` on the sign-off's parasitics at ss, 256 colours).
 
 Causes found on r27's databases:
 
