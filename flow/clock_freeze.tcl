@@ -499,6 +499,24 @@ proc legalize_beside_clock {before} {
     return [list [llength $locked] [llength $blockages]]
 }
 
+# Antenna diodes at the global route, as the global-route stage and the
+# first repair round place them: diodes only, leaf nets out of dont_touch
+# for this step alone. The antenna repair legalizes at each of its
+# iterations and moved fixed clock gates off their frozen wires (r26), so
+# any change to a cell on a clock net above the leaves is undone against the
+# dict before, and the cells that moved are legalized beside the clock
+# wires. Returns the count of clock cells restored.
+proc antenna_diodes_beside_clock {before upper iterations} {
+    set leaf_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
+    foreach net $leaf_nets { $net setDoNotTouch 0 }
+    set before_antennas [cell_states]
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations $iterations -ratio_margin 30
+    foreach net $leaf_nets { $net setDoNotTouch 1 }
+    set restored [restore_clock_cells $before $upper]
+    legalize_beside_clock $before_antennas
+    return $restored
+}
+
 # --------------------------------------------------------------------------
 # Placement check
 # --------------------------------------------------------------------------

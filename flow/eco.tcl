@@ -43,8 +43,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 utl::info FLW 803 "[restore_clock_cells $before $upper] clock cells restored after repair."
-legalize_beside_clock $before
-check_placement_frozen -verbose
+legalize_changed_cells $before
 
 # --------------------------------------------------------------------------
 # Route again
@@ -62,16 +61,9 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 global_route -congestion_report_file $report.congestion_first.rpt -critical_nets_percentage 0 -verbose
 
-# Diodes may land on leaf nets, which leave dont_touch for this step. The
-# antenna repair legalizes at each iteration and can move fixed clock
-# gates, so their changes are undone before the next legalization.
-set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
-foreach net $leaf_nets { $net setDoNotTouch 0 }
-set before_antennas [cell_states]
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 3 -ratio_margin 30
-foreach net $leaf_nets { $net setDoNotTouch 1 }
-utl::info FLW 804 "[restore_clock_cells $before $upper] clock cells restored after the antenna diodes."
-legalize_beside_clock $before_antennas
+# Diodes on the new global route, with clock cells that the antenna repair
+# moves put back (antenna_diodes_beside_clock)
+utl::info FLW 804 "[antenna_diodes_beside_clock $before $upper 3] clock cells restored after the antenna diodes."
 global_route -congestion_report_file $report.congestion.rpt -critical_nets_percentage 0 -verbose
 
 finish_round eco $report $::env(FLOW_BUILD)/8_3_eco.odb

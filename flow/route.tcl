@@ -81,19 +81,10 @@ route_all congestion_repair
 # --------------------------------------------------------------------------
 
 # Diodes only, because a jumper over a met4 segment lands on met5, which
-# signals must not use. The antenna repair legalizes at each of its
-# iterations, and it moved fixed clock gates off their frozen wires (r26),
-# so any change to a cell on a clock net above the leaves is undone before
-# the next legalization. Diodes may land on leaf nets too, so those leave
-# dont_touch for this step alone. Drivers whose nets took diodes are
+# signals must not use; clock cells that the antenna repair moves are put
+# back (antenna_diodes_beside_clock). Drivers whose nets took diodes are
 # repaired here, where the load is added, with a wide slew margin.
-set leaf_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]
-foreach net $leaf_nets { $net setDoNotTouch 0 }
-set before_antennas [cell_states]
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 5 -ratio_margin 30
-foreach net $leaf_nets { $net setDoNotTouch 1 }
-utl::info FLW 703 "[restore_clock_cells $before $upper] clock cells restored after the antenna diodes."
-legalize_beside_clock $before_antennas
+utl::info FLW 703 "[antenna_diodes_beside_clock $before $upper 5] clock cells restored after the antenna diodes."
 
 # After repair_antennas the global-route parasitics read as inconsistent
 # (EST-0104) to repair_design, so it works on placement estimates here.
