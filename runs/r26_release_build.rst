@@ -250,4 +250,8 @@ cell. It split 30 leaf nets, routed clean, and on its own extraction the worst s
 from 0.931 to 0.296 ns and the rx_clk skew from 1.154 to 0.873 ns, while tx_clk rose from 0.854 to 0.890 ns.
 At 0.30 ns at ss the limit does not follow from the 150 ps at tt, and no sign-off ran on it.
 
+Commit 9a3770e puts the antenna step of the global-route stage and the first repair round into one
+procedure (antenna_diodes_beside_clock), with no change of behaviour: the global-route stage of 9a3770e on
+r27's clock-route database gave r27's counts, timing report and guides byte for byte.
+
 No build contains these fixes, so no release 1.2 was made: the views stay release 1.1's.
