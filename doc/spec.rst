@@ -59,10 +59,12 @@ Bits     Name      Content
 31:0     PAYLOAD   scrambled payload, inverted when this word's flag is 1
 =======  ========  ===========================================================
 
-Each inversion flag is therefore sent three times, in three successive headers, so that a burst of up to
-39 bits reaches only one copy of any flag. The receiver takes the majority of the three copies. Word 0 of a
-frame sends F1 and F2 as 0, word 1 sends F2 as 0, and the receiver ignores those bits. The copies that
-words 254 and 255 cannot place in later payload headers travel in the window control word.
+Each inversion flag is therefore sent three times, in three successive headers, and the receiver takes the
+majority of the three copies. Word 0 of a frame sends F1 and F2 as 0, word 1 sends F2 as 0, and the
+receiver ignores those bits. The copies that words 254 and 255 cannot place in later payload headers travel
+in the window control word. Any two copies of one flag lie at least 31 bits apart on the line (41 bits in
+successive headers, 31 bits for the two copies of word 255's flag in the WINDOW data field), so a burst of
+up to 31 bits reaches only one copy of any flag. This covers the 24-bit burst of the deepest interleave.
 
 A control word has SYNC = ``10``. Its bits 37:32 carry a 6-bit type code and bits 31:0 a data field that is
 neither scrambled nor inverted. The three type codes differ from each other in four bits, and a receiver
@@ -79,7 +81,7 @@ IDLE            ``10_100011``      ``0x5A5A5A5A``  every other cycle that carrie
 ==============  =================  ==============  ==========================================================
 
 The WINDOW data field carries the flag of payload word 254 in bit 30 and the flag of payload word 255 in
-bits 15 and 0. Its other bits are 0.
+bits 31 and 0. Its other bits are 0.
 
 Frames and windows
 ------------------
@@ -228,33 +230,41 @@ Frame aligner
 
 Each lane has its own aligner. It joins the previous and the current port word into 80 bits (the previous
 word in bits 79 to 40) and takes the line word at the current offset o (0 to 39) from bits 39 + o down to o.
-In HUNT an invalid word increases o by one, and o wraps from 39 to 0. Lock is gained and lost by the
+In HUNT a word that is not counted increases o by one, and o wraps from 39 to 0. Lock is gained and lost by the
 following rules.
 
 ==================  ==========================================================================
 State               Rule
 ==================  ==========================================================================
-HUNT                A word with a valid sync field (``01`` or ``10``) adds one to a count. An
-                    invalid one moves the offset by one bit and clears the count. At 32 valid
-                    words in a row the aligner enters BLOCK_LOCK.
-BLOCK_LOCK          The aligner waits for an exact FRAME_START word (header and data field) and
-                    then enters FRAME_LOCK with the next word as payload word 0. After 16
-                    invalid sync fields since it entered BLOCK_LOCK it returns to HUNT.
+HUNT                A word whose sync field is ``01`` adds one to a count. Any other word moves
+                    the offset by one bit and clears the count. At 32 counted words in a row the
+                    aligner enters BLOCK_LOCK.
+BLOCK_LOCK          The aligner waits for an exact FRAME_START word (header and data field) that
+                    comes 23 words after a word with a WINDOW header (within one bit), and then
+                    enters FRAME_LOCK with the next word as payload word 0. After 16 invalid sync
+                    fields (``00`` or ``11``) since it entered BLOCK_LOCK it returns to HUNT at the
+                    same offset, with the count cleared.
 FRAME_LOCK          Words are classed by their position in the frame, not by their sync field.
                     Positions 0 to 255 are payload, 256 is WINDOW, 257 to 278 are not read and
                     279 is FRAME_START. Lock is lost after 16 payload words of one frame whose sync
                     field is not ``01``, or when FRAME_START (header within one bit) is missed at
                     position 279 in two frames in a row. The aligner then returns to HUNT at the
-                    same offset.
+                    same offset, with the count cleared.
 ==================  ==========================================================================
+
+HUNT judges every word from the first one sampled after the release of rx_rst_n, and on a return to HUNT
+it goes on with the word that follows the one at which lock was lost. The hunt counts only payload sync
+fields because at the offset one below the true one a payload word reads ``10`` when its flag F0 is 0,
+and every flag is 0 when every scrambled payload word is balanced.
 
 The count of bad sync fields in FRAME_LOCK restarts at payload word 0 of each frame. A control sync field
 at a payload position counts as bad, so a source that stops framing and sends IDLE words loses lock within
-16 words. Acquisition
-takes only an exact FRAME_START word because lane 0 carries arbitrary bits in its window cycles, and a
-header rule of one bit would accept about one random word in 28 there. A single bit error in a header
-never loses lock or a payload word once the lane is in FRAME_LOCK. Each loss of frame lock is
-counted in LOCK_LOSS. A frame during which lock is lost is broken off.
+16 words. Acquisition takes only an exact FRAME_START word because lane 0 carries arbitrary bits in its
+window cycles, and a header rule of one bit would accept about one random word in 28 there. The word 23
+before any of window cycles 1 to 22 is a payload word, whose header is at least two bits from the WINDOW
+header, so no content of lane 0's window can be taken for the frame start. A single bit error in a header
+never loses lock or a payload word once the lane is in FRAME_LOCK. Each loss of frame lock is counted in
+LOCK_LOSS. A frame during which lock is lost is broken off.
 
 In FRAME_LOCK the aligner takes the majority of each word's three flag copies (for words 254 and 255,
 using the WINDOW data bits), removes the inversion and descrambles the word. Payload word m leaves the
