@@ -292,11 +292,7 @@ ring_rst_n   ring_clk  ring_out_frame and ring_out_data are 0 and incoming frame
                        in use in rx and tx within 2 us. The counters, which live in rx, are kept.
 ===========  ========  ==========================================================================
 
-The models time the release of each reset against its clock as a setup arc. Two hazards of a reset of one
-domain alone are known from reading the RTL and are not covered by a bench run. A ring reset alone can let
-rx or tx load CORRECT_EN or the fill select while they change, until the reload that follows the reset. An
-rx reset alone can give a register read that mixes old counts and zeros, for up to two ring_clk cycles
-after the reset.
+The models time the release of each reset against its clock as a setup arc.
 
 Test
 ====

@@ -51,8 +51,10 @@ Receive line
 rx_lane0_word and rx_lane1_word are sampled at every rising edge of rx_clk. The receive line format is
 given in the specification, section Line format. The two lanes may be offset from each other by up to 80
 words and each may start at any bit offset. When the window cycles carry valid sync fields, a lane
-reaches frame lock within two frames of valid input after a reset or a loss of lock. Arbitrary content in
-lane 0's window cycles can delay the hunt by further frames.
+reaches frame lock within two frames of valid input after a reset or a loss of lock. With arbitrary content
+in lane 0's window cycles the time to frame lock is not bounded. Window cycles 1 to 22 can carry 16 or more
+invalid sync fields (``00`` or ``11``) in every window, and each such window returns an aligner in
+BLOCK_LOCK to HUNT before the FRAME_START word.
 
 Back channel
 ============
@@ -154,14 +156,18 @@ CORRECT_EN      1: correct as the specification's decoding table says. 0: invert
                 codeword whose syndromes are not all 0 as uncorrectable.
 FILL_SEL        reframing fill target FILL: 0 = 80 words, 1 = 96, 2 = 128, 3 = 160
 LOCK0, LOCK1    the lane's aligner is in FRAME_LOCK
-ALIGNED         the deskew paired the last frame start and has not broken off a frame since
-TX_FRAMING      the transmitter is sending frames (not IDLE words)
+ALIGNED         the deskew paired the last frame start and has not broken off a frame since, and keeps its
+                value while a pairing window is open
+TX_FRAMING      the transmitter is sending frames (not IDLE words). The windows count as frames, so it is 1
+                until the end of the window after the last frame, or until an abandon.
 RX_RESET        the rx domain is in reset
 TX_RESET        the tx domain is in reset
 DECODE_LATENCY  cycles from a group's first word in the decoder input register to its first corrected word
                 in the reframing write register, the largest since the rx reset
-CORRECTED       bits inverted in codewords that were correctable
-UNCORRECTABLE   codewords whose status was uncorrectable
+CORRECTED       bits inverted in codewords that were correctable. Groups that a restart drops from the
+                decoder are not counted.
+UNCORRECTABLE   codewords whose status was uncorrectable. Groups that a restart drops from the decoder are
+                not counted.
 ==============  ==========================================================================================
 
 Counters stop at their largest value. The rx counters and DECODE_LATENCY return to 0 only with rx_rst_n.
@@ -247,6 +253,10 @@ Event                                               Bound
 ==================================================  ===================================================
 rx_rst_n falling to the transmitter abandoning its  12 tx_clk cycles
 frame
+Loss of frame lock that breaks off a paired frame   at most 8 rx_clk and 16 tx_clk cycles
+(the rising edge of rx_clk that samples the word
+which loses lock) to the transmitter abandoning
+its frame
 Back-channel read to the free space that the        16 tx_clk cycles
 transmit side sees
 Ring reset ending to STATUS and counters showing    6 ring_clk cycles; before that they read 0 or
@@ -258,6 +268,9 @@ rx_rst_n rising to back-channel bytes being kept    12 tx_clk cycles; a byte acc
 First rising edge of rx_clk out of a reset of at    more than 2 ring_clk and 6 rx_clk cycles, at most
 least 3 ring_clk cycles to the current CORRECT_EN   3 ring_clk and 7 rx_clk cycles
 in use in rx
+First rising edge of rx_clk or tx_clk out of any    at most 6 ring_clk cycles and 8 cycles of that
+reset of that domain to the current CONFIG field    domain's clock
+in use in it
 ==================================================  ===================================================
 
 An abandoned frame is followed by IDLE words only, with no WINDOW or FRAME_START word, and IDLE words are on

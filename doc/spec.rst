@@ -283,11 +283,14 @@ decoders in 256 consecutive cycles, starting a fixed number of cycles after the 
 written. Lane skew of up to 80 words is therefore removed.
 
 A frame start that finds no partner in its window is dropped. SKEW_FAULT counts it when both lanes are in
-frame lock at the end of the window. A window whose own lane loses lock is dropped without a count. With a constant skew of 81 words or more no payload is passed, and the transmitter sends
-IDLE words. A paired frame is broken off when either lane loses frame lock before that lane's own word 255
-was written. A loss of lock at position 279 (a second missed FRAME_START) therefore never breaks off the
-frame before it. The deskew memory is large enough for any skew up to 80 words, because a lane's next frame
-overwrites an address 280 cycles after the last write to it.
+frame lock at the end of the window. A lane whose lock changes within 3 cycles of the end of the window may
+or may not make it count. A window whose own lane loses lock is dropped without a count. With a constant
+skew of 81 words or more no payload is passed, and the transmitter sends IDLE words. A paired frame is
+broken off when either lane loses frame lock before that lane's own word 255 was written. A loss of lock at
+position 279 (a second missed FRAME_START) therefore never breaks off the frame before it. A frame start
+within 3 cycles of a loss of lock of the other lane may pair and then be broken off, or be dropped. The
+deskew memory is large enough for any skew up to 80 words, because a lane's next frame overwrites an
+address 280 cycles after the last write to it.
 
 Decoder
 -------
@@ -362,6 +365,10 @@ f + 24 = FILL       24
 f + 24 > FILL       23
 ==================  ======
 
+The start and the window rule read the fill at the same point of the transmit pipeline, the start in the
+cycle before FRAME_START and the window rule with the WINDOW word. The windows therefore settle the
+transmit latency two tx_clk cycles below its value at the start.
+
 A window length of 23 to 25 absorbs phase wander and up to about 3,500 ppm of frequency offset between
 rx_clk and tx_clk. FILL is at least 80 words, so every group's status is final before the group's parity
 words are read, and the reader stays far enough behind the writer that no word is overwritten before it is
@@ -399,7 +406,9 @@ restart flag, which the transmit side synchronizes. While the flag is set, both 
 until the flag has been clear for two of its own cycles, and the pointer synchronizers are one stage longer
 than the flag synchronizers, so the flag always arrives first. The writer then restarts at address 0 with
 the first word 0 of the next paired frame, and the transmitter starts that frame once it reaches the fill
-target. A transmit reset restarts the buffer in the same way from the transmit side.
+target. A transmit reset restarts the buffer in the same way from the transmit side. Every frame whose
+word 0 is paired 16 rx_clk cycles or more after a restart from the receive side, or after tx leaves reset,
+is sent whole unless a later restart cuts it.
 
 Back channel
 ============
@@ -510,16 +519,17 @@ from the edge at which the domain leaves reset.
 ===========  ====================================================================================
 Reset        Outcome
 ===========  ====================================================================================
-rx_rst_n     Both aligners return to HUNT, the deskew and decoders drop everything in flight, the
-             rx counters and DECODE_LATENCY return to 0, and bcu_turn and bcu_valid are 0. The
-             reframing buffer restarts, so the transmitter abandons its frame and sends IDLE words
-             until the first complete frame after relock reaches the fill target. The back-channel
-             buffer is emptied. The rx configuration shadow returns to its reset value and is
-             then reloaded from the ring node with the current configuration.
+rx_rst_n     Both aligners return to HUNT at offset 0, the deskew and decoders drop everything in
+             flight, the rx counters and DECODE_LATENCY return to 0, and bcu_turn and bcu_valid
+             are 0. The reframing buffer restarts, so the transmitter abandons its frame and sends
+             IDLE words until the first complete frame after relock reaches the fill target. The
+             back-channel buffer is emptied. The rx configuration shadow returns to its reset
+             value and is then reloaded from the ring node with the current configuration.
 tx_rst_n     Both transmit lanes send IDLE words and bcd_turn is 0. The reframing buffer restarts,
              so the first frame sent after the reset is the first receive frame that starts
-             after the restart. The back-channel buffer is emptied. The tx configuration shadow is
-             reloaded from the ring node.
+             after the restart. The back-channel buffer is emptied, and no byte leaves on bcu_data
+             in a cycle that begins more than 4 rx_clk cycles after tx_rst_n falls. The tx
+             configuration shadow is reloaded from the ring node.
 ring_rst_n   ring_out_frame and ring_out_data are 0 and incoming frames are dropped. CONFIG returns
              to its reset value, which the node then pushes to rx and tx. Counters, which live in
              rx, are kept.
