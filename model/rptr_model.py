@@ -3,7 +3,7 @@
 # ==============================================================================
 
 import random
-from collections import namedtuple
+from collections import deque, namedtuple
 
 import bch
 
@@ -29,7 +29,7 @@ FLAG_BIT_OWN       = 37
 FLAG_BIT_PREVIOUS  = 36
 FLAG_BIT_BEFORE    = 35
 WINDOW_BIT_254     = 30
-WINDOW_BITS_255    = (15, 0)
+WINDOW_BITS_255    = (31, 0)
 
 RX_WINDOW          = 24
 TX_WINDOWS         = (23, 24, 25)
@@ -202,6 +202,7 @@ FRAME_INVALID     = 16
 FRAME_START_MISSES = 2
 POSITION_WINDOW   = FRAME_WORDS
 POSITION_START    = FRAME_PERIOD - 1
+WINDOW_TO_START   = POSITION_START - POSITION_WINDOW
 
 RxFrame = namedtuple(
     "RxFrame",
@@ -240,7 +241,9 @@ def recover_payload(raw, window):
 
 class Aligner:
     """Cycle n takes the line word from port words n-1 and n. Offset o picks
-    bits 79-o..40-o of the two joined words, earlier word high."""
+    bits 79-o..40-o of the two joined words, earlier word high. Port word 0
+    is the first one sampled out of reset. Every line word of cycle 0 takes
+    bits from before it, so cycle 0 judges no word."""
 
     def __init__(self, lane=0, slip=1, offset=0):
         self.lane = lane
@@ -259,6 +262,7 @@ class Aligner:
         self.frames = []
         self.lock_loss = 0
         self.losses = []
+        self.window_seen = deque([False] * WINDOW_TO_START, maxlen=WINDOW_TO_START)
 
     def extract(self, current):
         joined = (self.previous << LINE_BITS) | current
@@ -279,10 +283,14 @@ class Aligner:
         self.cycle += 1
         line = self.extract(port_word)
         self.previous = port_word
+        if self.cycle == 0:
+            return line
         valid = sync_valid(line)
+        after_window = self.window_seen[0]
+        self.window_seen.append(header_near(line, HEADER_WINDOW))
 
         if self.state == HUNT:
-            if valid:
+            if sync_of(line) == SYNC_PAYLOAD:
                 self.count += 1
                 if self.count == HUNT_VALID:
                     self.state = BLOCK_LOCK
@@ -292,7 +300,7 @@ class Aligner:
                 self.count = 0
 
         elif self.state == BLOCK_LOCK:
-            if line == FRAME_START_WORD:
+            if line == FRAME_START_WORD and after_window:
                 self.state = FRAME_LOCK
                 self.position = 0
                 self.missed = 0

@@ -214,6 +214,15 @@ def random_frames(seed, count):
     return [[rng.getrandbits(32) for _ in range(bch.FRAME_WORDS)] for _ in range(count)]
 
 
+def balanced_frames(seed, count):
+    rng = random.Random(seed)
+    frames = []
+    for _ in range(count):
+        scrambled = [sum(1 << b for b in rng.sample(range(32), 16)) for _ in range(bch.FRAME_WORDS)]
+        frames.append([s ^ k for s, k in zip(scrambled, bch.FRAME_KEYSTREAM)])
+    return frames
+
+
 def coded_frames(seed, count, depth=4):
     rng = random.Random(seed)
     frames = []
@@ -241,7 +250,7 @@ class LineTest(unittest.TestCase):
     def test_control_words(self):
         self.assertEqual(rm.FRAME_START_WORD, 0x8D3C3C3C3C)
         self.assertEqual(rm.IDLE_WORD, 0xA35A5A5A5A)
-        self.assertEqual(rm.window_word(1, 1), 0x9640008001)
+        self.assertEqual(rm.window_word(1, 1), 0x96C0000001)
         headers = (rm.HEADER_FRAME_START, rm.HEADER_WINDOW, rm.HEADER_IDLE)
         for a in headers:
             for b in headers:
@@ -315,7 +324,7 @@ class AlignerTest(unittest.TestCase):
             self.assertEqual(aligner.lock_loss, 0)
 
         window = frame_base(1) + 256
-        for bit in (30, 15, 0):
+        for bit in (30, 31, 0):
             aligner = align(rm.flip_bits(self.line, [rm.line_bit_index(window, bit)]), 7)
             self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[1:]])
 
@@ -331,6 +340,67 @@ class AlignerTest(unittest.TestCase):
             self.assertEqual([f.lanes[0].transmit for f in receiver.complete_frames()],
                              frames[1:], "burst at word %d" % m)
             self.assertEqual(receiver.counters.corrected[0], 2 if m in (0, 256) else 4)
+
+    def test_window_burst(self):
+        # bursts over the WINDOW data field, each reaching one flag copy of
+        # word 255 and at most one of word 254
+        flags = [rm.frame_line(f).flags[255] for f in self.frames[1:]]
+        self.assertEqual(set(flags), {0, 1})
+        for frame in range(1, 4):
+            window = frame_base(frame) + 256
+            for top, length in ((15, 16), (31, 31), (30, 31)):
+                start = rm.line_bit_index(window, top)
+                aligner = align(rm.flip_bits(self.line, range(start, start + length)), 7)
+                self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[1:]],
+                                 "frame %d, bits %d down to %d" % (frame, top, top - length + 1))
+
+    def test_hunt_with_flags_zero(self):
+        # with every flag 0 a payload word reads 10 at the offset one below
+        # its own, which the hunt must not count
+        frames = balanced_frames(35, 4)
+        self.assertEqual({flag for f in frames for flag in rm.frame_line(f).flags}, {0})
+        line = rm.receive_line(frames)
+        for slip in (1, -1):
+            for offset in range(0, 40, 3):
+                aligner = rm.Aligner(slip=slip)
+                aligner.run(rm.port_words(line, offset, tail=8))
+                self.assertEqual(self.delivered(aligner), [(f, False) for f in frames[1:]],
+                                 "slip %d, offset %d" % (slip, offset))
+
+    def test_frame_start_in_window(self):
+        # window cycles with payload sync fields and an exact FRAME_START in
+        # cycle 6, reached in BLOCK_LOCK
+        rng = random.Random(37)
+        line = rm.receive_line(self.frames)
+        for frame in range(len(self.frames)):
+            for cycle in range(1, 23):
+                line[frame_base(frame) + 256 + cycle] = (rm.SYNC_PAYLOAD << 38) | rng.getrandbits(38)
+            line[frame_base(frame) + 262] = rm.FRAME_START_WORD
+        aligner = align(line[frame_base(0) + 222:])
+        self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[1:]])
+        self.assertEqual(aligner.lock_loss, 0)
+
+    def test_first_port_word(self):
+        # port word 0 starts a run of 32 or 31 payload words before a WINDOW
+        line = rm.receive_line(self.frames)
+        for run, first in ((32, 1), (31, 2)):
+            aligner = align(line[frame_base(0) + 256 - run:])
+            self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[first:]],
+                             "run of %d" % run)
+
+    def test_words_after_loss(self):
+        # the 32 words after the one at which lock is lost are payload words,
+        # and window cycle 1 has sync field 00, so only a hunt that judges
+        # every one of them finds that window's FRAME_START
+        line = rm.receive_line(self.frames)
+        invalid = [rm.line_bit_index(frame_base(1) + m, 39) for m in range(208, 224)]
+        invalid.append(rm.line_bit_index(frame_base(1) + 257, 39))
+        block_lock = [rm.line_bit_index(frame_base(1) + m, 38) for m in range(85, 101)]
+        for positions in (invalid, invalid + block_lock):
+            aligner = align(rm.flip_bits(line, positions))
+            self.assertEqual(aligner.lock_loss, 1)
+            self.assertEqual([f.broken for f in aligner.frames], [True, False, False])
+            self.assertEqual([f.words for f in aligner.frames[1:]], self.frames[2:])
 
     def test_invalid_sync_limit(self):
         for count, lost in ((15, False), (16, True)):

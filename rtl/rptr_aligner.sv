@@ -20,11 +20,13 @@ module rptr_aligner (
 
   localparam logic [7:0] FRAME_START_HEADER = 8'b10_001101;
   localparam logic [31:0] FRAME_START_DATA  = 32'h3C3C_3C3C;
+  localparam logic [7:0] WINDOW_HEADER      = 8'b10_010110;
   localparam int         LAST_OFFSET        = 39;
   localparam int         HUNT_WORDS         = 32;
   localparam int         BARREL_LAG         = 2;
   localparam int         SYNC_ERROR_LIMIT   = 16;
   localparam int         WINDOW_POSITION    = 256;
+  localparam int         WINDOW_TO_START    = 23;
   localparam int         LAST_POSITION      = 279;
   localparam int         VOTE_DELAY         = 2;
 
@@ -76,23 +78,44 @@ module rptr_aligner (
 
   assign joined_words = {earlier_word, port_word};
 
+  // At the first edge out of reset port_word still holds a word sampled in
+  // reset, so the hunt starts one edge later.
+  logic port_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Sync check at every offset
   // ---------------------------------------------------------------------------
 
   logic [5:0]  offset;
+  logic [5:0]  step_offset;
+  logic [5:0]  skip_offset;
   logic [39:0] offset_sync_valid;
   logic        hunt_sync_valid;
+  logic        step_sync_valid;
 
   // The hunt reads the sync field straight from the port registers, so a slip
   // takes effect on the very next word and no word is judged at a stale offset.
+  // Only a payload sync field counts, because at the offset one below the
+  // true one a payload word with flag 0 reads as a control word.
   always_comb begin
     for (int o = 0; o <= LAST_OFFSET; o++) begin
-      offset_sync_valid[o] = joined_words[39+o] ^ joined_words[38+o];
+      offset_sync_valid[o] = !joined_words[39+o] && joined_words[38+o];
     end
   end
 
+  assign step_offset = (offset == 6'(LAST_OFFSET)) ? 6'd0 : offset + 6'd1;
+  assign skip_offset = (step_offset == 6'(LAST_OFFSET)) ? 6'd0 : step_offset + 6'd1;
+
   assign hunt_sync_valid = offset_sync_valid[offset];
+  assign step_sync_valid = offset_sync_valid[step_offset];
 
   // ---------------------------------------------------------------------------
   // Barrel selection
@@ -102,6 +125,7 @@ module rptr_aligner (
   logic [2:0]  fine_step;
   logic [46:0] coarse_next;
   logic [46:0] coarse_word;
+  logic [39:0] fine_next;
   logic [39:0] aligned_word;
 
   assign coarse_step = offset[5:3];
@@ -119,8 +143,10 @@ module rptr_aligner (
     coarse_word <= coarse_next;
   end
 
+  assign fine_next = coarse_word[{3'd0, fine_step} +: 40];
+
   always_ff @(posedge clk) begin
-    aligned_word <= coarse_word[{3'd0, fine_step} +: 40];
+    aligned_word <= fine_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -128,20 +154,33 @@ module rptr_aligner (
   // ---------------------------------------------------------------------------
 
   logic [7:0] start_header_errors;
+  logic [7:0] window_header_errors;
   logic       line_sync_valid;
   logic       payload_sync_valid;
   logic       frame_start_seen;
   logic       frame_start_exact;
+  logic       window_seen;
 
-  assign line_sync_valid     = aligned_word[39] ^ aligned_word[38];
-  assign payload_sync_valid  = (aligned_word[39:38] == 2'b01);
-  assign start_header_errors = aligned_word[39:32] ^ FRAME_START_HEADER;
+  assign line_sync_valid      = aligned_word[39] ^ aligned_word[38];
+  assign payload_sync_valid   = (aligned_word[39:38] == 2'b01);
+  assign start_header_errors  = aligned_word[39:32] ^ FRAME_START_HEADER;
+  assign window_header_errors = aligned_word[39:32] ^ WINDOW_HEADER;
 
   // At most one header bit wrong
   assign frame_start_seen = ((start_header_errors & (start_header_errors - 8'd1)) == 8'd0);
+  assign window_seen      = ((window_header_errors & (window_header_errors - 8'd1)) == 8'd0);
 
   // Lane 0 carries arbitrary bits in its window, so acquisition takes only an exact word
   assign frame_start_exact = (aligned_word == {FRAME_START_HEADER, FRAME_START_DATA});
+
+  // WINDOW headers of the last 23 words
+  logic [WINDOW_TO_START-1:0] window_history;
+
+  // No reset, because only the oldest entry is read, and only in BLOCK_LOCK,
+  // which is reached no earlier than 33 edges out of reset.
+  always_ff @(posedge clk) begin
+    window_history <= {window_history[WINDOW_TO_START-2:0], window_seen};
+  end
 
   // ---------------------------------------------------------------------------
   // Lock state
@@ -154,6 +193,9 @@ module rptr_aligner (
   logic        payload_position;
   logic        lose_lock;
   logic        keep_lock;
+  logic        barrel_sync_valid;
+  logic [5:0]  resume_offset;
+  logic [4:0]  resume_count;
 
   assign payload_position = !position[8];
 
@@ -162,6 +204,28 @@ module rptr_aligner (
                     || ((position == 9'(LAST_POSITION)) && !frame_start_seen && start_missed));
 
   assign keep_lock = (lock_state == FRAME_LOCK) && !lose_lock;
+
+  // Lock is judged two words behind the hunt. At a return to HUNT the next
+  // word is in coarse_word and the one after it in the port registers, so
+  // both are judged there and then, in the order and at the offsets that the
+  // hunt would use.
+  assign barrel_sync_valid = (fine_next[39:38] == 2'b01);
+
+  always_comb begin
+    if (barrel_sync_valid && hunt_sync_valid) begin
+      resume_offset = offset;
+      resume_count  = 5'd2;
+    end else if (barrel_sync_valid) begin
+      resume_offset = step_offset;
+      resume_count  = 5'd0;
+    end else if (step_sync_valid) begin
+      resume_offset = step_offset;
+      resume_count  = 5'd1;
+    end else begin
+      resume_offset = skip_offset;
+      resume_count  = 5'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,15 +239,17 @@ module rptr_aligner (
 
         // Offset hunt
         HUNT: begin
-          if (!hunt_sync_valid) begin
-            offset     <= (offset == 6'(LAST_OFFSET)) ? 6'd0 : offset + 6'd1;
-            sync_count <= '0;
-          end else if (sync_count == 5'(HUNT_WORDS - 1)) begin
-            lock_state <= BLOCK_LOCK;
-            sync_count <= '0;
-            position   <= '0;
-          end else begin
-            sync_count <= sync_count + 5'd1;
+          if (port_ready) begin
+            if (!hunt_sync_valid) begin
+              offset     <= step_offset;
+              sync_count <= '0;
+            end else if (sync_count == 5'(HUNT_WORDS - 1)) begin
+              lock_state <= BLOCK_LOCK;
+              sync_count <= '0;
+              position   <= '0;
+            end else begin
+              sync_count <= sync_count + 5'd1;
+            end
           end
         end
 
@@ -192,7 +258,7 @@ module rptr_aligner (
         BLOCK_LOCK: begin
           if (position < 9'(BARREL_LAG)) begin
             position <= position + 9'd1;
-          end else if (frame_start_exact) begin
+          end else if (frame_start_exact && window_history[WINDOW_TO_START-1]) begin
             lock_state   <= FRAME_LOCK;
             position     <= '0;
             sync_count   <= '0;
@@ -200,7 +266,8 @@ module rptr_aligner (
           end else if (!line_sync_valid) begin
             if (sync_count == 5'(SYNC_ERROR_LIMIT - 1)) begin
               lock_state <= HUNT;
-              sync_count <= '0;
+              offset     <= resume_offset;
+              sync_count <= resume_count;
             end else begin
               sync_count <= sync_count + 5'd1;
             end
@@ -211,7 +278,8 @@ module rptr_aligner (
         default: begin
           if (lose_lock) begin
             lock_state <= HUNT;
-            sync_count <= '0;
+            offset     <= resume_offset;
+            sync_count <= resume_count;
           end else if (position == 9'(LAST_POSITION)) begin
             position     <= '0;
             sync_count   <= '0;
@@ -280,7 +348,7 @@ module rptr_aligner (
   end
 
   // Words 254 and 255 take their later flag copies from the WINDOW data field
-  assign second_flag = (position == 9'(WINDOW_POSITION + 1)) ? held_data[15]
+  assign second_flag = (position == 9'(WINDOW_POSITION + 1)) ? held_data[31]
                      : held_previous_flag;
 
   assign third_flag  = (position == 9'(WINDOW_POSITION + 1)) ? held_data[0]

@@ -284,7 +284,7 @@ module rptr_framer (
     assign negative = disparity[5];
     assign invert   = (positive && heavy) || (negative && light);
 
-    assign window_data     = {1'b0, flag_before, 14'd0, flag_previous, 14'd0, flag_previous};
+    assign window_data     = {flag_previous, flag_before, 29'd0, flag_previous};
     assign lane_word[lane] = line_word;
 
     // Port register

@@ -19,6 +19,7 @@ module aligner_tb;
   localparam int          LOSS_LATENCY    = 3;
   localparam int          LOCK_LIMIT      = 2 * FRAME_CYCLES;
   localparam int          CYCLE_LIMIT     = 200000;
+  localparam int          BALANCED_SHIFTS [4] = '{5, 17, 29, 38};
 
   localparam logic [7:0]  START_HEADER    = 8'b10_001101;
   localparam logic [7:0]  WINDOW_HEADER   = 8'b10_010110;
@@ -84,6 +85,7 @@ module aligner_tb;
   int          disparity;
   bit          flags [FRAME_WORDS];
   bit          random_window = 1'b0;
+  bit          balanced_payload = 1'b0;
   int          previous_key = -1;
 
   logic [31:0] expected [int];
@@ -95,6 +97,7 @@ module aligner_tb;
   logic [7:0]  header_flip [int];
   logic [31:0] data_flip [int];
   int          burst_start [int];
+  int          burst_length [int];
   bit          slip_before [int];
   bit          force_flag [int];
 
@@ -117,6 +120,9 @@ module aligner_tb;
     int          key;
     int          word_key;
     int          balance;
+    int          length;
+    int          ones;
+    int          bit_index;
     bit          invert;
 
     key       = place(frame_number, position);
@@ -126,7 +132,21 @@ module aligner_tb;
 
     // line word at this position
     if (position < FRAME_WORDS) begin
-      payload   = $urandom;
+      payload = $urandom;
+
+      // scrambled word of 16 ones, sent with flag 0
+      if (balanced_payload) begin
+        payload = '0;
+        ones    = 0;
+        while (ones < 16) begin
+          bit_index = $urandom_range(0, 31);
+          if (!payload[bit_index]) begin
+            payload[bit_index] = 1'b1;
+            ones++;
+          end
+        end
+        payload = payload ^ keystream[position];
+      end
       scrambled = payload ^ keystream[position];
       balance   = $countones(scrambled) - 16;
       invert    = ((disparity > 0) && (balance > 0)) || ((disparity < 0) && (balance < 0));
@@ -143,7 +163,7 @@ module aligner_tb;
     end else if (position == WINDOW_POSITION) begin
       window_data     = '0;
       window_data[30] = flags[254];
-      window_data[15] = flags[255];
+      window_data[31] = flags[255];
       window_data[0]  = flags[255];
       word = {WINDOW_HEADER, window_data};
       tag.kind = WINDOW;
@@ -167,9 +187,10 @@ module aligner_tb;
       end
     end
 
-    // burst of 12 line bits, which may start in the previous word
+    // burst of line bits, 12 unless given, which may start in the previous word
     if (burst_start.exists(key)) begin
-      for (int i = burst_start[key]; i < burst_start[key] + 12; i++) begin
+      length = burst_length.exists(key) ? burst_length[key] : 12;
+      for (int i = burst_start[key]; i < burst_start[key] + length; i++) begin
         if (i < 0) begin
           stream[stream.size() + i] = !stream[stream.size() + i];
           if (40 + i >= 8) begin
@@ -382,6 +403,22 @@ module aligner_tb;
     end
   endtask
 
+  // New stream at offset 0, whose first word is sampled at the last edge in reset
+  task automatic reset_stream(int first_position);
+    rst_n = 1'b0;
+    cycles(3);
+    @(posedge clk);
+    start_stream(0, first_position);
+  endtask
+
+  task automatic release_reset();
+    @(posedge clk);
+    @(negedge clk);
+    rst_n        = 1'b1;
+    lock_before  = 1'b0;
+    locked_frame = -1;
+  endtask
+
   task automatic wait_delivered(int frame);
     int from_edge;
     from_edge = edge_count;
@@ -463,7 +500,7 @@ module aligner_tb;
     burst_start[place(first + 1, 254)]             = -2;
     burst_start[place(first + 2, 1)]               = 3;
     burst_start[place(first + 2, 255)]             = -9;
-    burst_start[place(first + 2, WINDOW_POSITION)] = 0;
+    burst_start[place(first + 3, WINDOW_POSITION)] = 0;
     burst_start[place(first + 3, START_POSITION)]  = -2;
     losses_before = losses;
     for (int f = first; f <= first + 4; f++) begin
@@ -544,44 +581,36 @@ module aligner_tb;
     $display("frame start missed: %0d errors", errors);
   endtask
 
-  // The stream starts at offset 0 with the first word that the hunt sees after
-  // reset, so the frame start is the 33rd or the 32nd valid word in a row.
+  // The word sampled in reset is not judged, so the hunt counts from the next
+  // one. Runs of 32 and 31 payload words before the WINDOW word follow it, and
+  // an invalid sync field in it must not move the offset.
   task automatic exact_hunt();
     int first;
-    for (int valid_words = 32; valid_words >= 31; valid_words--) begin
-      rst_n = 1'b0;
-      cycles(3);
-      @(posedge clk);
-      start_stream(0, START_POSITION - valid_words);
+    int expected_frame;
+    for (int run = 0; run < 3; run++) begin
+      reset_stream((run == 1) ? WINDOW_POSITION - 32 : WINDOW_POSITION - 33);
       first = frame_number;
-      @(posedge clk);
-      @(negedge clk);
-      rst_n        = 1'b1;
-      lock_before  = 1'b0;
-      locked_frame = -1;
+      if (run == 2) begin
+        header_flip[place(first, WINDOW_POSITION - 33)] = 8'b0100_0000;
+      end
+      release_reset();
       wait_relock(3 * FRAME_CYCLES);
-      if (locked_frame != ((valid_words == 32) ? first + 1 : first + 2)) begin
-        fail($sformatf("%0d valid words before a frame start: locked on frame %0d of %0d", valid_words,
-                       locked_frame - first, first));
+      expected_frame = (run == 1) ? first + 2 : first + 1;
+      if (locked_frame != expected_frame) begin
+        fail($sformatf("hunt run %0d: locked on frame %0d of %0d, expected %0d", run, locked_frame - first,
+                       first, expected_frame - first));
       end
     end
 
     // BLOCK_LOCK returns to HUNT at the 16th invalid sync field, so the frame
-    // start that ends the next 30 valid words is not taken
+    // start after the next 8 payload words is not taken
     for (int invalid_words = 16; invalid_words >= 15; invalid_words--) begin
-      rst_n = 1'b0;
-      cycles(3);
-      @(posedge clk);
-      start_stream(0, 200);
+      reset_stream(199);
       first = frame_number;
       for (int k = 0; k < invalid_words; k++) begin
         header_flip[place(first, 232 + k)] = 8'b1000_0000;
       end
-      @(posedge clk);
-      @(negedge clk);
-      rst_n        = 1'b1;
-      lock_before  = 1'b0;
-      locked_frame = -1;
+      release_reset();
       wait_relock(3 * FRAME_CYCLES);
       if (locked_frame != ((invalid_words == 16) ? first + 2 : first + 1)) begin
         fail($sformatf("%0d invalid words in BLOCK_LOCK: locked on frame %0d of %0d", invalid_words,
@@ -589,6 +618,109 @@ module aligner_tb;
       end
     end
     $display("exact hunt: %0d errors", errors);
+  endtask
+
+  // An exact FRAME_START word in window cycle 6 reaches the aligner in
+  // BLOCK_LOCK. Only the one that follows a WINDOW header by 23 words, even
+  // with one header bit wrong, starts frame lock.
+  task automatic window_frame_start();
+    int first;
+    for (int run = 0; run < 2; run++) begin
+      reset_stream(WINDOW_POSITION - 35);
+      first = frame_number;
+      header_flip[place(first, WINDOW_POSITION + 6)] = IDLE_HEADER ^ START_HEADER;
+      data_flip[place(first, WINDOW_POSITION + 6)]   = IDLE_DATA ^ START_DATA;
+      if (run == 1) begin
+        header_flip[place(first, WINDOW_POSITION)] = 8'b0000_0100;
+      end
+      release_reset();
+      wait_relock(3 * FRAME_CYCLES);
+      if (locked_frame != first + 1) begin
+        fail($sformatf("frame start in the window, run %0d: locked on frame %0d of %0d", run,
+                       locked_frame - first, first));
+      end
+      wait_delivered(locked_frame);
+    end
+    $display("frame start in the window: %0d errors", errors);
+  endtask
+
+  // Every flag 0, so a payload word reads as a control word at the offset
+  // one below its own
+  task automatic balanced_hunt();
+    balanced_payload = 1'b1;
+    foreach (BALANCED_SHIFTS[k]) begin
+      restart(BALANCED_SHIFTS[k]);
+      wait_delivered(locked_frame);
+    end
+    balanced_payload = 1'b0;
+    $display("hunt with every flag 0: %0d errors", errors);
+  endtask
+
+  // The two words after the one that loses lock are judged as the hunt would
+  // judge them. Lock is lost at word 223 from FRAME_LOCK and then from
+  // BLOCK_LOCK, and the 32 payload words after it must reach that window's
+  // frame start, which window cycle 1 with sync field 00 keeps from an older
+  // rule. Then word 201 or 202 after a loss at word 200 must move the offset.
+  task automatic words_after_loss();
+    int first;
+    int losses_before;
+    int expected_frame;
+    for (int run = 0; run < 4; run++) begin
+      restart(run == 0 ? 3 : 26 + run);
+      first = next_frame();
+      if (run < 2) begin
+        for (int m = 208; m <= 223; m++) begin
+          header_flip[place(first, m)] = 8'b1000_0000;
+        end
+        header_flip[place(first, WINDOW_POSITION + 1)] = 8'b1000_0000;
+      end else begin
+        for (int m = 185; m <= 200; m++) begin
+          header_flip[place(first, m)] = 8'b1000_0000;
+        end
+        header_flip[place(first, (run == 2) ? 201 : 202)] = 8'b1100_0000;
+      end
+      if (run == 1) begin
+        for (int m = 85; m <= 100; m++) begin
+          header_flip[place(first, m)] = 8'b0100_0000;
+        end
+      end
+      losses_before = losses;
+      wait_relock(3 * FRAME_CYCLES);
+      expected_frame = (run < 2) ? first + 1 : first + 2;
+      if ((losses != losses_before + 1) || (loss_tag_frame != first)
+          || (loss_tag_index != ((run == 0) ? 223 : (run == 1) ? 100 : 200))) begin
+        fail($sformatf("run %0d: loss at frame %0d word %0d", run, loss_tag_frame, loss_tag_index));
+      end
+      if (locked_frame != expected_frame) begin
+        fail($sformatf("words after a loss, run %0d: relocked on frame %0d of %0d, expected %0d", run,
+                       locked_frame - first, first, expected_frame - first));
+      end
+      wait_delivered(locked_frame);
+    end
+    $display("words after a loss: %0d errors", errors);
+  endtask
+
+  // Bursts of 16 and 31 bits over the WINDOW data field, with flag 255 at 0
+  // and at 1, reach one copy of each flag
+  task automatic window_bursts();
+    int first;
+    int losses_before;
+    restart(19);
+    first = next_frame();
+    for (int k = 0; k < 6; k++) begin
+      force_flag[place(first + k, 254)] = !k[0];
+      force_flag[place(first + k, 255)] = k[0];
+      burst_start[place(first + k, WINDOW_POSITION)]  = (k < 2) ? 24 : (k < 4) ? 8 : 9;
+      burst_length[place(first + k, WINDOW_POSITION)] = (k < 2) ? 16 : 31;
+    end
+    losses_before = losses;
+    for (int f = first; f <= first + 5; f++) begin
+      wait_delivered(f);
+    end
+    if (losses != losses_before) begin
+      fail("lock lost by a burst over the WINDOW word");
+    end
+    $display("window bursts: %0d errors", errors);
   endtask
 
   task automatic reset_in_traffic();
@@ -622,6 +754,10 @@ module aligner_tb;
     lock_loss();
     start_missed();
     exact_hunt();
+    window_frame_start();
+    balanced_hunt();
+    words_after_loss();
+    window_bursts();
     reset_in_traffic();
     $display("lock losses seen %0d, last edge %0d", losses, edge_count);
     if (errors == 0) begin

@@ -120,7 +120,7 @@ def line_words(words):
         flags.append(int(invert))
         header = (0b01 << 6) | (int(invert) << 5) | (previous << 4) | (before << 3)
         line.append((header << 32) | scrambled)
-    window = (WINDOW_HEADER << 32) | (flags[254] << 30) | (flags[255] << 15) | flags[255]
+    window = (WINDOW_HEADER << 32) | (flags[255] << 31) | (flags[254] << 30) | flags[255]
     return line, window
 
 
