@@ -11,7 +11,8 @@
 
 package require md5
 
-# Clock nets above the leaf level and leaf nets, from the ports down
+# Clock nets above the leaf level and leaf nets, from the ports down. A net
+# into a buffer of split_slow_leaves is a leaf, like the net that it drives.
 proc clock_net_classes {} {
     set block [ord::get_db_block]
     set upper {}
@@ -31,6 +32,7 @@ proc clock_net_classes {} {
                 set leaf 1
                 continue
             }
+            if {[string match leaf_split_* [$inst getName]]} { set leaf 1 }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }

@@ -32,6 +32,7 @@ puts "rise arrivals at $corner, 5% derates, $source"
 proc cell_level {inst} {
     set name [$inst getName]
     if {[string match *dlclkp* [[$inst getMaster] getName]]} { return branch }
+    if {[string match leaf_split_* $name]} { return split }
     foreach level {root trunk spine tap branch leaf} {
         if {[string match *_${level}* $name]} { return $level }
     }
@@ -85,7 +86,7 @@ foreach clock {rx_clk tx_clk ring_clk} {
     }
     puts "\n$clock latency $spread"
     puts [format "%-7s %5s  %-15s  %-15s  %-13s  %s" level cells "input arrival" "stage delay" "input slew" "net cap pF"]
-    foreach level {root trunk spine tap branch leaf sink} {
+    foreach level {root trunk spine tap branch leaf split sink} {
         if {![dict exists $levels $level]} continue
         set rows [dict get $levels $level]
         set arrivals [lmap row $rows {lindex $row 0}]

@@ -38,6 +38,8 @@ freeze_nets $upper
 # The clock tree keeps its cells and wires, so hold is repaired on data
 # paths only.
 set before [cell_states]
+utl::info FLW 806 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
+
 set hold_margin 0.03
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100

@@ -199,6 +199,54 @@ proc fix_routed_antennas {report} {
     check_antennas -report_file $report.antenna.txt
 }
 
+# A buffer between the driver pin and every other pin of its net, unplaced
+proc buffer_after {driver master name net_name} {
+    set block [ord::get_db_block]
+    set net [$driver getNet]
+    set load_net [odb::dbNet_create $block $net_name]
+    set buffer [odb::dbInst_create $block $master $name]
+    foreach load [$net getITerms] {
+        if {$load eq $driver} continue
+        $load disconnect
+        $load connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    return $buffer
+}
+
+# Leaf nets whose routed wire leaves a clock pin over the limit at
+# ss_100C_1v60 get a clkbuf_16 beside their leaf cell, which then drives
+# that buffer alone. The leaf cell keeps its size and place, since its input
+# wire is frozen. The limit of 0.22 ns keeps the pin within 150 ps at
+# tt_025C_1v80, because a clock buffer's output slew at ss is 1.48 to 1.63
+# times that at tt for the same load in the Liberty tables. Returns the
+# count of nets split.
+proc split_slow_leaves {leaves {limit 0.22}} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] leaf_split_*]]
+    set split 0
+    foreach net $leaves {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [string match leaf_split_* [[$driver getInst] getName]]} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {[max_load_slew $pin] <= $limit} continue
+
+        set buffer [buffer_after $driver $master leaf_split_$count leaf_split_net_$count]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+        incr split
+    }
+    global_connect
+    return $split
+}
+
 # Detailed route and antenna repair, then the round's database and reports
 proc finish_round {round report output} {
     route_detail $report.drc.rpt

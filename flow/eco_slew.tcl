@@ -25,8 +25,8 @@ report_state $report.before.txt
 # Nets over their limits on the extracted wires and antenna misses
 # --------------------------------------------------------------------------
 
-# The SRAM address and mask pins keep their own limit in the SDC and are
-# left to sign-off's macro pin list. Other SRAM pins count.
+# The SRAM address and mask pins count with the limit that the SDC gives
+# them, as in sign-off's macro pin list.
 sta::redirect_file_begin $report.violators.txt
 report_check_types -max_slew -max_capacitance -violators -digits 3
 sta::redirect_file_end
@@ -36,7 +36,6 @@ set file [open $report.violators.txt]
 foreach line [split [read $file] "\n"] {
     if {![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    if {[string match */u_macro/addr* $name] || [string match */u_macro/wmask* $name]} continue
     # Brackets are escaped in instance names but not in bus pins
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin ne ""} {
@@ -79,6 +78,7 @@ utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 # put back only the diodes that the new wires need. Every other net is
 # dont_touch meanwhile, so repair changes nothing else.
 set before [cell_states]
+utl::info FLW 846 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
 
 set removed 0
 dict for {name net} $targets {
@@ -119,15 +119,7 @@ dict for {name net} $targets {
         set master [$inst getMaster]
         if {[$inst isDoNotTouch]} continue
         if {[$master isSequential] || [$master isBlock]} {
-            set load_net [odb::dbNet_create $block "${round}_net_$added"]
-            set buffer [odb::dbInst_create $block $buffer_master "${round}_buffer_$added"]
-            foreach load [$net getITerms] {
-                if {$load eq $iterm} continue
-                $load disconnect
-                $load connect $load_net
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $load_net
+            set buffer [buffer_after $iterm $buffer_master ${round}_buffer_$added ${round}_net_$added]
             lassign [$iterm getAvgXY] found x y
             if {!$found} { lassign [$inst getLocation] x y }
             $buffer setLocation [expr {round($x)}] [expr {round($y)}]
