@@ -102,7 +102,15 @@ module rptr_tb;
   localparam int PLAN_MARKED        = 1 << 10;
   localparam int PLAN_SYNC16_EARLY  = 1 << 11;
   localparam int PLAN_SYNC16_GROUP  = 1 << 12;
-  localparam int PLAN_LINE_ONLY     = PLAN_HEADER | PLAN_BURST | PLAN_WINDOW_A | PLAN_WINDOW_B;
+  localparam int PLAN_WINDOW_BURST  = 1 << 13;
+  localparam int PLAN_LAST_FLAG     = 1 << 14;
+  localparam int PLAN_SYNC16_LATE   = 1 << 15;
+  localparam int PLAN_SYNC16_THEN_0 = 1 << 16;
+  localparam int PLAN_GIVE_UP_LATE  = 1 << 17;
+  localparam int PLAN_WINDOW_SYNC0  = 1 << 18;
+  localparam int PLAN_SYNC0_223     = 1 << 19;
+  localparam int PLAN_FALSE_START   = 1 << 20;
+  localparam int PLAN_LINE_ONLY     = PLAN_HEADER | PLAN_BURST | PLAN_WINDOW_A | PLAN_WINDOW_B | PLAN_WINDOW_BURST;
 
   localparam int FRAME_NEW       = 0;
   localparam int FRAME_CUT       = 1;
@@ -188,6 +196,7 @@ module rptr_tb;
   bit          valid_window         = 1'b0;
   bit          busy_lane1_window    = 1'b0;
   bit          random_flags         = 1'b0;
+  bit          balanced_payload     = 1'b0;
   int          watchdog_frames      = 90;
   realtime     no_frames_after      = 1.0e12;
   realtime     lane_blank_until [2] = '{0.0, 0.0};
@@ -199,6 +208,10 @@ module rptr_tb;
   // reset, 2 through the synchronizer and none in capture
   bit          capture              = 1'b0;
   int          reset_edges          = 2;
+
+  // Set while the upstream PHY keeps sending line words through an rx reset,
+  // instead of the zero words that it sends otherwise
+  bit          line_in_reset        = 1'b0;
 
   // Set while rx_clk is held low in an rx reset
   bit          rx_clock_held        = 1'b0;
@@ -274,6 +287,91 @@ module rptr_tb;
     logic [31:0] word;
     for (int b = 0; b < word_bits; b++) word[b] = work_codeword[b % 4][504 - 8 * w + b / 4];
     return word;
+  endfunction
+
+  function automatic logic [39:0] window_word(logic flag_254, logic flag_255);
+    return {WINDOW_HEADER, flag_255, flag_254, 29'd0, flag_255};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Balanced payload
+  // ---------------------------------------------------------------------------
+
+  // Every scrambled payload word of a balanced group holds 16 ones, so every flag
+  // is 0. Parity is linear in the message, so a swap of two message bits of one
+  // word keeps that word balanced and changes the parity by two unit remainders.
+  // Random swaps go on until the four parity words are balanced as well.
+  localparam int MESSAGE_WORDS = 60;
+
+  logic [29:0] unit_parity [512];
+  logic [31:0] balanced_word [GROUP_WORDS];
+  int          message_words = MESSAGE_WORDS;
+
+  function automatic void build_unit_parity();
+    logic [511:0] codeword;
+    for (int degree = 0; degree < 512; degree++) begin
+      codeword = '0;
+      if (degree >= 30) codeword[degree] = 1'b1;
+      unit_parity[degree] = parity_of(codeword);
+    end
+  endfunction
+
+  function automatic logic [31:0] random_balanced();
+    logic [31:0] word;
+    int          b;
+    word = random32();
+    while ($countones(word) != 16) begin
+      b = random_below(32);
+      if (($countones(word) > 16) == word[b]) word[b] = ~word[b];
+    end
+    return word;
+  endfunction
+
+  function automatic void balance_group(int g);
+    logic [29:0] parity [4];
+    logic [29:0] trial [4];
+    logic [31:0] clean;
+    logic [7:0]  high_bits;
+    int          degree;
+    int          w;
+    int          one;
+    int          zero;
+    bit          done;
+
+    for (int j = 0; j < codeword_count; j++) parity[j] = '0;
+    for (int k = 0; k < message_words; k++) begin
+      balanced_word[k] = random_balanced();
+      clean = balanced_word[k] ^ keystream[g * GROUP_WORDS + k];
+      for (int b = 0; b < word_bits; b++)
+        if (clean[b]) parity[b % 4] ^= unit_parity[504 - 8 * k + b / 4];
+    end
+
+    done = 1'b0;
+    while (!done) begin
+      // degrees 30 and 31 of word 60 are message bits, the rest of the tail is parity
+      high_bits = 8'(random32());
+      for (int j = 0; j < codeword_count; j++) trial[j] = parity[j];
+      for (int b = 24; b < word_bits; b++)
+        if (high_bits[b - 24]) trial[b % 4] ^= unit_parity[504 - 8 * MESSAGE_WORDS + b / 4];
+      done = 1'b1;
+      for (int k = MESSAGE_WORDS; k < group_size && done; k++) begin
+        for (int b = 0; b < word_bits; b++) begin
+          degree   = 504 - 8 * k + b / 4;
+          clean[b] = (degree >= 30) ? high_bits[b - 24] : trial[b % 4][degree];
+        end
+        balanced_word[k] = clean ^ keystream[g * GROUP_WORDS + k];
+        done = ($countones(balanced_word[k]) == 16);
+      end
+      if (!done) begin
+        w = random_below(MESSAGE_WORDS);
+        do one = random_below(32); while (!balanced_word[w][one]);
+        do zero = random_below(32); while (balanced_word[w][zero]);
+        balanced_word[w][one]  = 1'b0;
+        balanced_word[w][zero] = 1'b1;
+        parity[one % 4]  ^= unit_parity[504 - 8 * w + one / 4];
+        parity[zero % 4] ^= unit_parity[504 - 8 * w + zero / 4];
+      end
+    end
   endfunction
 
   // ===========================================================================
@@ -389,6 +487,7 @@ module rptr_tb;
   // Bench model against the specification's figures
   function automatic void check_bench_model();
     logic [511:0] codeword;
+    logic [31:0]  clean;
     if (keystream[0] !== 32'hFFFF_FE00 || keystream[1] !== 32'h007C_001F) fail("bench keystream differs from the specification");
     error_total = 30;
     for (int e = 0; e < 30; e++) error_degree[e] = e;
@@ -405,6 +504,17 @@ module rptr_tb;
         error_total++;
       end
     if (syndrome(1) != 0 || syndrome(3) != 0 || syndrome(5) != 0) fail("bench encoder gives a codeword with syndromes");
+
+    // balanced group of the last group index
+    balance_group(GROUPS - 1);
+    for (int j = 0; j < codeword_count; j++) work_codeword[j] = '0;
+    for (int w = 0; w < group_size; w++) begin
+      if ($countones(balanced_word[w]) != 16) fail($sformatf("bench balanced word %0d is not balanced", w));
+      clean = balanced_word[w] ^ keystream[(GROUPS - 1) * GROUP_WORDS + w];
+      for (int b = 0; b < word_bits; b++) work_codeword[b % 4][504 - 8 * w + b / 4] = clean[b];
+    end
+    for (int j = 0; j < codeword_count; j++)
+      if (parity_of(work_codeword[j]) !== work_codeword[j][29:0]) fail("bench balanced group is not a codeword");
   endfunction
 
   // Error patterns whose locator degree is above 3 are rare, so a few are found once
@@ -447,6 +557,7 @@ module rptr_tb;
   int          frame_plan          [MAX_FRAMES];
   bit          frame_errored       [MAX_FRAMES];
   bit          frame_droppable     [MAX_FRAMES];
+  bit          frame_unpaired      [MAX_FRAMES];
   int          frame_state         [MAX_FRAMES];
   int          frame_variant       [MAX_FRAMES][GROUPS];
   real         frame_latency       [MAX_FRAMES];
@@ -466,6 +577,7 @@ module rptr_tb;
       frame_plan[s]       = 0;
       frame_errored[s]    = 1'b0;
       frame_droppable[s]  = (s < STARTUP_FRAMES);
+      frame_unpaired[s]   = 1'b0;
       frame_state[s]      = FRAME_NEW;
       frame_latency[s]    = 0.0;
       frame_first_time[s] = 0;
@@ -565,12 +677,30 @@ module rptr_tb;
         line_mask[1][100][39:30] ^= 10'h3FF;
       end
     end
-    if (plan & PLAN_WINDOW_A) line_mask[lane][WINDOW_POS][lane == 0 ? 30 : 15] ^= 1'b1;
+    if (plan & PLAN_WINDOW_A) line_mask[lane][WINDOW_POS][lane == 0 ? 30 : 31] ^= 1'b1;
     if (plan & PLAN_WINDOW_B) line_mask[lane][WINDOW_POS][lane == 0 ? 0 : 30] ^= 1'b1;
+
+    // bursts over the WINDOW data field: 16 bits on lane 0, 31 on lane 1
+    if (plan & PLAN_WINDOW_BURST) begin
+      if (lane == 0) line_mask[0][WINDOW_POS][15:0] ^= 16'hFFFF;
+      else           line_mask[1][WINDOW_POS][30:0] ^= 31'h7FFF_FFFF;
+    end
+
+    // sync fields of lane 0: 00 by flipping bit 38, 10 by flipping both bits
     if (lane == 0 && (plan & PLAN_SYNC15)) for (int m = 100; m < 115; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16)) for (int m = 100; m < 116; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16_EARLY)) for (int m = 5; m < 21; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16_GROUP)) for (int m = 114; m < 130; m++) line_mask[0][m][38] ^= 1'b1;
+    if (lane == 0 && (plan & PLAN_SYNC16_LATE)) for (int m = 208; m < 224; m++) line_mask[0][m][39:38] ^= 2'b11;
+    if (lane == 0 && (plan & PLAN_SYNC16_THEN_0)) begin
+      for (int m = 185; m < 201; m++) line_mask[0][m][39:38] ^= 2'b11;
+      line_mask[0][201][38] ^= 1'b1;
+    end
+    if (lane == 0 && (plan & PLAN_GIVE_UP_LATE)) begin
+      for (int m = 100; m < 116; m++) line_mask[0][m][39:38] ^= 2'b11;
+      for (int m = 208; m < 224; m++) line_mask[0][m][38] ^= 1'b1;
+    end
+    if (lane == 0 && (plan & PLAN_SYNC0_223)) line_mask[0][223][38] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_1BIT)) line_mask[1][START_POS][35] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_2BIT)) line_mask[1][START_POS][35:33] ^= 3'b101;
   endfunction
@@ -606,6 +736,15 @@ module rptr_tb;
 
     // clean codewords
     for (int g = 0; g < group_count; g++) begin
+      if (balanced_payload) begin
+        balance_group(g);
+        for (int w = 0; w < group_size; w++) begin
+          clean[g * GROUP_WORDS + w] = balanced_word[w] ^ keystream[g * GROUP_WORDS + w];
+          for (int b = 0; b < word_bits; b++)
+            clean_codeword[g][b % 4][504 - 8 * w + b / 4] = clean[g * GROUP_WORDS + w][b];
+        end
+        continue;
+      end
       for (int j = 0; j < codeword_count; j++) begin
         for (int k = 0; k < 4 * codeword_count; k++) random_codeword[32 * k +: 32] = random32();
         clean_codeword[g][j] = {random_codeword[511:30], parity_of(random_codeword)};
@@ -620,14 +759,22 @@ module rptr_tb;
       scrambled = clean[m] ^ keystream[m];
       d = $countones(scrambled) - 16;
       flag[m] = random_flags ? random32() & 32'h1 : (disparity > 0 && d > 0) || (disparity < 0 && d < 0);
+      if (random_flags && m == FRAME_WORDS - 1 && (frame_plan[s] & PLAN_WINDOW_BURST))
+        flag[m] = (frame_plan[s] & PLAN_LAST_FLAG) != 0;
       disparity = flag[m] ? disparity - d : disparity + d;
       line_word[s][lane][m] = {2'b01, flag[m], (m >= 1) ? flag[m - 1] : 1'b0, (m >= 2) ? flag[m - 2] : 1'b0,
                                3'b000, flag[m] ? ~scrambled : scrambled};
     end
-    line_word[s][lane][WINDOW_POS] = {WINDOW_HEADER, 1'b0, flag[254], 14'd0, flag[255], 14'd0, flag[255]};
+    line_word[s][lane][WINDOW_POS] = window_word(flag[254], flag[255]);
     invalid_used = 0;
     for (int pos = WINDOW_POS + 1; pos < START_POS; pos++)
       line_word[s][lane][pos] = (lane == 0 || busy_lane1_window) ? turned_word(invalid_used) : IDLE_WORD;
+
+    // An exact FRAME_START word in window cycle 6, among words with sync field 01
+    if (lane == 0 && (frame_plan[s] & PLAN_FALSE_START))
+      for (int pos = WINDOW_POS + 1; pos < START_POS; pos++)
+        line_word[s][lane][pos] = (pos == WINDOW_POS + 6) ? FRAME_START_WORD : {2'b01, 6'(random32()), random32()};
+    if (lane == 0 && (frame_plan[s] & PLAN_WINDOW_SYNC0)) line_word[s][lane][WINDOW_POS + 1][39:38] = 2'b00;
     line_word[s][lane][START_POS] = FRAME_START_WORD;
     for (int pos = 0; pos < PERIOD_WORDS; pos++) line_word[s][lane][pos] ^= line_mask[lane][pos];
 
@@ -843,10 +990,12 @@ module rptr_tb;
       note_arrival(lane, (lane_offset[lane] == 0) ? index : index - 1, $realtime + rx_period);
       if (lane == 0) lane0_index = index;
 
-      // Port words are held at 0 while rx is in reset, so the first word that the
-      // design can use is sampled at the first edge out of reset
+      // Port words are held at 0 while rx is in reset, unless the PHY keeps sending,
+      // and the first word that the design may use is sampled at the first edge out
+      // of reset
       rx_port_line[lane] = ($realtime < lane_blank_until[lane]) ? '0 : port;
-      if (!rx_rst_n || rx_release_edges < reset_edges || $realtime < lane_blank_until[lane]) port = '0;
+      if ((!rx_rst_n || rx_release_edges < reset_edges) && !line_in_reset) port = '0;
+      if ($realtime < lane_blank_until[lane]) port = '0;
       rx_port_next[lane] = port;
     end
   endfunction
@@ -1044,6 +1193,7 @@ module rptr_tb;
   bit      turn_broken      = 1'b0;
   int      turns_refused    = 0;
   realtime gap_allowed_until = 0;
+  int      window_word_faults [2] = '{0, 0};
 
   // Checks armed by the scenarios around resets
   bit      abandon_armed    = 1'b0;
@@ -1149,6 +1299,8 @@ module rptr_tb;
     if (!tx_after_window && tx_last_frame >= 0 && found == tx_last_frame + 1 && !tx_last_cut && $realtime > gap_allowed_until)
       fail($sformatf("transmitter went idle between frames %0d and %0d", tx_last_frame, found));
     for (int s = tx_last_frame + 1; s < found; s++) skip_frame(s);
+    if (frame_unpaired[found])
+      fail($sformatf("frame %0d sent, although lane 0 cannot be in frame lock at the FRAME_START before it", found));
     if (first_armed && $realtime >= first_from) begin
       first_armed = 1'b0;
       first_frame   = found;
@@ -1292,10 +1444,15 @@ module rptr_tb;
         tx_state = TX_IDLE;
         return;
       end
+      // A wrong WINDOW word is reported once a lane and counted after that, so that
+      // one fault of the format does not use up the run's error limit
       for (int lane = 0; lane < 2; lane++) begin
-        expected = {WINDOW_HEADER, 1'b0, tx_flag[lane][254], 14'd0, tx_flag[lane][255], 14'd0, tx_flag[lane][255]};
-        if (word[lane] !== expected)
-          fail($sformatf("lane %0d WINDOW word %010h, expected %010h", lane, word[lane], expected));
+        expected = window_word(tx_flag[lane][254], tx_flag[lane][255]);
+        if (word[lane] !== expected) begin
+          if (window_word_faults[lane] == 0)
+            fail($sformatf("lane %0d WINDOW word %010h, expected %010h", lane, word[lane], expected));
+          window_word_faults[lane]++;
+        end
       end
       turn_first  = tx_edge + 3;
       turn_last   = tx_edge + 18;
@@ -1726,6 +1883,13 @@ module rptr_tb;
     ring_transfer(8'h00, {1'b1, address}, value, 8'h00, 7, data, status);
   endtask
 
+  // The COMMAND byte is sampled at the first ring_clk edge at or after the given time
+  task automatic read_status_at(input realtime when, output logic [31:0] value);
+    @(posedge ring_clk);
+    while ($realtime + 3 * ring_period < when - 0.001) @(posedge ring_clk);
+    read_register(REG_STATUS, value);
+  endtask
+
   task automatic write_config_answered(input logic [31:0] value, input string label);
     logic [31:0] data;
     logic [7:0]  status;
@@ -2142,6 +2306,126 @@ module rptr_tb;
     expect_rx_relock(label, last_droppable);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // rx resets placed against the hunt
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_rx_edge(input int edge_index);
+    if (rx_edge >= edge_index) fail($sformatf("bench plan: rx_clk edge %0d has passed", edge_index));
+    while (rx_edge < edge_index) begin
+      @(posedge rx_clk);
+      #(0.1 * rx_period);
+    end
+  endtask
+
+  localparam int RELOCK_SHORT       = 0;
+  localparam int RELOCK_FULL        = 1;
+  localparam int RELOCK_FALSE_START = 2;
+  localparam int RELOCK_BALANCED    = 3;
+
+  function automatic string relock_label(int kind);
+    case (kind)
+      RELOCK_SHORT:       return "31 payload words before the WINDOW word";
+      RELOCK_FULL:        return "sync 00 in the last word sampled in reset";
+      RELOCK_FALSE_START: return "FRAME_START in window cycle 6";
+      default:            return "every flag 0";
+    endcase
+  endfunction
+
+  // rx resets released against the line, one of four kinds:
+  //   RELOCK_SHORT        Lane 0 comes back at bit offset 0, the offset that the
+  //                       reset restores, and the first word that HUNT may judge
+  //                       is payload word 225. Only 31 payload words come before
+  //                       the WINDOW word, so the lane cannot lock at the next
+  //                       FRAME_START.
+  //   RELOCK_FULL         The same from word 224, so the lane locks there, although
+  //                       word 223, sampled in reset, carries sync field 00.
+  //   RELOCK_FALSE_START  Lane 0 enters BLOCK_LOCK at word 254, and window cycle 6
+  //                       of this and the next frames carries an exact FRAME_START
+  //                       word among words with sync field 01. Only the FRAME_START
+  //                       that follows the WINDOW word by 23 words may end the hunt.
+  //   RELOCK_BALANCED     Every scrambled payload word holds 16 ones, so every flag
+  //                       is 0. The reset lasts 1 to 40 cycles at a random place and
+  //                       the lanes come back at random bit offsets. Both LOCK bits
+  //                       must be set for a STATUS read whose COMMAND byte is
+  //                       sampled two frames plus the snapshot bound after rx
+  //                       leaves reset.
+  // The PHY keeps sending line words through each of these resets.
+  task automatic relock_from_reset(input int kind, input int number);
+    int          s;
+    int          position;
+    int          hold;
+    int          offset [2];
+    int          exchange;
+    int          release_edge;
+    int          last_droppable;
+    realtime     held;
+    realtime     left;
+    logic [31:0] value;
+    string       label;
+
+    label = {"rx reset, ", relock_label(kind)};
+    if (capture) label = {"rx reset in capture, ", relock_label(kind)};
+    if (kind == RELOCK_BALANCED) label = $sformatf("%s, reset %0d", label, number);
+    balanced_payload = (kind == RELOCK_BALANCED);
+    go_clean();
+    s = frames_generated + 1;
+    position  = (kind == RELOCK_SHORT) ? 225 : 224;
+    hold      = 6;
+    offset[0] = 0;
+    offset[1] = 0;
+    if (kind == RELOCK_FULL) frame_plan[s] = PLAN_SYNC0_223;
+    if (kind == RELOCK_FALSE_START) begin
+      for (int k = s; k < s + 4; k++) frame_plan[k] = PLAN_FALSE_START;
+      position = WINDOW_POS + 6 - 40;
+    end
+    if (kind == RELOCK_BALANCED) begin
+      position  = random_below(PERIOD_WORDS);
+      hold      = 1 + random_below(40);
+      offset[0] = random_below(40);
+      offset[1] = random_below(40);
+
+      // A bit offset delays a lane by that many bits, so the lane that is behind
+      // takes the smaller offset to keep the skew within 80 words
+      if ((lane_delay[0] > lane_delay[1] && offset[0] > offset[1]) ||
+          (lane_delay[1] > lane_delay[0] && offset[1] > offset[0])) begin
+        exchange  = offset[0];
+        offset[0] = offset[1];
+        offset[1] = exchange;
+      end
+    end
+
+    // rx_rst_n rises so that the first edge out of reset samples the port word that
+    // completes lane 0's word at this position
+    line_in_reset = 1'b1;
+    release_edge = STREAM_LEAD + PERIOD_WORDS * s + position + lane_delay[0] + ((offset[0] > 0) ? 1 : 0) - reset_edges;
+    wait_rx_edge(release_edge - hold);
+    #(0.3 * rx_period);
+    rx_rst_n = 1'b0;
+    lane_offset = offset;
+    held = $realtime;
+    arm_rx_reset();
+    wait_rx_edge(release_edge);
+    #(0.4 * rx_period);
+    rx_rst_n = 1'b1;
+    last_droppable = arm_rx_relock(label, held, release_edge);
+
+    if (kind != RELOCK_BALANCED) begin
+      first_low  = (kind == RELOCK_SHORT) ? s + 2 : s + 1;
+      first_high = first_low;
+      $display("%s: first frame must be %0d", label, first_low);
+    end else begin
+      $display("%s: %0d cycles at word %0d, bit offsets %0d and %0d", label, hold, position, offset[0], offset[1]);
+      left = capture ? rx_rise_time : edge_time(release_edge + reset_edges);
+      read_status_at(left + 2 * PERIOD_WORDS * rx_period + (STATUS_FOLLOW + 1) * ring_period, value);
+      if (value[1:0] !== 2'b11 || value[5:4] !== 2'b00)
+        fail($sformatf("%s: STATUS reads %08h two frames after rx left reset, LOCK0 and LOCK1 must be set", label, value));
+    end
+    expect_rx_relock(label, last_droppable);
+    line_in_reset    = 1'b0;
+    balanced_payload = 1'b0;
+  endtask
+
   task automatic tx_reset_in_traffic(input string label, input int hold_cycles, input bit read_during, input int fill,
                                      input int state, input int index, input int write_mode, input logic [31:0] write_value);
     int   next_frame;
@@ -2311,7 +2595,7 @@ module rptr_tb;
   endtask
 
   // Uncorrectable codewords of both kinds, parity errors, header flips, a burst,
-  // flag copies in the WINDOW word and CORRECT_EN = 0
+  // flag copies in the WINDOW word, bursts over its data field and CORRECT_EN = 0
   task automatic run_errors();
     int s;
     start_traffic();
@@ -2324,8 +2608,13 @@ module rptr_tb;
     frame_plan[s + 4] = PLAN_UNCORRECTABLE | PLAN_WINDOW_B;
     frame_plan[s + 5] = PLAN_PARITY;
     frame_plan[s + 6] = PLAN_MARKED;
+
+    // Word 255's flag is sent as 0 and then as 1 under the bursts, which reach one
+    // of its copies, so word 255 must arrive intact and no codeword is uncorrectable
+    frame_plan[s + 7] = PLAN_WINDOW_BURST;
+    frame_plan[s + 8] = PLAN_WINDOW_BURST | PLAN_LAST_FLAG;
     back_enqueue(10);
-    wait_delivered(s + 7);
+    wait_delivered(s + 9);
 
     write_config_near_group(32'h0000_0100, 1'b1);
     expect_register(REG_CONFIG, 32'h0000_0100, "CONFIG after write");
@@ -2342,7 +2631,8 @@ module rptr_tb;
     expect_register(REG_STATUS, STATUS_RUNNING, "STATUS");
   endtask
 
-  // Lane skew at the limit of pairing
+  // Lane skew at the limit of pairing, then rx resets with every flag 0 and window
+  // cycles with valid sync fields
   task automatic run_skew();
     start_traffic();
     error_mode = ERRORS_RANDOM;
@@ -2351,6 +2641,14 @@ module rptr_tb;
     settle_and_check("end of skew");
     expect_register(REG_STATUS, STATUS_RUNNING, "STATUS");
     expect_steady_latency(tx_first_delivered + 1, tx_last_delivered, LATENCY_SLACK, "skew");
+
+    valid_window = 1'b1;
+    for (int n = 1; n <= 8; n++) relock_from_reset(RELOCK_BALANCED, n);
+    error_mode = ERRORS_RANDOM;
+    back_enqueue(12);
+    wait_frames(2);
+    settle_and_check("end of rx resets with every flag 0");
+    expect_register(REG_STATUS, STATUS_RUNNING, "STATUS after the rx resets");
   endtask
 
   // Lane skew moved from 40 to 81 words: nothing is paired and only IDLE is sent
@@ -2458,8 +2756,67 @@ module rptr_tb;
     error_mode = ERRORS_RANDOM;
     back_enqueue(20);
     wait_frames(3);
+
+    // HUNT goes on with the word after the one at which lock was lost
+    for (int kind = HUNT_AFTER_LOSS; kind <= HUNT_AFTER_BAD_SYNC; kind++) hunt_after_loss(kind);
     settle_and_check("end of lock loss");
     expect_register(REG_STATUS, STATUS_RUNNING, "STATUS after relock");
+  endtask
+
+  localparam int HUNT_AFTER_LOSS     = 0;
+  localparam int HUNT_AFTER_GIVE_UP  = 1;
+  localparam int HUNT_AFTER_BAD_SYNC = 2;
+
+  // Returns to HUNT, one of three kinds:
+  //   HUNT_AFTER_LOSS      Lane 0 loses frame lock at its word 223, with exactly 32
+  //                        payload words left in the frame. The lane is in
+  //                        BLOCK_LOCK for the WINDOW word and relocks at the next
+  //                        FRAME_START.
+  //   HUNT_AFTER_GIVE_UP   Lane 0 loses frame lock at word 115, is in BLOCK_LOCK
+  //                        again after word 147 and gives it up at word 223 after
+  //                        16 sync fields 00. It relocks at the next FRAME_START.
+  //   HUNT_AFTER_BAD_SYNC  Lane 0 loses frame lock at word 200, and word 201 carries
+  //                        sync field 00. HUNT moves the offset at word 201, so the
+  //                        lane cannot lock at the next FRAME_START.
+  // Window cycle 1 carries sync field 00 in the first two, which breaks any count
+  // that reaches into the window.
+  task automatic hunt_after_loss(input int kind);
+    int    s;
+    int    loss;
+    string label;
+    go_clean();
+    s = frames_generated + 1;
+    case (kind)
+      HUNT_AFTER_LOSS: begin
+        label = "frame lock lost at word 223";
+        frame_plan[s] = PLAN_SYNC16_LATE | PLAN_WINDOW_SYNC0;
+        loss = 223;
+      end
+      HUNT_AFTER_GIVE_UP: begin
+        label = "BLOCK_LOCK given up at word 223";
+        frame_plan[s] = PLAN_GIVE_UP_LATE | PLAN_WINDOW_SYNC0;
+        loss = 115;
+      end
+      default: begin
+        label = "frame lock lost at word 200 before sync 00";
+        frame_plan[s] = PLAN_SYNC16_THEN_0;
+        loss = 200;
+      end
+    endcase
+    frame_word_limit[s] = groups_out_before(loss - lane_delay[1]);
+    expect_lock_loss[0]++;
+    if (kind == HUNT_AFTER_BAD_SYNC) begin
+      mark_droppable(s - 1, s + 1);
+      frame_unpaired[s + 1] = 1'b1;
+      wait_delivered(s + 2);
+    end else begin
+      mark_droppable(s - 1, s);
+      wait_delivered(s + 1);
+      if (frame_state[s + 1] != FRAME_DELIVERED)
+        fail($sformatf("%s: frame %0d not sent, lane 0 did not relock at the FRAME_START after the loss", label, s + 1));
+    end
+    error_mode = ERRORS_RANDOM;
+    wait_frames(1);
   endtask
 
   // Back-channel bursts, one longer than a window, with gaps and with bytes
@@ -2588,8 +2945,15 @@ module rptr_tb;
     error_mode = ERRORS_LIGHT;
     back_enqueue(12);
     wait_frames(2);
-    settle_and_check("end of rx reset");
+    settle_and_check("after rx reset with rx_clk stopped");
     expect_register(REG_CONFIG, 32'h0000_0200, "CONFIG written with rx_clk stopped");
+
+    // relock from the first word out of reset
+    for (int kind = RELOCK_SHORT; kind <= RELOCK_FALSE_START; kind++) relock_from_reset(kind, 0);
+    error_mode = ERRORS_LIGHT;
+    back_enqueue(12);
+    wait_frames(2);
+    settle_and_check("end of rx reset");
   endtask
 
   task automatic run_tx_reset();
@@ -2683,6 +3047,9 @@ module rptr_tb;
     wait_frames(1);
     expect_register(REG_CONFIG, CONFIG_RESET, "CONFIG written in rx reset in capture");
     rx_reset_in_traffic("one-cycle rx reset in capture", 1, 1'b0, AT_RECEIVED, 30, WRITE_NONE, 0);
+    error_mode = ERRORS_LIGHT;
+    wait_frames(1);
+    for (int kind = RELOCK_SHORT; kind <= RELOCK_FULL; kind++) relock_from_reset(kind, 0);
     error_mode = ERRORS_LIGHT;
     wait_frames(1);
 
@@ -2808,14 +3175,14 @@ module rptr_tb;
     case (test_name)
       "workload":    begin lane_delay = '{0, 0};  lane_offset = '{13, 27}; watchdog_frames = 75;  end
       "errors":      begin lane_delay = '{0, 37}; lane_offset = '{0, 39};  watchdog_frames = 70;  end
-      "skew80":      begin lane_delay = '{80, 0}; lane_offset = '{21, 3};  watchdog_frames = 55;  end
+      "skew80":      begin lane_delay = '{80, 0}; lane_offset = '{21, 3};  watchdog_frames = 120; end
       "skew81":      begin lane_delay = '{0, 40}; lane_offset = '{8, 30};  watchdog_frames = 60;  end
-      "lockloss":    begin lane_delay = '{0, 60}; lane_offset = '{17, 1};  watchdog_frames = 70;  end
+      "lockloss":    begin lane_delay = '{0, 60}; lane_offset = '{17, 1};  watchdog_frames = 90;  end
       "backchannel": begin lane_delay = '{0, 80}; lane_offset = '{34, 12}; watchdog_frames = 65;  end
       "ring":        begin lane_delay = '{0, 7};  lane_offset = '{5, 17};  watchdog_frames = 75;  end
-      "rxreset":     begin lane_delay = '{0, 12}; lane_offset = '{19, 2};  watchdog_frames = 100; end
+      "rxreset":     begin lane_delay = '{0, 12}; lane_offset = '{19, 2};  watchdog_frames = 140; end
       "txreset":     begin lane_delay = '{20, 0}; lane_offset = '{11, 25}; watchdog_frames = 90;  end
-      "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 110; end
+      "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 130; end
       "offset":      begin lane_delay = '{3, 0};  lane_offset = '{7, 33};  watchdog_frames = 110; end
       "abandon":     begin lane_delay = '{0, 20}; lane_offset = '{23, 9};  watchdog_frames = 150; end
       default: begin
@@ -2832,6 +3199,7 @@ module rptr_tb;
   initial begin
     configure_run();
     build_tables();
+    build_unit_parity();
     clear_records();
     clear_rx_counters();
     for (int n = 0; n < 32; n++) window_histogram[n] = 0;
@@ -2906,6 +3274,8 @@ module rptr_tb;
         if (frame_state[s] == FRAME_DELIVERED && rx_window_turn[s] != 1)
           fail($sformatf("no upstream turn in the window after frame %0d", s));
     end
+    for (int lane = 0; lane < 2; lane++)
+      if (window_word_faults[lane] > 1) fail($sformatf("lane %0d: %0d WINDOW words differ", lane, window_word_faults[lane]));
     for (int s = 0; s < frames_generated; s++)
       if (frame_state[s] == FRAME_CUT) $display("frame %0d cut short", s);
       else if (frame_state[s] == FRAME_DROPPED) $display("frame %0d not sent", s);
