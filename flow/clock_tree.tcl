@@ -342,10 +342,10 @@ proc strap_spans {} {
     return $spans
 }
 
-# Moves each cell along its row to the nearest site where no met4 strap
-# comes within margin of it and no fixed cell or other clock cell lies.
-# Returns the cells left under a strap, the cells moved and the longest
-# move in dbu.
+# Moves each cell along its row, within the row's ends, to the nearest
+# site where no met4 strap comes within margin of it and no fixed cell or
+# other clock cell lies. Returns the cells left under a strap, the cells
+# moved and the longest move in dbu.
 proc clear_of_straps {insts margin} {
     set block [ord::get_db_block]
     set row [lindex [$block getRows] 0]
@@ -356,6 +356,11 @@ proc clear_of_straps {insts margin} {
     foreach inst $insts {
         set box [$inst getBBox]
         dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
     }
     set fixed [dict create]
     foreach inst [$block getInsts] {
@@ -388,6 +393,11 @@ proc clear_of_straps {insts margin} {
                 if {$x > [lindex $range 0] && $x < [lindex $range 1]} { set free 0; break }
             }
             if {!$free} continue
+            set in_row 0
+            foreach range [expr {[dict exists $row_spans $y_min] ? [dict get $row_spans $y_min] : {}}] {
+                if {[lindex $range 0] <= $x && [lindex $range 1] >= $x + $width} { set in_row 1; break }
+            }
+            if {!$in_row} continue
             dict for {other box} $boxes {
                 if {$other eq $inst} continue
                 lassign $box other_x_min other_y_min other_x_max other_y_max
