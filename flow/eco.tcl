@@ -38,7 +38,17 @@ freeze_nets $upper
 # The clock tree keeps its cells and wires, so hold is repaired on data
 # paths only.
 set before [cell_states]
+# Clock nets and cells are dont_touch from the tree stage on, so the leaf
+# nets are opened for the split and closed again with the new buffers.
+foreach net $leaves { $net setDoNotTouch 0 }
 utl::info FLW 806 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
+lassign [clock_net_classes] upper leaves
+foreach net $leaves {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[string match leaf_split_* [[$iterm getInst] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
 
 set hold_margin 0.03
 repair_design -slew_margin 10 -cap_margin 10

@@ -78,7 +78,17 @@ utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 # put back only the diodes that the new wires need. Every other net is
 # dont_touch meanwhile, so repair changes nothing else.
 set before [cell_states]
+# Clock nets and cells are dont_touch from the tree stage on, so the leaf
+# nets are opened for the split and closed again with the new buffers.
+foreach net $leaves { $net setDoNotTouch 0 }
 utl::info FLW 846 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
+lassign [clock_net_classes] upper leaves
+foreach net $leaves {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[string match leaf_split_* [[$iterm getInst] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
 
 set removed 0
 dict for {name net} $targets {
