@@ -1,0 +1,99 @@
+========================================================
+ r28 and r29 Receive-path repair, leaf split, new layout
+========================================================
+
+This record covers the repair of five defects of the receive path, which changed the line format, the
+acquisition rules and the RTL, the new layout that the change needed, and the flow changes made for it: a
+clock buffer on each leaf net whose routed wire is too slow, and the SRAM address pins in the slew rounds.
+r28 built the previous design (commit d5f0a1c) up to its route stage to try the leaf split on a routed
+database. r29 is the build of the repaired design.
+
+Receive-path defects
+====================
+
+Five defects were found by simulation at the ports of d5f0a1c at interleave depths 2, 4 and 8. Three lay
+in the specified mechanism, so the specification (sections Line format and Frame aligner, commit 4fbab4d),
+the reference model and the RTL changed together (commit da476ed). The top-level testbench gained one check
+for each (commit e66775e), written from the specification by someone other than the RTL's author.
+
+=====  ============================================  ====================================================
+Item   Defect on d5f0a1c                             Change
+=====  ============================================  ====================================================
+1      A 16-bit burst over the WINDOW word hit two   Word 255's flag travels in WINDOW data bits 31 and 0
+       copies of word 255's flag (bits 15 and 0),    (was 15 and 0). Any two copies of a flag now lie at
+       so word 255 was inverted and every codeword   least 31 bits apart, so a burst of up to 31 bits
+       of the frame's last group was uncorrectable.  reaches one copy (24 bits are needed at depth 8).
+2      An exact FRAME_START word in lane 0's window  BLOCK_LOCK takes an exact FRAME_START only 23 words
+       cycles captured acquisition for good.         after a header within one bit of WINDOW's. The word
+                                                     23 before any window cycle is a payload word.
+3      With every flag 0 the hunt settled one bit    The hunt counts only sync field 01. One bit late, a
+       late and the lanes locked 9 to 13 frames      payload word with flag 0 reads 10.
+       after a reset.
+4      The hunt judged the word that the port        port_ready, cleared by the reset and set at the first
+       register held at the first edge out of reset  edge out of it, holds the hunt for that edge.
+       (sampled in reset).
+5      The two words in the barrel at a return to    Both are judged at the loss, at the offsets and with
+       HUNT were never judged.                       the counts that the hunt would give them.
+=====  ============================================  ====================================================
+
+Each item has a unit case in the aligner bench (tests/unit/rxfront) and a check in a top-level bench run:
+item 1 in errors, item 2 and item 4 (func) in rxreset, item 3 in skew80, item 4 (capture) in ringreset and
+item 5 in lockloss. The bench keeps its twelve runs. Each new check was run on d5f0a1c's RTL and failed
+there, for example ``reset 1: STATUS reads 00000000 two frames after rx left reset, LOCK0 and LOCK1 must be
+set`` (item 3) and ``frame lock lost at word 223: frame 49 not sent`` (item 5). The unit cases were also run
+on five copies of the new RTL with one item undone each, and each failed on the copy with its item undone.
+Item 4's case (a) at the top level fails on d5f0a1c partly through the old hunt rule, since the boundary
+word there is the WINDOW word; its case (b) fails on item 4 alone.
+
+Synthesis of the new RTL (``make synth``, helper clone, 4 threads): each aligner gained 24 flip-flops (23
+for the WINDOW history, one for port_ready), 1,469 to 1,603 cells in lane 0 and 1,440 to 1,616 in lane 1;
+the whole design went from 33,325 to 33,967 cells.
+
+CI on commit 2a9dc4b (.ci/run on a fresh clone, empty HOME, FLOW_CORES=3 beside two flow runs, 05:29 to
+06:05): ``test: every stage passed``; bench 17 of 17 items, coverage 3 of 3, mutants open at 25 of 30 with
+the same five survivors as before (numbered 1, 4, 8, 11 and 17 in this draw) and control 19 of 20.
+
+The leaf split
+==============
+
+r27 failed the sign-off's clock-pin slew (342 ps at tt against 150, 664 of 5,271 pins), because the leaf
+cells keep the sizes that the tree chose on the placement estimate of the leaf nets, and their input wires
+are frozen, so they cannot be resized. split_slow_leaves (flow/eco_common.tcl) puts a clkbuf_16 beside the
+leaf cell of each leaf net whose worst clock pin is over 0.22 ns at ss_100C_1v60, and moves the net's loads
+to it. The limit comes from 150 ps at tt_025C_1v80: for the same load, the Liberty tables give a clock
+buffer 1.48 to 1.63 times the output slew at ss that they give at tt. The first repair round and both slew
+rounds run it. The buffers are dont_touch like the other clock cells, and a net into one of them counts as a
+leaf, so the frozen nets above the leaves keep their wires and cells.
+
+r28 (``make signoff FLOW_CORES=8`` on a fresh clone of d5f0a1c, started 03:40) was stopped after its route
+stage at 05:38, to free the machine, once its routed database was written (0 violations after the 8th
+stubborn-tiles iteration). A copy of its build folder then ran the first repair round of main (flow/eco.tcl,
+6 threads). The first try stopped at once on ``ODB-0372 Attempt to disconnect iterm ... of dont_touch net
+ring_clk_leaf_18_net``: the tree stage makes every clock net dont_touch. Commit 710e18c opens the leaf nets
+for the split and closes them again with the new nets and buffers. The second try split 122 leaf nets
+(FLW-0806) and routed clean.
+
+A probe (not committed) read the register clock pins at ss on the databases and extractions of the copy:
+
+ROUND_TABLE
+
+r29
+===
+
+r29 is ``make signoff FLOW_CORES=8`` on a fresh clone of main, started at 04:24 on commit fcb85f2. It
+stopped in the tree stage:
+
+::
+
+   [WARNING DPL-0004] Placed in rows check failed (2).
+    rx_clk_branch_42
+    rx_clk_tap_19
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The tree stage moves clock cells along their row off the met4 straps (FLW-0608: 228 cells, by up to
+104.42 um in this netlist) and did not check the row's ends, so two cells left every row. Commit 2a9dc4b
+keeps each move within the row, and r29 went on from the tree stage in the same clone at 05:12 (the stages
+before it were unchanged by content). The tree stage then moved the 228 cells by up to 50.14 um. Commit
+710e18c, pulled into the clone while its clock route ran, changes only files that the repair rounds read.
+
+R29_RESULTS
