@@ -79,9 +79,18 @@ utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 # dont_touch meanwhile, so repair changes nothing else.
 set before [cell_states]
 # Clock nets and cells are dont_touch from the tree stage on, so the leaf
-# nets are opened for the split and closed again with the new buffers.
-foreach net $leaves { $net setDoNotTouch 0 }
-utl::info FLW 846 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
+# nets that no earlier round split are opened for the split and closed
+# again with the new buffers. The limit keeps 0.035 ns below the 0.22 ns
+# of the first round for the change that this round's reroute makes to the
+# other leaf wires: on r28's first round, leaves under 0.22 ns before it
+# reached 0.253 ns after it.
+set unsplit {}
+foreach net $leaves {
+    set names [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    if {[lsearch -glob $names leaf_split_*] < 0} { lappend unsplit $net }
+}
+foreach net $unsplit { $net setDoNotTouch 0 }
+utl::info FLW 846 "[split_slow_leaves $unsplit 0.185] leaf nets driven through a new buffer."
 lassign [clock_net_classes] upper leaves
 foreach net $leaves {
     $net setDoNotTouch 1
