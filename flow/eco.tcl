@@ -39,9 +39,13 @@ freeze_nets $upper
 # paths only.
 set before [cell_states]
 # Clock nets and cells are dont_touch from the tree stage on, so the leaf
-# nets are opened for the split and closed again with the new buffers.
+# nets are opened for the split and closed again with the new buffers. The
+# limit keeps 0.035 ns below the 0.22 ns that holds 150 ps at tt, for the
+# change that this round's reroute makes to the other leaf wires: on r28's
+# routed database, leaves under 0.22 ns before the round reached 0.253 ns
+# after it. The hold rounds that follow see the new clock arrivals.
 foreach net $leaves { $net setDoNotTouch 0 }
-utl::info FLW 806 "[split_slow_leaves $leaves] leaf nets driven through a new buffer."
+utl::info FLW 806 "[split_slow_leaves $leaves 0.185] leaf nets driven through a new buffer."
 lassign [clock_net_classes] upper leaves
 foreach net $leaves {
     $net setDoNotTouch 1

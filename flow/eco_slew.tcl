@@ -80,10 +80,8 @@ utl::info FLW 843 "$antenna_nets signal nets over the antenna ratio."
 set before [cell_states]
 # Clock nets and cells are dont_touch from the tree stage on, so the leaf
 # nets that no earlier round split are opened for the split and closed
-# again with the new buffers. The limit keeps 0.035 ns below the 0.22 ns
-# of the first round for the change that this round's reroute makes to the
-# other leaf wires: on r28's first round, leaves under 0.22 ns before it
-# reached 0.253 ns after it.
+# again with the new buffers, with the first round's limit. No later round
+# repairs hold, so a split here moves clock arrivals that no repair sees.
 set unsplit {}
 foreach net $leaves {
     set names [lmap iterm [$net getITerms] {[$iterm getInst] getName}]

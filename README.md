@@ -39,10 +39,12 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. Its first complete build, r27 (`make signoff
-FLOW_CORES=8` on a fresh clone of commit bf323c9, runs/r26_release_build.rst), read SIGNOFF FAIL, so there
-is no release 1.2 yet: release 1.1 above stays the current release, and its views are still the committed
-ones. Main differs from release 1.1 as follows.
+Main holds the design, flow and tests meant for release 1.2. The last complete build, r27 (`make signoff
+FLOW_CORES=8` on a fresh clone of commit bf323c9, runs/r26_release_build.rst), read SIGNOFF FAIL, and it
+has the RTL from before the receive-path change below. The first build of main's RTL, r29, stalled in its
+route stage and has no sign-off (runs/r29_release_build.rst). There is no release 1.2 yet: release 1.1
+above stays the current release, and its views are still the committed ones. Main differs from release 1.1
+as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -56,17 +58,33 @@ ones. Main differs from release 1.1 as follows.
 - An rx reset inside a sent window no longer lets a payload word leave without its FRAME_START. A new case
   in the abandon run found it, and the RTL change is commit f0b3e10, the first since 7f9abc0.
 - `make test` checks the clock route's violation filter on planted cases, with a planted fault.
+- The receive path changed in the specification, the reference model and the RTL (commits 4fbab4d and
+  da476ed, the first RTL change since f0b3e10): word 255's flag travels in WINDOW data bits 31 and 0, so
+  any two copies of a flag lie at least 31 bits apart; the hunt counts only payload sync fields;
+  acquisition takes an exact FRAME_START only 23 words after a WINDOW header; the word sampled in reset is
+  never judged; and on a return to HUNT the words in the barrel are judged. The bench checks each of the
+  five in its errors, rxreset, skew80, ringreset and lockloss runs (commit e66775e), and the aligner's
+  unit bench has a case for each (runs/r29_release_build.rst).
+- The repair rounds put a clkbuf_16 beside the leaf cell of each leaf net whose routed wire leaves a clock
+  pin over 0.22 ns at ss (150 ps at tt by the Liberty's ratio of the two corners), and the slew rounds
+  repair the SRAM address and mask pins to the SDC's 1.5 ns like every other pin.
+- The tree stage keeps the clock cells that it moves off the met4 straps within their rows.
 
-r27's sign-off passed 24 checks, among them setup (+2.799 ns), hold (+0.084 ns), LVS, antennas, IR drop,
-gate-level simulation, equivalence and crossings, and the project's rules report, both reset checks, the
-scan flush and the timing-model check passed on the same build. It failed on:
+r27 (the RTL before the receive-path change) passed 24 checks of its sign-off, among them setup
+(+2.799 ns), hold (+0.084 ns), LVS, antennas, IR drop, gate-level simulation, equivalence and crossings,
+and the project's rules report, both reset checks, the scan flush and the timing-model check passed on the
+same build. It failed on:
 
 - routing and drc: 874 met3 areas under the minimum on clock nets above the leaves. The first repair round
   extracted its input before freezing the clock wires again, which dropped their patches; fixed on main
   after r27, and not yet in a full build.
 - clocks: clock-pin slew at tt of 342 ps against 150 ps on 664 of 5,271 pins (r15: 128 ps). The leaf cells
-  keep the sizes chosen on the placement estimate of the leaf nets, which carry far more once routed.
-- electrical: one SRAM address pin at 1.8 ns against 1.5 ns at ss.
+  keep the sizes chosen on the placement estimate of the leaf nets, which carry far more once routed. The
+  leaf split above answers it; a copy of the first repair round with it on r28's routed database left 46
+  register clock pins over 0.22 ns at ss (worst 0.253 ns), which the slew rounds split again, but no
+  sign-off has run on it.
+- electrical: one SRAM address pin at 1.8 ns against 1.5 ns at ss; the slew rounds now take these pins,
+  not yet in a full build.
 - The skew report: rx_clk 0.803 ns and tx_clk 0.858 ns at ss against 0.6 ns (r15: 0.717 and 0.443 ns).
   The signals routed beside and below the frozen clock wires add 15 to 35% to those nets' capacitance,
   which the tree's sizing does not see. The route-first plan thus met the clock-layer target and lost the
@@ -142,8 +160,11 @@ Open, with their figures in `signoff/pending`:
   clock route and lost it to the coupling of the signals routed later (record r26).
 - Clock nets above the leaves on met4 and met5: met in r27 (0 segments), but only in a build that is not
   a release; release 1.1 has 1,742 segments.
-- From r27: 874 met3 areas under the minimum on clock nets (routing and drc; fixed on main, not yet
-  built), clock-pin slew at tt (664 pins over 150 ps), and one SRAM address pin over its slew limit.
+- From r27: 874 met3 areas under the minimum on clock nets (routing and drc; fixed on main, not yet in a
+  completed build), clock-pin slew at tt (664 pins over 150 ps) and one SRAM address pin over its slew
+  limit (both answered on main, not yet in a completed build).
+- The layout of main's RTL: r29, its first build, stalled in the route stage with five met1 violations,
+  and no build of the receive-path change has been through the repair rounds or sign-off.
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
@@ -169,6 +190,11 @@ Open, with their figures in `signoff/pending`:
 - The timing models are for functional mode only, and their outputs carry the latest clock-to-output.
 - The receiver takes only 24-cycle windows, so two blocks of this design cannot be chained (see the
   specification, section Frames and windows).
+- With arbitrary content in lane 0's window cycles, the time to frame lock is not bounded (interface
+  description, Receive line); the two-frame bound holds when the window cycles carry valid sync fields.
+- Several simple tables of the specification, interface description and integration notes wrap text in
+  their first column, which a reStructuredText renderer reads as extra rows with empty cells; the plain
+  text reads right.
 
 ## Tools
 
