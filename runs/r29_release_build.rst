@@ -73,9 +73,32 @@ ring_clk_leaf_18_net``: the tree stage makes every clock net dont_touch. Commit 
 for the split and closes them again with the new nets and buffers. The second try split 122 leaf nets
 (FLW-0806) and routed clean.
 
-A probe (not committed) read the register clock pins at ss on the databases and extractions of the copy:
+A probe (not committed) read the register clock pins at ss on the databases and extractions of the copy.
+The table below gives, for each database of the copy, the register clock pins (5,271) over 0.22 ns and the
+worst of them, at ss on that database's own extraction.
 
-ROUND_TABLE
+=====================================  ===============  ===============  ==============================
+Database of the copy                   Pins over 0.22   Worst (ns)       Leaf nets split in the round
+=====================================  ===============  ===============  ==============================
+r28 route stage (8_2_route)            1,115            0.563            n/a
+first repair round (8_3_eco)           46               0.253            122 (limit 0.22 ns)
+slew round on 8_3_eco (8_6_eco_slew)   0                0.185            85 (limit 0.185 ns)
+=====================================  ===============  ===============  ==============================
+
+The 46 pins after the first round all hang on leaves that were under 0.22 ns before the round and were
+rerouted by it; the other 619 pins over 0.185 ns hang on 86 leaves. The slew round ran on the first round's
+database directly, without the two rounds between them in the flow. Its first try stopped on ``ODB-0370
+Attempt to disconnect term A of dont_touch instance leaf_split_114``: a net into a split buffer counts as a
+leaf and was split again. Commit 99c618f leaves such nets alone. The figures of the flow after that round
+(its own extraction): setup +1.400 ns, hold -0.070 ns (+1.694 and -0.001 after the first round), rx_clk
+skew 0.964 ns and tx_clk 0.981 ns at ss (0.815 and 0.923 ns on r28's routed database). No later round repairs
+hold, so commit 6e2b615 gives the first round the same limit of 0.185 ns, 0.035 ns below the derived 0.22 ns
+for the change that its own reroute makes to the other leaf wires, and the hold rounds after it see the new
+clock arrivals. The slew rounds keep the split for what is still over, and the hold that a split there moves
+is not repaired. The copy with 6e2b615's first round was not run.
+
+The slew round's copy also took the SRAM address and mask pins. Its list of pins over their limits (517
+lines, 21 signal nets) held no SRAM pin, so this path of the change was not exercised.
 
 r29
 ===
