@@ -38,6 +38,36 @@ freeze_nets $upper
 # The clock tree keeps its cells and wires, so hold is repaired on data
 # paths only.
 set before [cell_states]
+
+# A cell under a frozen met1 shape has no access to its pins. In r29 the
+# clock route's met1 wire from tx_clk_tap_14 to its antenna diode ran over
+# the pins of u_encoder0/_2092_, and the route stage kept four shorts there
+# to its last iteration. Such cells leave the snapshot, so that the round's
+# legalization moves them off the shapes.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_under [dict create]
+foreach rect [frozen_met1_rects] {
+    lassign $rect x1 y1 x2 y2
+    for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+        dict lappend rows_under $row $rect
+    }
+}
+set freed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    if {![dict exists $rows_under $row]} continue
+    foreach rect [dict get $rows_under $row] {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+            dict unset before [$inst getName]
+            incr freed
+            break
+        }
+    }
+}
+utl::info FLW 807 "$freed cells under frozen met1 shapes free to move."
 # Clock nets and cells are dont_touch from the tree stage on, so the leaf
 # nets are opened for the split and closed again with the new buffers. The
 # limit keeps 0.035 ns below the 0.22 ns that holds 150 ps at tt, for the

@@ -119,4 +119,17 @@ keeps each move within the row, and r29 went on from the tree stage in the same 
 before it were unchanged by content). The tree stage then moved the 228 cells by up to 50.14 um. Commit
 710e18c, pulled into the clone while its clock route ran, changes only files that the repair rounds read.
 
-R29_RESULTS
+The clock route ended with every clock net above the leaves on met4 and met5 beyond pin access (FLW-0654,
+0 nets) and, after sizing on its own extraction, rx_clk 2.061 to 2.484 ns (skew 0.424 ns) and tx_clk 1.740
+to 2.051 ns (skew 0.311 ns) at ss with the leaf nets estimated (r25: 0.514 and 0.451 ns). The global route
+had no overflow. The detailed route of the route stage (``detailed_route -droute_end_iter 64``, 8 threads)
+went from 20,684 violations after the first iteration to 11 after the 13th, and then held 4 met1 shorts
+(now and then 5 to 7, one of them a met1 spacing) from the 14th iteration to the 60th and on, at 1 to 8
+minutes an iteration on a machine shared with the copies above and a CI run. The stage writes its
+database whatever the router leaves, and the first repair round routes every wire but the frozen clock
+wires again, so the run went on. The violations were not located.
+
+STOP_NOTE
+
+Not run on the new RTL: the repair rounds, the final stage, the views, the sign-off and the project's own
+reports. The figures of r27 in the README describe the previous RTL.
