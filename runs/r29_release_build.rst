@@ -126,8 +126,28 @@ had no overflow. The detailed route of the route stage (``detailed_route -droute
 went from 20,684 violations after the first iteration to 11 after the 13th, and then held 4 met1 shorts
 (now and then 5 to 7, one of them a met1 spacing) from the 14th iteration to the 60th and on, at 1 to 8
 minutes an iteration on a machine shared with the copies above and a CI run. The stage writes its
-database whatever the router leaves, and the first repair round routes every wire but the frozen clock
-wires again, so the run went on. The violations were not located.
+database whatever the router leaves. Its DRC report lists the four:
+
+::
+
+   violation type: Short
+           srcs: net:u_encoder0/net2748 net:tx_clk_trunk_3_net
+           bbox = (3164.0400, 651.5400) - (3164.1800, 651.6800) on Layer met1
+   violation type: Short
+           srcs: net:u_encoder0/_0353_ net:tx_clk_trunk_3_net
+           bbox = (3163.1200, 651.5400) - (3163.2600, 651.6800) on Layer met1
+
+(two of each). The cell u_encoder0/_2092_ (nand2_1, pins A and B on those nets) stands between the tap
+tx_clk_tap_14 and its antenna diode ANTENNA_clock_repair_2_1_4, which the clock route placed in its second
+pass, and the frozen met1 wire of tx_clk_trunk_3_net from the diode to the tap's pin runs over its pins.
+The first repair round locks every cell that it does not change, so it would have kept the cell there.
+Commit 0a012db takes every placed cell that a frozen met1 shape overlaps out of the round's snapshot, so
+that its legalization, which keeps cells off those shapes, moves it (FLW-0807). On r29's routed database
+it freed two cells, u_encoder0/_2092_ and u_decoder1/u_bm/_5552_. Why the clock route's pin windows did
+not keep the diode's wire off the cell's pins was not found.
+
+The first repair round of r29 started at 07:49 with the flow of 6e2b615 and was stopped at 07:54, and
+started again in the same clone with 0a012db (the stages before it unchanged by content).
 
 STOP_NOTE
 

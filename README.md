@@ -66,9 +66,11 @@ as follows.
   five in its errors, rxreset, skew80, ringreset and lockloss runs (commit e66775e), and the aligner's
   unit bench has a case for each (runs/r29_release_build.rst).
 - The repair rounds put a clkbuf_16 beside the leaf cell of each leaf net whose routed wire leaves a clock
-  pin over 0.22 ns at ss (150 ps at tt by the Liberty's ratio of the two corners), and the slew rounds
-  repair the SRAM address and mask pins to the SDC's 1.5 ns like every other pin.
-- The tree stage keeps the clock cells that it moves off the met4 straps within their rows.
+  pin over 0.185 ns at ss (0.22 ns keeps 150 ps at tt by the Liberty's ratio of the two corners, and the
+  rest is margin for the round's own reroute), and the slew rounds repair the SRAM address and mask pins
+  to the SDC's 1.5 ns like every other pin.
+- The tree stage keeps the clock cells that it moves off the met4 straps within their rows, and the first
+  repair round moves cells whose pins lie under a frozen met1 clock shape.
 
 r27 (the RTL before the receive-path change) passed 24 checks of its sign-off, among them setup
 (+2.799 ns), hold (+0.084 ns), LVS, antennas, IR drop, gate-level simulation, equivalence and crossings,
@@ -163,8 +165,9 @@ Open, with their figures in `signoff/pending`:
 - From r27: 874 met3 areas under the minimum on clock nets (routing and drc; fixed on main, not yet in a
   completed build), clock-pin slew at tt (664 pins over 150 ps) and one SRAM address pin over its slew
   limit (both answered on main, not yet in a completed build).
-- The layout of main's RTL: r29, its first build, stalled in the route stage with five met1 violations,
-  and no build of the receive-path change has been through the repair rounds or sign-off.
+- The layout of main's RTL: r29, its first build, ended its route stage with four met1 shorts under a
+  frozen clock wire (answered in the first repair round since 0a012db), and no build of the receive-path
+  change has been through the repair rounds or sign-off.
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
