@@ -149,7 +149,14 @@ not keep the diode's wire off the cell's pins was not found.
 The first repair round of r29 started at 07:49 with the flow of 6e2b615 and was stopped at 07:54, and
 started again in the same clone with 0a012db (the stages before it unchanged by content).
 
-STOP_NOTE
+The first repair round (FLW-0807: 2 cells freed; FLW-0806: 238 leaf nets split at 0.185 ns) routed clean
+(20,775 violations after the first iteration, 0 after the 19th) and its antenna passes routed clean; the
+flow's figures on its own extraction: setup +1.709 ns, hold +0.024 ns, rx_clk skew 0.884 ns and tx_clk
+0.799 ns at ss (the frozen clock wires now carry the signals routed beside them). The second round
+(eco_fix) routed clean too: setup +1.805 ns, hold +0.052 ns, skew 0.889 and 0.790 ns. r29 was in its third
+round (eco_hold) at 09:15, when it was stopped with the rest of the work on the machine; its build folder
+keeps every finished stage, so ``make signoff FLOW_CORES=8`` in the same clone goes on from eco_hold if the
+folder is still there, and otherwise a fresh clone rebuilds it.
 
 Not run on the new RTL: the repair rounds, the final stage, the views, the sign-off and the project's own
 reports. The figures of r27 in the README describe the previous RTL.
