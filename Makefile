@@ -15,7 +15,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 CI_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model unit unit-decoder unit-rxfront unit-tx unit-ring function early cases
-.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report scan-flush scan-flush-fault signoff
+.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report skew-polarity scan-flush scan-flush-fault signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -93,6 +93,10 @@ SKEW_SPEF ?=
 
 skew-report:
 	bash $(ROOT)/scripts/skew_report.sh $(SKEW_ODB) $(SKEW_SPEF)
+
+# The polarity part alone, for the sign-off's planted polarity fault
+skew-polarity:
+	SKEW_POLARITY_ONLY=1 bash $(ROOT)/scripts/skew_report.sh $(SKEW_ODB)
 
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
 

@@ -102,6 +102,15 @@ foreach clock {rx_clk tx_clk ring_clk} {
     judge [expr {[dict size $parity] > 0 && [llength $odd] == 0}] $item $detail
 }
 
+# SKEW_POLARITY_ONLY=1 stops here, so that the polarity check can be run
+# on its own planted fault while the skew itself misses its limit.
+if {[info exists ::env(SKEW_POLARITY_ONLY)] && $::env(SKEW_POLARITY_ONLY) eq "1"} {
+    puts "polarity only: the skew was not judged"
+    puts "$passed passed, $failed failed"
+    if {$failed || $passed == 0} { exit 1 }
+    exit 0
+}
+
 # --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------

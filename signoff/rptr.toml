@@ -108,7 +108,7 @@ says    = "FAIL  ss_100C_1v60  rx_lane0_word  rx_lane0_word[0] setup rise from r
 [[fault]]
 name    = "skew_polarity"
 build   = "FAULT=polarity FAULT_SOURCE=build/flow/6_final.odb FAULT_ODB=build/flow/6_final.odb openroad -exit -no_init flow/inject_fault.tcl"
-command = "make skew-report"
+command = "make skew-polarity"
 needs   = ["build/flow/6_final.odb"]
 says    = "FAIL  rx_clk   polarity"
 
