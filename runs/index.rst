@@ -39,7 +39,7 @@ r26    3a5509d     4         global route (stopped)       n/a       n/a       n/
 r27    bf323c9     4         clean clone, sign-off        +2.799    0.000     +0.084    0         874     1,508,596
 r27s   bf323c9     4         detailed route (trial)       n/a       n/a       n/a       0         n/a     n/a
 r28    d5f0a1c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
-r29    99c618f     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
+r29    0a012db     4         repair rounds, sign-off      +2.646    0.000     +0.001    0         2       1,519,150
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -86,8 +86,9 @@ first floorplan for r02. The records are:
   and the fixes made after it (report lines in r27_report_excerpts.txt).
 - r29_release_build.rst: the repair of five receive-path defects (line format, acquisition rules, RTL and
   tests), the leaf split and the SRAM address pins in the repair rounds, tried on r28's routed database
-  (the old design, stopped after its route stage), and r29, the first build of the new RTL, which stopped
-  in its tree stage on two clock cells outside the rows and, after the fix, stalled in its route stage.
+  (the old design, stopped after its route stage), and r29, the first build of the new RTL, resumed in its
+  clone after fixes in its tree stage and first repair round, and its sign-off (SIGNOFF FAIL; report lines
+  in r29_report_excerpts.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -154,9 +154,63 @@ The first repair round (FLW-0807: 2 cells freed; FLW-0806: 238 leaf nets split a
 flow's figures on its own extraction: setup +1.709 ns, hold +0.024 ns, rx_clk skew 0.884 ns and tx_clk
 0.799 ns at ss (the frozen clock wires now carry the signals routed beside them). The second round
 (eco_fix) routed clean too: setup +1.805 ns, hold +0.052 ns, skew 0.889 and 0.790 ns. r29 was in its third
-round (eco_hold) at 09:15, when it was stopped with the rest of the work on the machine; its build folder
-keeps every finished stage, so ``make signoff FLOW_CORES=8`` in the same clone goes on from eco_hold if the
-folder is still there, and otherwise a fresh clone rebuilds it.
+round (eco_hold) at 09:15 when the machine's work stopped. Its clone and build folder were kept, and the
+next session went on in the same clone from eco_hold, at commit 5da262a, whose flow files equal 0a012db's
+(``make signoff FLOW_CORES=7``, 10:40; the stages before eco_hold read "inputs unchanged").
 
-Not run on the new RTL: the repair rounds, the final stage, the views, the sign-off and the project's own
-reports. The figures of r27 in the README describe the previous RTL.
+=====================  =========  =========  ============  ============  ===================================
+Round                  Setup      Hold       rx_clk skew   tx_clk skew   Changes
+=====================  =========  =========  ============  ============  ===================================
+eco (first)            +1.709     +0.024     0.884         0.799         238 leaves split, 2 cells freed
+eco_fix                +1.805     +0.052     0.889         0.790
+eco_hold               +1.817     +0.090     0.878         0.807
+eco_slew               +1.813     +0.001     0.912         0.804         25 nets repaired, 9 leaves split
+eco_slew2              +1.750     +0.001     0.937         0.804         1 leaf split
+=====================  =========  =========  ============  ============  ===================================
+
+The figures are the flow's, in ns at ss (setup, skew) and ff (hold), on each round's own extraction. Every
+round's detailed route and antenna passes ended with 0 violations. The final stage found the 15,453 clock
+wire shapes above the leaves unchanged from the clock route (FLW-0901: 0 of 426 nets changed). The slew
+rounds split 10 more leaves, and no round after them repairs hold: the flow's hold fell from +0.090 to
++0.001 ns there, as the r28 copy had shown (-0.070 ns there). Both slew rounds logged ``FLW-0845 Pin
+bcu_data[2] not found`` and the same for bcu_data[5]: they looked up every name in the violator list as a
+cell pin, so the two output ports, over their slew limit since the first round, were never repaired.
+
+Sign-off of r29
+===============
+
+``signoff run signoff/rptr.toml --record`` on r29 (7 jobs, 29 minutes) read SIGNOFF FAIL: 23 checks
+passed, clocks and faults failed, and mutants, routing, drc, electrical and rebuilt were open. The
+excerpts are in runs/r29_report_excerpts.txt.
+
+- setup +2.646 ns (func, ss), hold +0.001 ns (func, ff; +0.059 at tt, +0.260 at ss); 24,809 endpoints
+  timed. LVS, equivalence, antennas, IR drop (12.8 mV, 0.71%), crossings, gate-level simulation, the bench
+  (17 of 17) and coverage passed.
+- clocks: every item passed, clock-pin slew 119.7 ps at tt against 150 (r27: 342 ps); the check failed only
+  because the pending row for the clock-pin slew was still there, and that row is removed.
+- electrical: bcu_data[2] 2.237 ns and bcu_data[5] 1.837 ns at ss against 1.5 ns (see above). r27's SRAM
+  address pin at 1.8 ns is gone. The slew rounds take block ports since this record (flow/eco_slew.tcl).
+- routing and drc: two met3 spacing violations (m3.2), net3824 against u_turnaround/g_entry[1].gated_clk
+  at (2587.48, 671.16) um and u_turnaround/g_entry[25].held[4] against u_turnaround/g_entry[31]
+  .gated_clk_copy1 at (2632.33, 696.32) um, both beside a clock gate's output net. The flow's router
+  reported 0 violations at the end of eco_slew2, and the final stage after it added only fillers; the
+  cause was not found. r27's 874 met3 min-area areas are gone.
+- faults: the planted polarity fault ran ``make skew-report`` as its clean command, which fails while the
+  skew misses its limit (rx_clk 0.619 ns at ss on placement estimates). Since this record the fault runs
+  ``make skew-polarity``, the polarity part alone; ``signoff run --only faults`` on r29's database with
+  that change is reported below.
+- mutants 25 of 30 (control 19 of 20) and rebuilt (release 1.1's views) as before.
+
+The project's reports on the same build: the rules report passed tracks (0 met3 shapes on the 165 reserved
+tracks), padding, signal layers and utilization (47.85%), and failed clock_layers: 198 segments (1,679.4
+um) of the 674 clock nets above the leaf level leave met4 and met5 beyond pin access. The 674 are the 426
+frozen nets and the 248 nets from a leaf cell to its split buffer, such as rx_clk_leaf_611_net (leaf cell
+rx_clk_leaf_611, one load, leaf_split_1). By the specification's definition (section Reserved tracks and padding) a
+net that clocks no register directly is above the leaf level, so the split made those short nets subject
+to the clock-layer rule, and the repair rounds route them with the signals on met1 to met3. The skew
+report passed polarity and tt and ff, and failed ss: rx_clk 0.937 ns, tx_clk 0.804 ns against 0.6. The
+reset check, the reset check on the final netlist, the scan flush (8 chains) and the timing-model check
+(881 figures a corner, 0 misses) passed.
+
+Pictures: runs/images/r29_routed.png (the final database) and r29_rx_clk_tree.png, r29_tx_clk_tree.png
+and r29_ring_clk_tree.png (clock latency at ss on the sign-off's parasitics).

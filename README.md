@@ -39,12 +39,11 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. The last complete build, r27 (`make signoff
-FLOW_CORES=8` on a fresh clone of commit bf323c9, runs/r26_release_build.rst), read SIGNOFF FAIL, and it
-has the RTL from before the receive-path change below. The first build of main's RTL, r29, stalled in its
-route stage and has no sign-off (runs/r29_release_build.rst). There is no release 1.2 yet: release 1.1
-above stays the current release, and its views are still the committed ones. Main differs from release 1.1
-as follows.
+Main holds the design, flow and tests meant for release 1.2. The last complete build, r29, is the first of
+main's RTL: `make signoff` on a fresh clone of commit fcb85f2, resumed in the same clone after the fixes of
+commits 2a9dc4b and 0a012db, with its last rounds and sign-off at 5da262a (runs/r29_release_build.rst). It
+read SIGNOFF FAIL. There is no release 1.2 yet: release 1.1 above stays the current release, and its views
+are still the committed ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -71,30 +70,33 @@ as follows.
   to the SDC's 1.5 ns like every other pin.
 - The tree stage keeps the clock cells that it moves off the met4 straps within their rows, and the first
   repair round moves cells whose pins lie under a frozen met1 clock shape.
+- After r29: the slew rounds also repair block ports over their limits, and the sign-off's planted polarity
+  fault runs the skew report's polarity part alone (`make skew-polarity`), so that it no longer depends on
+  the skew figure. Neither is in a complete build yet.
 
-r27 (the RTL before the receive-path change) passed 24 checks of its sign-off, among them setup
-(+2.799 ns), hold (+0.084 ns), LVS, antennas, IR drop, gate-level simulation, equivalence and crossings,
-and the project's rules report, both reset checks, the scan flush and the timing-model check passed on the
-same build. It failed on:
+r29's sign-off passed 23 checks, among them setup (+2.646 ns), hold (+0.001 ns at ff), the clock checks
+with a clock-pin slew of 119.7 ps at tt (r27: 342 ps), LVS, antennas, IR drop (0.71%), equivalence,
+crossings and gate-level simulation; the project's reset checks, scan flush and timing-model check passed
+on the same build, and r27's 874 met3 areas and its SRAM pin over its slew limit are gone. It missed:
 
-- routing and drc: 874 met3 areas under the minimum on clock nets above the leaves. The first repair round
-  extracted its input before freezing the clock wires again, which dropped their patches; fixed on main
-  after r27, and not yet in a full build.
-- clocks: clock-pin slew at tt of 342 ps against 150 ps on 664 of 5,271 pins (r15: 128 ps). The leaf cells
-  keep the sizes chosen on the placement estimate of the leaf nets, which carry far more once routed. The
-  leaf split above answers it; a copy of the first repair round with it on r28's routed database left 46
-  register clock pins over 0.22 ns at ss (worst 0.253 ns), which the slew rounds split again, but no
-  sign-off has run on it.
-- electrical: one SRAM address pin at 1.8 ns against 1.5 ns at ss; the slew rounds now take these pins,
-  not yet in a full build.
-- The skew report: rx_clk 0.803 ns and tx_clk 0.858 ns at ss against 0.6 ns (r15: 0.717 and 0.443 ns).
-  The signals routed beside and below the frozen clock wires add 15 to 35% to those nets' capacitance,
-  which the tree's sizing does not see. The route-first plan thus met the clock-layer target and lost the
-  skew that release 1.1 had on tx_clk.
+- clocks and faults, as checks: the clock items all passed, but the pending row of r27's clock-pin slew was
+  still listed (now removed); and the planted polarity fault could not run, because its clean run of the
+  skew report failed on the skew (fixed on main since, see above).
+- electrical: the output ports bcu_data[2] and bcu_data[5] at 2.237 and 1.837 ns at ss against 1.5 ns; each
+  runs 2.4 mm to the left edge, and the slew rounds did not take ports (fixed on main since).
+- routing and drc: two met3 spacing violations beside two clock-gate output nets in u_turnaround, which the
+  flow's router did not report; cause not found.
+- The rules report's clock layers: 198 segments (1,679 um) on the 248 short nets from a leaf cell to its
+  split buffer. Such a net clocks no register, so the specification counts it above the leaf level, but
+  the repair rounds route it with the signals.
+- The skew report: rx_clk 0.937 ns and tx_clk 0.804 ns at ss against 0.6 ns (r27: 0.803 and 0.858).
+- mutants (25 of 30) and rebuilt (release 1.1's views), as before.
 
-These stand in `signoff/pending` with their causes and attempts. The pictures of r27 are
-runs/images/r27_routed.png and r27_rx_clk_tree.png, r27_tx_clk_tree.png and r27_ring_clk_tree.png. The
-figures of the table below come from r15 and describe release 1.1, not main.
+These stand in `signoff/pending` with their causes and attempts, except the clock-layer miss, which is the
+project's own report and is listed under Open below. The pictures of r29 are runs/images/r29_routed.png
+and r29_rx_clk_tree.png, r29_tx_clk_tree.png and r29_ring_clk_tree.png, and its report lines are in
+runs/r29_report_excerpts.txt. The figures of the table below come from r15 and describe release 1.1, not
+main.
 
 ## Targets and results
 
@@ -131,7 +133,7 @@ row names another run. The release 1.0 figure of a row that changed is given in 
 | Timing models | match the block's STA | 881 figures a corner, 0 misses within 2 ps | r15, model check |
 | Sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL (30 pass; mutants fails); `make signoff`: rebuilt failed on the release 1.0 views, mutants open | r15, `--release` with the r15 views |
 
-The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r27, which `signoff run --record`
+The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r29, which `signoff run --record`
 wrote in that build.
 
 ## Closed and open
@@ -157,17 +159,16 @@ Open, with their figures in `signoff/pending`:
 
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
-- Skew at ss: rx_clk 0.717 ns in r15 and 0.803 ns in r27, tx_clk 0.858 ns in r27 (0.443 ns in r15),
-  against 0.6 ns, after nine attempts; the route-first plan reached 0.514 and 0.451 ns at the end of its
-  clock route and lost it to the coupling of the signals routed later (record r26).
-- Clock nets above the leaves on met4 and met5: met in r27 (0 segments), but only in a build that is not
-  a release; release 1.1 has 1,742 segments.
-- From r27: 874 met3 areas under the minimum on clock nets (routing and drc; fixed on main, not yet in a
-  completed build), clock-pin slew at tt (664 pins over 150 ps) and one SRAM address pin over its slew
-  limit (both answered on main, not yet in a completed build).
-- The layout of main's RTL: r29, its first build, ended its route stage with four met1 shorts under a
-  frozen clock wire (answered in the first repair round since 0a012db), and no build of the receive-path
-  change has been through the repair rounds or sign-off.
+- Skew at ss: rx_clk 0.717 ns in r15, 0.803 ns in r27 and 0.937 ns in r29, tx_clk 0.443, 0.858 and
+  0.804 ns, against 0.6 ns, after ten attempts; the route-first plan reached 0.424 and 0.311 ns at the end
+  of r29's clock route and lost it in the repair rounds, where the signals are routed beside the clock
+  wires and the leaf split adds a buffer to some leaves (records r26 and r29).
+- Clock nets above the leaves on met4 and met5: met in r27 (0 segments), missed in r29 by the 248 nets
+  from a leaf cell to its split buffer (198 segments, 1,679 um); release 1.1 has 1,742 segments.
+- From r29: two output ports over their slew limit (fixed on main, not yet in a complete build) and two
+  met3 spacing violations beside clock-gate output nets (cause not found).
+- Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off), since the leaves that those
+  rounds split move clock arrivals and no later round repairs hold.
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
