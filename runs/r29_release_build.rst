@@ -201,6 +201,19 @@ excerpts are in runs/r29_report_excerpts.txt.
   that change is reported below.
 - mutants 25 of 30 (control 19 of 20) and rebuilt (release 1.1's views) as before.
 
+Two fixes after the sign-off were run on r29's databases, in copies:
+
+- ``signoff run signoff/rptr.toml --only faults`` in r29's clone at commit da97bed (the polarity fault runs
+  ``make skew-polarity``), on r29's final database: faults 7 of 7 passed (588 s), SIGNOFF PARTIAL as
+  --only gives.
+- Probe p1: a fresh clone of commit c9fbfa4 (the slew rounds take block ports) with a copy of r29's build
+  folder, ``make eco-slew FLOW_CORES=7``, so that only the first slew round ran again, on r29's eco_hold
+  database. It found 27 nets over their limits (25 in r29's round, the two ports added), and repair
+  inserted 98 buffers on 27 nets (72 on 25 in r29). It routed clean (0 violations), and its report after
+  the round lists no pin over its slew or capacitance limit at ss (r29's round left bcu_data[2] at 2.24 ns
+  and bcu_data[5] at 1.84 ns); flow figures: setup +1.786 ns, hold +0.002 ns, rx_clk skew 0.917 ns,
+  tx_clk 0.804 ns. The second slew round, the final stage and the sign-off were not run on it.
+
 The project's reports on the same build: the rules report passed tracks (0 met3 shapes on the 165 reserved
 tracks), padding, signal layers and utilization (47.85%), and failed clock_layers: 198 segments (1,679.4
 um) of the 674 clock nets above the leaf level leave met4 and met5 beyond pin access. The 674 are the 426

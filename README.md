@@ -72,7 +72,7 @@ are still the committed ones. Main differs from release 1.1 as follows.
   repair round moves cells whose pins lie under a frozen met1 clock shape.
 - After r29: the slew rounds also repair block ports over their limits, and the sign-off's planted polarity
   fault runs the skew report's polarity part alone (`make skew-polarity`), so that it no longer depends on
-  the skew figure. Neither is in a complete build yet.
+  the skew figure. Each was run on a copy of r29 (record r29), but neither is in a complete build yet.
 
 r29's sign-off passed 23 checks, among them setup (+2.646 ns), hold (+0.001 ns at ff), the clock checks
 with a clock-pin slew of 119.7 ps at tt (r27: 342 ps), LVS, antennas, IR drop (0.71%), equivalence,
