@@ -40,6 +40,7 @@ r27    bf323c9     4         clean clone, sign-off        +2.799    0.000     +0
 r27s   bf323c9     4         detailed route (trial)       n/a       n/a       n/a       0         n/a     n/a
 r28    d5f0a1c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
 r29    0a012db     4         repair rounds, sign-off      +2.646    0.000     +0.001    0         2       1,519,150
+r30    5da262a     4         clean clone, sign-off        +2.820    0.000     +0.060    0         1       1,518,860
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -88,7 +89,7 @@ first floorplan for r02. The records are:
   tests), the leaf split and the SRAM address pins in the repair rounds, tried on r28's routed database
   (the old design, stopped after its route stage), and r29, the first build of the new RTL, resumed in its
   clone after fixes in its tree stage and first repair round, and its sign-off (SIGNOFF FAIL; report lines
-  in r29_report_excerpts.txt).
+  in r29_report_excerpts.txt), and r30, the same flow run once from a fresh clone (SIGNOFF FAIL).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

@@ -1,12 +1,12 @@
 ========================================================
- r28 and r29 Receive-path repair, leaf split, new layout
+ r28 to r30 Receive-path repair, leaf split, new layout
 ========================================================
 
 This record covers the repair of five defects of the receive path, which changed the line format, the
 acquisition rules and the RTL, the new layout that the change needed, and the flow changes made for it: a
 clock buffer on each leaf net whose routed wire is too slow, and the SRAM address pins in the slew rounds.
 r28 built the previous design (commit d5f0a1c) up to its route stage to try the leaf split on a routed
-database. r29 is the build of the repaired design.
+database. r29 is the build of the repaired design, and r30 the same flow run once from a fresh clone.
 
 Receive-path defects
 ====================
@@ -220,10 +220,34 @@ um) of the 674 clock nets above the leaf level leave met4 and met5 beyond pin ac
 frozen nets and the 248 nets from a leaf cell to its split buffer, such as rx_clk_leaf_611_net (leaf cell
 rx_clk_leaf_611, one load, leaf_split_1). By the specification's definition (section Reserved tracks and padding) a
 net that clocks no register directly is above the leaf level, so the split made those short nets subject
-to the clock-layer rule, and the repair rounds route them with the signals on met1 to met3. The skew
+to the clock-layer rule, and the repair rounds route them with the signals on met1 to met3. A query on
+r29's final database (not committed) put the split buffers 1.8 to 38.6 um from their leaf cells, median
+8.7 um (Manhattan distance between the cells' origins), and 65 of 248 within 5 um: the round places each
+buffer on its leaf cell, and the legalization moves it off. The skew
 report passed polarity and tt and ff, and failed ss: rx_clk 0.937 ns, tx_clk 0.804 ns against 0.6. The
 reset check, the reset check on the final netlist, the scan flush (8 chains) and the timing-model check
 (881 figures a corner, 0 misses) passed.
 
 Pictures: runs/images/r29_routed.png (the final database) and r29_rx_clk_tree.png, r29_tx_clk_tree.png
 and r29_ring_clk_tree.png (clock latency at ss on the sign-off's parasitics).
+
+r30
+===
+
+r30 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit 5da262a, started at 10:28 and run in one
+go beside r29's last rounds (sign-off ended about 15:30). Its flow equals the one that r29's repair rounds
+used; r29's clock route had run at 2a9dc4b with an older flow/eco_common.tcl, and r29's last rounds ran
+with 7 threads, so the two differ from the clock route on. The clock route reached rx_clk 0.427 ns and
+tx_clk 0.326 ns of skew at ss on its own extraction, the route stage ended with 0 violations, the first
+repair round freed 1 cell under a frozen met1 shape and split 218 leaves, and the slew rounds split 13
+more. Flow figures after the last slew round: setup +1.736 ns, hold +0.060 ns, skew 0.860 and 0.753 ns.
+
+Its sign-off read SIGNOFF FAIL with the same checks as r29's (23 passed; clocks and faults failed, for
+the same two reasons; mutants, routing, drc, electrical and rebuilt open): setup +2.820 ns, hold +0.060
+ns, clock-pin slew 121.0 ps at tt, IR drop 0.71%. Electrical: bcu_data[2] 3.743 ns and bcu_data[5]
+3.139 ns at ss (over 1.5 ns at tt and ff too). Routing and drc: one met3 spacing violation (m3.2),
+net4273 against the frozen clock net rx_clk_branch_41_net at (1290.97, 641.24) um, which the flow's
+router had not reported either. The rules report failed clock_layers with 192 segments (1,639 um) on 657
+nets above the leaf level, rx_clk_root_net among the first named; the skew report failed ss with rx_clk
+0.860 ns and tx_clk 0.753 ns. Its lines are at the end of runs/r29_report_excerpts.txt. No picture of
+r30 was committed; r29's stand for the new RTL.

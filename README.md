@@ -42,7 +42,9 @@ runs/r13_clean_clone.rst.
 Main holds the design, flow and tests meant for release 1.2. The last complete build, r29, is the first of
 main's RTL: `make signoff` on a fresh clone of commit fcb85f2, resumed in the same clone after the fixes of
 commits 2a9dc4b and 0a012db, with its last rounds and sign-off at 5da262a (runs/r29_release_build.rst). It
-read SIGNOFF FAIL. There is no release 1.2 yet: release 1.1 above stays the current release, and its views
+read SIGNOFF FAIL. r30, the same flow run once on a fresh clone of 5da262a, read SIGNOFF FAIL on the same
+checks (setup +2.820 ns, hold +0.060 ns, clock-pin slew 121.0 ps; bcu_data[2] at 3.743 ns, one met3
+spacing violation, skew 0.860 and 0.753 ns at ss). There is no release 1.2 yet: release 1.1 above stays the current release, and its views
 are still the committed ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
