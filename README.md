@@ -169,8 +169,8 @@ Open, with their figures in `signoff/pending`:
   from a leaf cell to its split buffer (198 segments, 1,679 um); release 1.1 has 1,742 segments.
 - From r29: two output ports over their slew limit (fixed on main, not yet in a complete build) and two
   met3 spacing violations beside clock-gate output nets (cause not found).
-- Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off), since the leaves that those
-  rounds split move clock arrivals and no later round repairs hold.
+- Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off; +0.060 ns in r30), since the
+  leaves that those rounds split move clock arrivals and no later round repairs hold.
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
