@@ -44,8 +44,8 @@ main's RTL: `make signoff` on a fresh clone of commit fcb85f2, resumed in the sa
 commits 2a9dc4b and 0a012db, with its last rounds and sign-off at 5da262a (runs/r29_release_build.rst). It
 read SIGNOFF FAIL. r30, the same flow run once on a fresh clone of 5da262a, read SIGNOFF FAIL on the same
 checks (setup +2.820 ns, hold +0.060 ns, clock-pin slew 121.0 ps; bcu_data[2] at 3.743 ns, one met3
-spacing violation, skew 0.860 and 0.753 ns at ss). There is no release 1.2 yet: release 1.1 above stays the current release, and its views
-are still the committed ones. Main differs from release 1.1 as follows.
+spacing violation, skew 0.860 and 0.753 ns at ss). There is no release 1.2 yet: release 1.1 above stays
+the current release, and its views are still the committed ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -83,9 +83,11 @@ on the same build, and r27's 874 met3 areas and its SRAM pin over its slew limit
 
 - clocks and faults, as checks: the clock items all passed, but the pending row of r27's clock-pin slew was
   still listed (now removed); and the planted polarity fault could not run, because its clean run of the
-  skew report failed on the skew (fixed on main since, see above).
+  skew report failed on the skew (changed on main since, see above; with the change the faults check
+  passed 7 of 7 on r29's database).
 - electrical: the output ports bcu_data[2] and bcu_data[5] at 2.237 and 1.837 ns at ss against 1.5 ns; each
-  runs 2.4 mm to the left edge, and the slew rounds did not take ports (fixed on main since).
+  runs 2.4 mm to the left edge, and the slew rounds did not take ports (a fix is on main, tried on a copy
+  of r29's rounds, not yet in a complete build).
 - routing and drc: two met3 spacing violations beside two clock-gate output nets in u_turnaround, which the
   flow's router did not report; cause not found.
 - The rules report's clock layers: 198 segments (1,679 um) on the 248 short nets from a leaf cell to its
