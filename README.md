@@ -169,8 +169,9 @@ Open, with their figures in `signoff/pending`:
   wires and the leaf split adds a buffer to some leaves (records r26 and r29).
 - Clock nets above the leaves on met4 and met5: met in r27 (0 segments), missed in r29 by the 248 nets
   from a leaf cell to its split buffer (198 segments, 1,679 um); release 1.1 has 1,742 segments.
-- From r29: two output ports over their slew limit (fixed on main, not yet in a complete build) and two
-  met3 spacing violations beside clock-gate output nets (cause not found).
+- From r29 and r30: two output ports over their slew limit (a fix on main, not yet in a complete build),
+  and met3 spacing violations beside clock nets that the flow's router did not report (two in r29, one in
+  r30; cause not found).
 - Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off; +0.060 ns in r30), since the
   leaves that those rounds split move clock arrivals and no later round repairs hold.
 - Release 1.2 itself: no build of main has passed sign-off.
