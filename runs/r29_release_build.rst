@@ -249,5 +249,6 @@ ns, clock-pin slew 121.0 ps at tt, IR drop 0.71%. Electrical: bcu_data[2] 3.743 
 net4273 against the frozen clock net rx_clk_branch_41_net at (1290.97, 641.24) um, which the flow's
 router had not reported either. The rules report failed clock_layers with 192 segments (1,639 um) on 657
 nets above the leaf level, rx_clk_root_net among the first named; the skew report failed ss with rx_clk
-0.860 ns and tx_clk 0.753 ns. Its lines are at the end of runs/r29_report_excerpts.txt. No picture of
+0.860 ns and tx_clk 0.753 ns. The reset check, the reset check on the final netlist, the scan flush and
+the timing-model check passed. Its lines are at the end of runs/r29_report_excerpts.txt. No picture of
 r30 was committed; r29's stand for the new RTL.
