@@ -38,11 +38,12 @@ foreach line [split [read $file] "\n"] {
     set name [lindex $line 0]
     # Brackets are escaped in instance names but not in bus pins
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set port [$block findBTerm $name]
     if {$pin ne ""} {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    } elseif {[$block findBTerm $name] ne "NULL"} {
+    } elseif {$port ne "NULL"} {
         # A port of the block, such as an output over its slew limit
-        set net [[$block findBTerm $name] getNet]
+        set net [$port getNet]
     } else {
         set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]

@@ -104,11 +104,13 @@ foreach clock {rx_clk tx_clk ring_clk} {
 
 # SKEW_POLARITY_ONLY=1 stops here, so that the polarity check can be run
 # on its own planted fault while the skew itself misses its limit.
+proc finish {} {
+    puts "$::passed passed, $::failed failed"
+    exit [expr {$::failed || $::passed == 0}]
+}
 if {[info exists ::env(SKEW_POLARITY_ONLY)] && $::env(SKEW_POLARITY_ONLY) eq "1"} {
     puts "polarity only: the skew was not judged"
-    puts "$passed passed, $failed failed"
-    if {$failed || $passed == 0} { exit 1 }
-    exit 0
+    finish
 }
 
 # --------------------------------------------------------------------------
@@ -213,5 +215,4 @@ foreach clock $skew_clocks {
     }
 }
 
-puts "$passed passed, $failed failed"
-if {$failed} { exit 1 }
+finish
