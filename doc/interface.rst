@@ -50,11 +50,11 @@ Receive line
 
 rx_lane0_word and rx_lane1_word are sampled at every rising edge of rx_clk. The receive line format is
 given in the specification, section Line format. The two lanes may be offset from each other by up to 80
-words and each may start at any bit offset. When the window cycles carry valid sync fields, a lane
-reaches frame lock within two frames of valid input after a reset or a loss of lock. With arbitrary content
-in lane 0's window cycles the time to frame lock is not bounded. Window cycles 1 to 22 can carry 16 or more
-invalid sync fields (``00`` or ``11``) in every window, and each such window returns an aligner in
-BLOCK_LOCK to HUNT before the FRAME_START word.
+words and each may start at any bit offset. A lane reaches frame lock within two frames of valid input
+after a reset or a loss of lock, whatever its payload and the content of lane 0's window cycles, unless that
+content carries a frame marker at another bit offset: an exact FRAME_START word 23 words after a word whose
+header is within one bit of the WINDOW header (specification, section Frame aligner). A receiver cannot tell
+such a marker from the real one.
 
 Back channel
 ============

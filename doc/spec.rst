@@ -229,40 +229,43 @@ Frame aligner
 -------------
 
 Each lane has its own aligner. It joins the previous and the current port word into 80 bits (the previous
-word in bits 79 to 40) and takes the line word at the current offset o (0 to 39) from bits 39 + o down to o.
-In HUNT a word that is not counted increases o by one, and o wraps from 39 to 0. Lock is gained and lost by the
-following rules.
+word in bits 79 to 40) and takes the line word at offset o (0 to 39) from bits 39 + o down to o. A frame
+marker is an exact FRAME_START word (header and data field) that comes 23 words after a word whose header is
+within one bit of the WINDOW header, at the same offset. Lock is gained and lost by the following rules.
 
 ==================  ==========================================================================
 State               Rule
 ==================  ==========================================================================
-HUNT                A word whose sync field is ``01`` adds one to a count. Any other word moves
-                    the offset by one bit and clears the count. At 32 counted words in a row the
-                    aligner enters BLOCK_LOCK.
-BLOCK_LOCK          The aligner waits for an exact FRAME_START word (header and data field) that
-                    comes 23 words after a word with a WINDOW header (within one bit), and then
-                    enters FRAME_LOCK with the next word as payload word 0. After 16 invalid sync
-                    fields (``00`` or ``11``) since it entered BLOCK_LOCK it returns to HUNT at the
-                    same offset, with the count cleared.
+HUNT                The aligner looks for a frame marker at all 40 offsets at once. At the
+                    first marker on the line it takes that marker's offset and enters
+                    FRAME_LOCK with the next word as payload word 0. Of two markers that end
+                    in the same port word, the one at the higher offset comes first.
 FRAME_LOCK          Words are classed by their position in the frame, not by their sync field.
                     Positions 0 to 255 are payload, 256 is WINDOW, 257 to 278 are not read and
                     279 is FRAME_START. Lock is lost after 16 payload words of one frame whose sync
                     field is not ``01``, or when FRAME_START (header within one bit) is missed at
-                    position 279 in two frames in a row. The aligner then returns to HUNT at the
-                    same offset, with the count cleared.
+                    position 279 in two frames in a row. The FRAME_START word of the marker at
+                    which lock was gained is not judged again. The aligner then returns to HUNT.
 ==================  ==========================================================================
 
-HUNT judges every word from the first one sampled after the release of rx_rst_n, and on a return to HUNT
-it goes on with the word that follows the one at which lock was lost. The hunt counts only payload sync
-fields because at the offset one below the true one a payload word reads ``10`` when its flag F0 is 0,
-and every flag is 0 when every scrambled payload word is balanced.
+HUNT judges every word from the first one that rx accepts after its reset (section Resets): a word at
+offset 0 from the first accepted port word, a word at another offset once both of its port words were
+accepted, and a marker only when both of its words were judged. On a return to HUNT it goes on with the
+word that follows the one at which lock was lost: it takes any marker whose FRAME_START word ends in a later
+port word than that word, so a marker whose FRAME_START word is the next word on the line is taken at once.
+The hunt looks for the marker rather than counting sync fields, because user payload can make the sync
+field read ``01`` at almost every wrong offset (two payload bits, or a reserved bit and payload bit 31).
+The time to frame lock therefore does not depend on payload: the first marker after a reset or a loss of
+lock is at most one frame and 23 words away. A receiver cannot tell a marker that the line content carries
+at another offset from the real one, so the lock time is bounded only for lines that carry no such marker
+in their payload or in lane 0's window cycles (see the interface notes, Receive line).
 
 The count of bad sync fields in FRAME_LOCK restarts at payload word 0 of each frame. A control sync field
 at a payload position counts as bad, so a source that stops framing and sends IDLE words loses lock within
 16 words. Acquisition takes only an exact FRAME_START word because lane 0 carries arbitrary bits in its
-window cycles, and a header rule of one bit would accept about one random word in 28 there. The word 23
-before any of window cycles 1 to 22 is a payload word, whose header is at least two bits from the WINDOW
-header, so no content of lane 0's window can be taken for the frame start. A single bit error in a header
+window cycles, and a header rule of one bit would accept about one random word in 28 there. At the lane's
+own offset the word 23 before any of window cycles 1 to 22 is a payload word, whose header is at least two
+bits from the WINDOW header, so no content of lane 0's window is taken for the frame start there. A single bit error in a header
 never loses lock or a payload word once the lane is in FRAME_LOCK. Each loss of frame lock is counted in
 LOCK_LOSS. A frame during which lock is lost is broken off.
 

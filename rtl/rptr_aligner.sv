@@ -18,26 +18,25 @@ module rptr_aligner (
   // Line format and lock rules
   // ---------------------------------------------------------------------------
 
-  localparam logic [7:0] FRAME_START_HEADER = 8'b10_001101;
-  localparam logic [31:0] FRAME_START_DATA  = 32'h3C3C_3C3C;
-  localparam logic [7:0] WINDOW_HEADER      = 8'b10_010110;
-  localparam int         LAST_OFFSET        = 39;
-  localparam int         HUNT_WORDS         = 32;
-  localparam int         BARREL_LAG         = 2;
-  localparam int         SYNC_ERROR_LIMIT   = 16;
-  localparam int         WINDOW_POSITION    = 256;
-  localparam int         WINDOW_TO_START    = 23;
-  localparam int         LAST_POSITION      = 279;
-  localparam int         VOTE_DELAY         = 2;
+  localparam logic [7:0]  FRAME_START_HEADER = 8'b10_001101;
+  localparam logic [31:0] FRAME_START_DATA   = 32'h3C3C_3C3C;
+  localparam logic [39:0] FRAME_START_WORD   = {FRAME_START_HEADER, FRAME_START_DATA};
+  localparam logic [7:0]  WINDOW_HEADER      = 8'b10_010110;
+  localparam int          LINE_BITS          = 40;
+  localparam int          LAST_OFFSET        = 39;
+  localparam int          SYNC_ERROR_LIMIT   = 16;
+  localparam int          WINDOW_POSITION    = 256;
+  localparam int          WINDOW_TO_START    = 23;
+  localparam int          LAST_POSITION      = 279;
+  localparam int          VOTE_DELAY         = 2;
 
-  localparam int         SEED_BITS          = 23;
-  localparam int         SCRAMBLER_TAP      = 18;
-  localparam int         KEY_STEPS          = 32 + SEED_BITS;
+  localparam int          SEED_BITS          = 23;
+  localparam int          SCRAMBLER_TAP      = 18;
+  localparam int          KEY_STEPS          = 32 + SEED_BITS;
 
-  typedef enum logic [1:0] {
-    HUNT       = 2'b00,
-    BLOCK_LOCK = 2'b01,
-    FRAME_LOCK = 2'b10
+  typedef enum logic {
+    HUNT       = 1'b0,
+    FRAME_LOCK = 1'b1
   } lock_state_t;
 
   // ---------------------------------------------------------------------------
@@ -78,49 +77,95 @@ module rptr_aligner (
 
   assign joined_words = {earlier_word, port_word};
 
-  // At the first edge out of reset port_word still holds a word sampled in
-  // reset, so the hunt starts one edge later.
-  logic port_ready;
+  // Edges since the release of reset, up to WINDOW_TO_START. At edge 1
+  // port_word holds the first word accepted out of reset, at edge 2
+  // earlier_word does too.
+  logic [4:0] accepted_edges;
+  logic       port_ready;
+  logic       joined_ready;
+  logic       marker_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_ready <= 1'b0;
-    end else begin
-      port_ready <= 1'b1;
+      accepted_edges <= '0;
+    end else if (accepted_edges != 5'(WINDOW_TO_START)) begin
+      accepted_edges <= accepted_edges + 5'd1;
     end
   end
 
+  assign port_ready   = (accepted_edges != 5'd0);
+  assign joined_ready = (accepted_edges > 5'd1);
+  assign marker_ready = (accepted_edges == 5'(WINDOW_TO_START));
+
   // ---------------------------------------------------------------------------
-  // Sync check at every offset
+  // Frame marker search at every offset
   // ---------------------------------------------------------------------------
 
-  logic [5:0]  offset;
-  logic [5:0]  step_offset;
-  logic [5:0]  skip_offset;
-  logic [39:0] offset_sync_valid;
-  logic        hunt_sync_valid;
-  logic        step_sync_valid;
+  // The word at offset o is joined_words[39+o:o]. A marker is an exact
+  // FRAME_START word 23 words after a word whose header is within one bit of
+  // the WINDOW header, both at the same offset. The search runs in every
+  // state, so a loss of lock can take a marker whose FRAME_START word is the
+  // one after the lost word.
+  logic [39:0] offset_window;
+  logic [39:0] offset_start;
+  logic [39:0] window_entry;
+  logic [WINDOW_TO_START*LINE_BITS-1:0] window_history;
+  logic [39:0] offset_marker;
+  logic        marker_hit;
+  logic [5:0]  marker_offset;
+  logic        marker_hit_d;
+  logic [5:0]  marker_offset_d;
 
-  // The hunt reads the sync field straight from the port registers, so a slip
-  // takes effect on the very next word and no word is judged at a stale offset.
-  // Only a payload sync field counts, because at the offset one below the
-  // true one a payload word with flag 0 reads as a control word.
   always_comb begin
     for (int o = 0; o <= LAST_OFFSET; o++) begin
-      offset_sync_valid[o] = !joined_words[39+o] && joined_words[38+o];
+      logic [7:0] header_errors;
+      header_errors    = joined_words[32+o +: 8] ^ WINDOW_HEADER;
+      offset_window[o] = ((header_errors & (header_errors - 8'd1)) == 8'd0);
+      offset_start[o]  = (joined_words[o +: LINE_BITS] == FRAME_START_WORD);
     end
   end
 
-  assign step_offset = (offset == 6'(LAST_OFFSET)) ? 6'd0 : offset + 6'd1;
-  assign skip_offset = (step_offset == 6'(LAST_OFFSET)) ? 6'd0 : step_offset + 6'd1;
+  // Only words made of accepted port words enter the history: the word at
+  // offset 0 from edge 1, the others from edge 2.
+  assign window_entry = offset_window & {{LAST_OFFSET{joined_ready}}, port_ready};
 
-  assign hunt_sync_valid = offset_sync_valid[offset];
-  assign step_sync_valid = offset_sync_valid[step_offset];
+  // No reset: entries written in reset are zero, and older ones are never
+  // read, because no marker is taken before 23 edges out of reset.
+  always_ff @(posedge clk) begin
+    window_history <= {window_history[(WINDOW_TO_START-1)*LINE_BITS-1:0], window_entry};
+  end
+
+  assign offset_marker = offset_start & window_history[(WINDOW_TO_START-1)*LINE_BITS +: LINE_BITS]
+                       & {LINE_BITS{marker_ready}};
+
+  // The highest offset holds the word that comes first on the line
+  always_comb begin
+    marker_hit    = 1'b0;
+    marker_offset = '0;
+    for (int o = 0; o <= LAST_OFFSET; o++) begin
+      if (offset_marker[o]) begin
+        marker_hit    = 1'b1;
+        marker_offset = 6'(o);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_hit_d    <= 1'b0;
+      marker_offset_d <= '0;
+    end else begin
+      marker_hit_d    <= marker_hit;
+      marker_offset_d <= marker_offset;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Barrel selection
   // ---------------------------------------------------------------------------
 
+  logic [5:0]  offset;
+  logic        relock_now;
   logic [2:0]  coarse_step;
   logic [2:0]  fine_step;
   logic [46:0] coarse_next;
@@ -128,7 +173,10 @@ module rptr_aligner (
   logic [39:0] fine_next;
   logic [39:0] aligned_word;
 
-  assign coarse_step = offset[5:3];
+  // At a loss of lock that takes the marker found one edge before, payload
+  // word 0 is in the port registers now, so the coarse step already uses the
+  // marker's offset.
+  assign coarse_step = relock_now ? marker_offset_d[5:3] : offset[5:3];
   assign fine_step   = offset[2:0];
 
   // Coarse step of eight bits
@@ -154,48 +202,33 @@ module rptr_aligner (
   // ---------------------------------------------------------------------------
 
   logic [7:0] start_header_errors;
-  logic [7:0] window_header_errors;
-  logic       line_sync_valid;
   logic       payload_sync_valid;
   logic       frame_start_seen;
-  logic       frame_start_exact;
-  logic       window_seen;
 
-  assign line_sync_valid      = aligned_word[39] ^ aligned_word[38];
-  assign payload_sync_valid   = (aligned_word[39:38] == 2'b01);
-  assign start_header_errors  = aligned_word[39:32] ^ FRAME_START_HEADER;
-  assign window_header_errors = aligned_word[39:32] ^ WINDOW_HEADER;
+  assign payload_sync_valid  = (aligned_word[39:38] == 2'b01);
+  assign start_header_errors = aligned_word[39:32] ^ FRAME_START_HEADER;
 
   // At most one header bit wrong
   assign frame_start_seen = ((start_header_errors & (start_header_errors - 8'd1)) == 8'd0);
-  assign window_seen      = ((window_header_errors & (window_header_errors - 8'd1)) == 8'd0);
-
-  // Lane 0 carries arbitrary bits in its window, so acquisition takes only an exact word
-  assign frame_start_exact = (aligned_word == {FRAME_START_HEADER, FRAME_START_DATA});
-
-  // WINDOW headers of the last 23 words
-  logic [WINDOW_TO_START-1:0] window_history;
-
-  // No reset, because only the oldest entry is read, and only in BLOCK_LOCK,
-  // which is reached no earlier than 33 edges out of reset.
-  always_ff @(posedge clk) begin
-    window_history <= {window_history[WINDOW_TO_START-2:0], window_seen};
-  end
 
   // ---------------------------------------------------------------------------
   // Lock state
   // ---------------------------------------------------------------------------
 
+  // Lock is judged two words behind the search, in the barrel. A marker found
+  // at edge t makes payload word 0 reach the barrel output at edge t + 3, so
+  // the flywheel starts at position 278. A marker found one edge before a
+  // loss of lock makes it start at 279. Either way the FRAME_START word of
+  // the marker is not judged again at position 279.
+
   lock_state_t lock_state;
   logic [4:0]  sync_count;
   logic [8:0]  position;
   logic        start_missed;
+  logic        start_judged;
   logic        payload_position;
   logic        lose_lock;
   logic        keep_lock;
-  logic        barrel_sync_valid;
-  logic [5:0]  resume_offset;
-  logic [4:0]  resume_count;
 
   assign payload_position = !position[8];
 
@@ -203,29 +236,8 @@ module rptr_aligner (
                    && ((payload_position && !payload_sync_valid && (sync_count == 5'(SYNC_ERROR_LIMIT - 1)))
                     || ((position == 9'(LAST_POSITION)) && !frame_start_seen && start_missed));
 
-  assign keep_lock = (lock_state == FRAME_LOCK) && !lose_lock;
-
-  // Lock is judged two words behind the hunt. At a return to HUNT the next
-  // word is in coarse_word and the one after it in the port registers, so
-  // both are judged there and then, in the order and at the offsets that the
-  // hunt would use.
-  assign barrel_sync_valid = (fine_next[39:38] == 2'b01);
-
-  always_comb begin
-    if (barrel_sync_valid && hunt_sync_valid) begin
-      resume_offset = offset;
-      resume_count  = 5'd2;
-    end else if (barrel_sync_valid) begin
-      resume_offset = step_offset;
-      resume_count  = 5'd0;
-    end else if (step_sync_valid) begin
-      resume_offset = step_offset;
-      resume_count  = 5'd1;
-    end else begin
-      resume_offset = skip_offset;
-      resume_count  = 5'd0;
-    end
-  end
+  assign keep_lock  = (lock_state == FRAME_LOCK) && !lose_lock;
+  assign relock_now = lose_lock && marker_hit_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,65 +246,36 @@ module rptr_aligner (
       sync_count   <= '0;
       position     <= '0;
       start_missed <= 1'b0;
+      start_judged <= 1'b0;
     end else begin
-      case (lock_state)
-
-        // Offset hunt
-        HUNT: begin
-          if (port_ready) begin
-            if (!hunt_sync_valid) begin
-              offset     <= step_offset;
-              sync_count <= '0;
-            end else if (sync_count == 5'(HUNT_WORDS - 1)) begin
-              lock_state <= BLOCK_LOCK;
-              sync_count <= '0;
-              position   <= '0;
-            end else begin
-              sync_count <= sync_count + 5'd1;
-            end
-          end
-        end
-
-        // The barrel runs two words behind the hunt, so the first two words seen
-        // in BLOCK_LOCK were already counted there and are skipped.
-        BLOCK_LOCK: begin
-          if (position < 9'(BARREL_LAG)) begin
-            position <= position + 9'd1;
-          end else if (frame_start_exact && window_history[WINDOW_TO_START-1]) begin
-            lock_state   <= FRAME_LOCK;
-            position     <= '0;
-            sync_count   <= '0;
-            start_missed <= 1'b0;
-          end else if (!line_sync_valid) begin
-            if (sync_count == 5'(SYNC_ERROR_LIMIT - 1)) begin
-              lock_state <= HUNT;
-              offset     <= resume_offset;
-              sync_count <= resume_count;
-            end else begin
-              sync_count <= sync_count + 5'd1;
-            end
-          end
-        end
-
+      if (relock_now) begin
+        lock_state   <= FRAME_LOCK;
+        offset       <= marker_offset_d;
+        position     <= 9'(LAST_POSITION);
+        start_missed <= 1'b0;
+        start_judged <= 1'b0;
+      end else if (marker_hit && ((lock_state == HUNT) || lose_lock)) begin
+        lock_state   <= FRAME_LOCK;
+        offset       <= marker_offset;
+        position     <= 9'(LAST_POSITION - 1);
+        start_missed <= 1'b0;
+        start_judged <= 1'b0;
+      end else if (lose_lock) begin
+        lock_state <= HUNT;
+      end else if (lock_state == FRAME_LOCK) begin
         // Frame flywheel
-        default: begin
-          if (lose_lock) begin
-            lock_state <= HUNT;
-            offset     <= resume_offset;
-            sync_count <= resume_count;
-          end else if (position == 9'(LAST_POSITION)) begin
-            position     <= '0;
-            sync_count   <= '0;
-            start_missed <= !frame_start_seen;
-          end else begin
-            position <= position + 9'd1;
-            if (payload_position && !payload_sync_valid) begin
-              sync_count <= sync_count + 5'd1;
-            end
+        if (position == 9'(LAST_POSITION)) begin
+          position     <= '0;
+          sync_count   <= '0;
+          start_missed <= start_judged && !frame_start_seen;
+          start_judged <= 1'b1;
+        end else begin
+          position <= position + 9'd1;
+          if (payload_position && !payload_sync_valid) begin
+            sync_count <= sync_count + 5'd1;
           end
         end
-
-      endcase
+      end
     end
   end
 
