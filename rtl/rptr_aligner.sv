@@ -279,7 +279,15 @@ module rptr_aligner (
     end
   end
 
-  assign frame_lock = (lock_state == FRAME_LOCK);
+  // Registered, so that a loss of lock that takes the next marker at once
+  // still shows as one edge out of lock, which breaks off the frame in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lock <= 1'b0;
+    end else begin
+      frame_lock <= !lose_lock && ((lock_state == FRAME_LOCK) || marker_hit);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Descrambler
