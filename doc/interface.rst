@@ -305,7 +305,8 @@ which rx_rst_n was low for at least 3 ring_clk cycles, such as one with rx_clk s
 the value that CONFIG holds when the ring node sends the reload. Every write executed before rx left reset is
 therefore included, also one made while rx_clk was stopped, and a later write is loaded as given in `CONFIG
 write timing`_. The time until the loaded CORRECT_EN is in use is listed with the response times above. At the
-func periods it is at most 387.5 ns from the first edge out of reset, less than the 32 words that an aligner
-must see before it can lock, so every group received after the reset takes the loaded value. rx then relocks,
+func periods it is at most 387.5 ns from the first edge out of reset. An aligner locks only at the end of a
+frame marker of 24 words, so edge A + 10 of the first group comes at least 412.5 ns after that edge, and
+every group received after the reset takes the loaded value. rx then relocks,
 restarts the reframing buffer and counts from 0, as after any rx reset.
 

@@ -267,7 +267,8 @@ window cycles, and a header rule of one bit would accept about one random word i
 own offset the word 23 before any of window cycles 1 to 22 is a payload word, whose header is at least two
 bits from the WINDOW header, so no content of lane 0's window is taken for the frame start there. A single bit error in a header
 never loses lock or a payload word once the lane is in FRAME_LOCK. Each loss of frame lock is counted in
-LOCK_LOSS. A frame during which lock is lost is broken off.
+LOCK_LOSS. A frame during which lock is lost is broken off. A loss of lock that takes a marker at once
+still leaves the lane out of frame lock for one cycle, the cycle in which the loss is signalled.
 
 In FRAME_LOCK the aligner takes the majority of each word's three flag copies (for words 254 and 255,
 using the WINDOW data bits), removes the inversion and descrambles the word. Payload word m leaves the
@@ -522,7 +523,7 @@ from the edge at which the domain leaves reset.
 ===========  ====================================================================================
 Reset        Outcome
 ===========  ====================================================================================
-rx_rst_n     Both aligners return to HUNT at offset 0, the deskew and decoders drop everything in
+rx_rst_n     Both aligners return to HUNT, the deskew and decoders drop everything in
              flight, the rx counters and DECODE_LATENCY return to 0, and bcu_turn and bcu_valid
              are 0. The reframing buffer restarts, so the transmitter abandons its frame and sends
              IDLE words until the first complete frame after relock reaches the fill target. The
@@ -598,7 +599,7 @@ The units below are listed in data-flow order.
 ================  ===================================================================  ========
 Module            Function                                                             Domain
 ================  ===================================================================  ========
-rptr_aligner      block and frame lock, flag vote, inversion removal, descrambling     rx
+rptr_aligner      frame lock, flag vote, inversion removal, descrambling               rx
 rptr_deskew       deskew memories, pairing of frames, common read pointer              rx
 rptr_decoder      one lane's decoder: the three units below and the decode-delay SRAM  rx
 rptr_syndrome     odd syndromes of D codewords, word-parallel                          rx
