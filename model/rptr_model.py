@@ -61,10 +61,6 @@ def header_of(line):
     return (line >> 32) & 0xFF
 
 
-def sync_valid(line):
-    return sync_of(line) in (SYNC_PAYLOAD, SYNC_CONTROL)
-
-
 def header_near(line, header):
     return bin(header_of(line) ^ header).count("1") <= 1
 
@@ -194,15 +190,15 @@ def port_words(line, offset=0, skew=0, seed=0, tail=0):
 # Frame aligner of one lane
 # ------------------------------------------------------------------------------
 
-HUNT, BLOCK_LOCK, FRAME_LOCK = "HUNT", "BLOCK_LOCK", "FRAME_LOCK"
+HUNT, FRAME_LOCK = "HUNT", "FRAME_LOCK"
 
-HUNT_VALID        = 32
-BLOCK_INVALID     = 16
-FRAME_INVALID     = 16
+FRAME_INVALID      = 16
 FRAME_START_MISSES = 2
-POSITION_WINDOW   = FRAME_WORDS
-POSITION_START    = FRAME_PERIOD - 1
-WINDOW_TO_START   = POSITION_START - POSITION_WINDOW
+POSITION_WINDOW    = FRAME_WORDS
+POSITION_START     = FRAME_PERIOD - 1
+WINDOW_TO_START    = POSITION_START - POSITION_WINDOW
+
+Lock = namedtuple("Lock", "cycle offset")
 
 RxFrame = namedtuple(
     "RxFrame",
@@ -242,80 +238,105 @@ def recover_payload(raw, window):
 class Aligner:
     """Cycle n takes the line word from port words n-1 and n. Offset o picks
     bits 79-o..40-o of the two joined words, earlier word high. Port word 0
-    is the first one sampled out of reset. Every line word of cycle 0 takes
-    bits from before it, so cycle 0 judges no word."""
+    is the first one accepted out of reset. Every line word of cycle 0 takes
+    bits from before it, so cycle 0 judges no word, and from cycle 1 on every
+    word at every offset is judged.
 
-    def __init__(self, lane=0, slip=1, offset=0):
+    The specification counts offsets from bit 0 of the current port word
+    instead. Model offset o (1 to 39) of cycle n is specification offset
+    40 - o at port word n, and model offset 0 of cycle n is specification
+    offset 0 at port word n - 1. The word at model offset 0 thus ends in port
+    word n - 1 and the other words of cycle n end in port word n. Within a
+    cycle, rising model offsets follow the line order, so the specification's
+    higher offset first is the lower model offset first."""
+
+    def __init__(self, lane=0):
         self.lane = lane
-        self.slip = slip
-        self.offset = offset
+        self.offset = 0
         self.state = HUNT
-        self.count = 0
+        self.frame_lock = False
         self.invalid = 0
         self.missed = 0
         self.position = 0
         self.next_position = 0
         self.previous = 0
         self.cycle = -1
+        self.hunt_after = -1
         self.raw = []
         self.start = None
         self.frames = []
         self.lock_loss = 0
         self.losses = []
-        self.window_seen = deque([False] * WINDOW_TO_START, maxlen=WINDOW_TO_START)
+        self.locks = []
+        self.window_seen = deque([0] * WINDOW_TO_START, maxlen=WINDOW_TO_START)
 
-    def extract(self, current):
+    def extract(self, current, offset=None):
+        offset = self.offset if offset is None else offset
         joined = (self.previous << LINE_BITS) | current
-        return (joined >> (LINE_BITS - self.offset)) & LINE_MASK
+        return (joined >> (LINE_BITS - offset)) & LINE_MASK
+
+    def end_port(self, offset):
+        return self.cycle - 1 if offset == 0 else self.cycle
 
     def lose_lock(self):
         if self.position < FRAME_WORDS and self.start is not None:
             self.frames.append(RxFrame(self.lane, self.start, recover_payload(self.raw, None),
                                        list(self.raw), None, True, self.cycle, None))
         self.state = HUNT
-        self.count = 0
         self.start = None
         self.raw = []
         self.lock_loss += 1
         self.losses.append(self.cycle)
+        self.hunt_after = self.end_port(self.offset)
+
+    def markers(self, words):
+        """Offsets of this cycle at which a frame marker ends, first on the
+        line first. No WINDOW word of cycle 0 is recorded, so every marker
+        found is made of judged words."""
+        windows = self.window_seen[0]
+        return [o for o in range(LINE_BITS)
+                if words[o] == FRAME_START_WORD and (windows >> o) & 1]
 
     def step(self, port_word):
         self.cycle += 1
-        line = self.extract(port_word)
+        words = [self.extract(port_word, o) for o in range(LINE_BITS)]
+        line = words[self.offset]
         self.previous = port_word
-        if self.cycle == 0:
-            return line
-        valid = sync_valid(line)
-        after_window = self.window_seen[0]
-        self.window_seen.append(header_near(line, HEADER_WINDOW))
 
+        # frame markers and WINDOW history at every offset
+        found = self.markers(words)
+        windows = 0
+        if self.cycle >= 1:
+            windows = sum(1 << o for o in range(LINE_BITS) if header_near(words[o], HEADER_WINDOW))
+        self.window_seen.append(windows)
+
+        # lock rules
+        if self.state == FRAME_LOCK:
+            self.frame_step(line)
+
+        # After a loss the hunt takes only a marker whose FRAME_START word ends
+        # in a later port word than the lost word, which can be in this cycle.
         if self.state == HUNT:
-            if sync_of(line) == SYNC_PAYLOAD:
-                self.count += 1
-                if self.count == HUNT_VALID:
-                    self.state = BLOCK_LOCK
-                    self.invalid = 0
-            else:
-                self.offset = (self.offset + self.slip) % LINE_BITS
-                self.count = 0
+            for offset in found:
+                if self.end_port(offset) > self.hunt_after:
+                    self.acquire(offset)
+                    break
 
-        elif self.state == BLOCK_LOCK:
-            if line == FRAME_START_WORD and after_window:
-                self.state = FRAME_LOCK
-                self.position = 0
-                self.missed = 0
-                self.next_position = 0
-            elif not valid:
-                self.invalid += 1
-                if self.invalid == BLOCK_INVALID:
-                    self.state = HUNT
-                    self.count = 0
-
-        else:
-            self.frame_step(line, valid)
+        # A loss that takes a marker at once leaves the state in FRAME_LOCK, but
+        # the lane is still out of lock in the cycle of the loss.
+        self.frame_lock = self.state == FRAME_LOCK and self.losses[-1:] != [self.cycle]
         return line
 
-    def frame_step(self, line, valid):
+    def acquire(self, offset):
+        # the marker's FRAME_START holds position 279 and is not judged again
+        self.state = FRAME_LOCK
+        self.offset = offset
+        self.position = POSITION_START
+        self.next_position = 0
+        self.missed = 0
+        self.locks.append(Lock(self.cycle, offset))
+
+    def frame_step(self, line):
         p = self.next_position
         self.position = p
         self.next_position = (p + 1) % FRAME_PERIOD
@@ -326,14 +347,14 @@ class Aligner:
             self.start = self.cycle
         if p < FRAME_WORDS:
             self.raw.append(line)
-            if line >> 38 != 0b01:
+            if sync_of(line) != SYNC_PAYLOAD:
                 self.invalid += 1
                 if self.invalid == FRAME_INVALID:
                     self.lose_lock()
             return
 
         if p == POSITION_WINDOW:
-            port = self.cycle - 1 if self.offset == 0 else self.cycle
+            port = self.end_port(self.offset)
             self.frames.append(RxFrame(self.lane, self.start, recover_payload(self.raw, line),
                                        list(self.raw), line, False, None, port))
             self.start = None
@@ -351,7 +372,7 @@ class Aligner:
         in_lock = []
         for word in words:
             self.step(word)
-            in_lock.append(self.state == FRAME_LOCK)
+            in_lock.append(self.frame_lock)
         return in_lock
 
 
@@ -485,10 +506,10 @@ class Receiver:
     frames are sent in order. A loss of lock restarts the reframing buffer,
     so a frame marked may_cut can be cut short on the transmit line."""
 
-    def __init__(self, depth=4, correct_en=True, slip=1):
+    def __init__(self, depth=4, correct_en=True):
         self.depth = depth
         self.correct_en = correct_en
-        self.aligners = [Aligner(0, slip), Aligner(1, slip)]
+        self.aligners = [Aligner(0), Aligner(1)]
         self.counters = Counters()
         self.frames = []
         self.pairs = []
@@ -525,7 +546,7 @@ class Receiver:
         return [f for f in self.frames if not f.broken]
 
     def status(self):
-        lock = [a.state == FRAME_LOCK for a in self.aligners]
+        lock = [a.frame_lock for a in self.aligners]
         aligned = bool(self.pairs) and not self.pairs[-1].broken
         return {"LOCK0": lock[0], "LOCK1": lock[1], "ALIGNED": aligned}
 

@@ -214,11 +214,16 @@ def random_frames(seed, count):
     return [[rng.getrandbits(32) for _ in range(bch.FRAME_WORDS)] for _ in range(count)]
 
 
-def balanced_frames(seed, count):
+def balanced_frames(seed, count, top_bit=False):
     rng = random.Random(seed)
     frames = []
     for _ in range(count):
-        scrambled = [sum(1 << b for b in rng.sample(range(32), 16)) for _ in range(bch.FRAME_WORDS)]
+        if top_bit:
+            scrambled = [(1 << 31) | sum(1 << b for b in rng.sample(range(31), 15))
+                         for _ in range(bch.FRAME_WORDS)]
+        else:
+            scrambled = [sum(1 << b for b in rng.sample(range(32), 16))
+                         for _ in range(bch.FRAME_WORDS)]
         frames.append([s ^ k for s, k in zip(scrambled, bch.FRAME_KEYSTREAM)])
     return frames
 
@@ -243,6 +248,25 @@ def align(line, offset=0, tail=8):
 
 def frame_base(frame, lead=4):
     return lead + 1 + frame * rm.FRAME_PERIOD
+
+
+def put_bits(bits, start, value, width):
+    for n in range(width):
+        bits[start + n] = (value >> (width - 1 - n)) & 1
+
+
+def bits_to_ports(bits):
+    return [int("".join(map(str, bits[i:i + 40])), 2) for i in range(0, len(bits) - 39, 40)]
+
+
+def marker_after_loss(line, lost, end):
+    # 16 bad sync fields up to line word lost, and a marker whose FRAME_START
+    # word ends at line bit end
+    bad = [rm.line_bit_index(lost - n, 39) for n in range(16)]
+    bits = rm.line_bits(rm.flip_bits(line, bad))
+    put_bits(bits, end - 39 - 23 * 40, rm.HEADER_WINDOW, 8)
+    put_bits(bits, end - 39, rm.FRAME_START_WORD, 40)
+    return bits_to_ports(bits) + [0] * 8
 
 
 class LineTest(unittest.TestCase):
@@ -356,51 +380,139 @@ class AlignerTest(unittest.TestCase):
 
     def test_hunt_with_flags_zero(self):
         # with every flag 0 a payload word reads 10 at the offset one below
-        # its own, which the hunt must not count
+        # its own, which no marker can match
         frames = balanced_frames(35, 4)
         self.assertEqual({flag for f in frames for flag in rm.frame_line(f).flags}, {0})
         line = rm.receive_line(frames)
-        for slip in (1, -1):
-            for offset in range(0, 40, 3):
-                aligner = rm.Aligner(slip=slip)
-                aligner.run(rm.port_words(line, offset, tail=8))
-                self.assertEqual(self.delivered(aligner), [(f, False) for f in frames[1:]],
-                                 "slip %d, offset %d" % (slip, offset))
+        for offset in range(0, 40, 3):
+            aligner = align(line, offset)
+            self.assertEqual(self.delivered(aligner), [(f, False) for f in frames[1:]],
+                             "offset %d" % offset)
+
+    def test_balanced_resets(self):
+        # every scrambled word has 16 ones and bit 31 set, so the sync field
+        # reads 01 at the offset 7 bits after the true one in every payload
+        # word, and a reset at any point must still lock within two frames.
+        # 28 bits ahead of the line is specification offset 12, 12 bits is 28.
+        frames = balanced_frames(36, 8, top_bit=True)
+        self.assertEqual({flag for f in frames for flag in rm.frame_line(f).flags}, {0})
+        line = rm.receive_line(frames)
+        self.assertEqual({w >> 31 for w in line[frame_base(0):frame_base(0) + 256]},
+                         {0b010000001})
+        for offset in (28, 12):
+            ports = rm.port_words(line, offset, tail=8)
+            for first in range(0, 5 * rm.FRAME_PERIOD, 17):
+                aligner = rm.Aligner()
+                aligner.run(ports[first:])
+                label = "offset %d, reset before port word %d" % (offset, first)
+                self.assertTrue(aligner.locks, label)
+                self.assertLess(aligner.locks[0].cycle, 2 * rm.FRAME_PERIOD, label)
+                self.assertEqual(aligner.lock_loss, 0, label)
+                self.assertEqual(aligner.offset, offset, label)
+                delivered = [f.words for f in aligner.frames]
+                self.assertEqual(delivered, frames[len(frames) - len(delivered):], label)
 
     def test_frame_start_in_window(self):
         # window cycles with payload sync fields and an exact FRAME_START in
-        # cycle 6, reached in BLOCK_LOCK
+        # cycle 6, whose word 23 before is a payload word
         rng = random.Random(37)
         line = rm.receive_line(self.frames)
         for frame in range(len(self.frames)):
             for cycle in range(1, 23):
                 line[frame_base(frame) + 256 + cycle] = (rm.SYNC_PAYLOAD << 38) | rng.getrandbits(38)
             line[frame_base(frame) + 262] = rm.FRAME_START_WORD
-        aligner = align(line[frame_base(0) + 222:])
-        self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[1:]])
-        self.assertEqual(aligner.lock_loss, 0)
+        for offset in (0, 9, 33):
+            aligner = align(line[frame_base(0) + 222:], offset)
+            self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[1:]])
+            self.assertEqual(aligner.lock_loss, 0)
 
     def test_first_port_word(self):
-        # port word 0 starts a run of 32 or 31 payload words before a WINDOW
+        # a WINDOW word in the first accepted port words is judged, one that
+        # takes bits from the port word sampled in reset is not
         line = rm.receive_line(self.frames)
-        for run, first in ((32, 1), (31, 2)):
-            aligner = align(line[frame_base(0) + 256 - run:])
-            self.assertEqual(self.delivered(aligner), [(f, False) for f in self.frames[first:]],
-                             "run of %d" % run)
+        window = frame_base(0) + 256
+        for offset in (0, 1, 17, 39):
+            ports = rm.port_words(line, offset, tail=8)
+            first = (offset + rm.LINE_BITS * window) // rm.LINE_BITS
+            for start, expected in ((first, 1), (first + 1, 2)):
+                aligner = rm.Aligner()
+                aligner.previous = ports[start - 1]
+                aligner.run(ports[start:])
+                self.assertEqual(self.delivered(aligner),
+                                 [(f, False) for f in self.frames[expected:]],
+                                 "offset %d, first port word %d" % (offset, start))
 
-    def test_words_after_loss(self):
-        # the 32 words after the one at which lock is lost are payload words,
-        # and window cycle 1 has sync field 00, so only a hunt that judges
-        # every one of them finds that window's FRAME_START
+    def test_marker_after_loss(self):
+        # payload word 215 of frame 2 loses lock. A WINDOW header in word 193
+        # and an exact FRAME_START in word 216 form a marker that is taken at
+        # once, the frame that follows fails in its window, and the hunt then
+        # takes frame 3's own marker
         line = rm.receive_line(self.frames)
-        invalid = [rm.line_bit_index(frame_base(1) + m, 39) for m in range(208, 224)]
-        invalid.append(rm.line_bit_index(frame_base(1) + 257, 39))
-        block_lock = [rm.line_bit_index(frame_base(1) + m, 38) for m in range(85, 101)]
-        for positions in (invalid, invalid + block_lock):
-            aligner = align(rm.flip_bits(line, positions))
-            self.assertEqual(aligner.lock_loss, 1)
-            self.assertEqual([f.broken for f in aligner.frames], [True, False, False])
-            self.assertEqual([f.words for f in aligner.frames[1:]], self.frames[2:])
+        base = frame_base(2)
+        line[base + 193] = rm.control_word(rm.HEADER_WINDOW, line[base + 193])
+        line[base + 216] = rm.FRAME_START_WORD
+        bad = [rm.line_bit_index(base + m, 39) for m in range(201, 216)]
+        received = rm.flip_bits(line, bad)
+        for offset in (0, 5, 39):
+            aligner = align(received, offset)
+            self.assertEqual(aligner.lock_loss, 2)
+            self.assertEqual(aligner.locks[1], (aligner.losses[0] + 1, offset))
+            self.assertEqual([f.broken for f in aligner.frames], [False, True, True, False])
+            self.assertEqual(aligner.frames[1].raw, received[base:base + 216])
+            self.assertEqual(aligner.frames[1].words[:190], self.frames[2][:190])
+            self.assertEqual(aligner.frames[2].raw[:39], line[base + 217:base + 256])
+            self.assertEqual(aligner.frames[3].words, self.frames[3])
+
+    def test_marker_port_word(self):
+        # line word 485 is lost at offset 0, so it ends in port word 485. A
+        # marker at another offset is taken at once when its FRAME_START word
+        # ends in port word 486, and not when it ends in port word 485
+        line = rm.receive_line(self.frames)
+        lost = frame_base(1) + 200
+        for end, taken in ((lost * 40 + 31, False), (lost * 40 + 44, True),
+                           (lost * 40 + 71, True)):
+            aligner = rm.Aligner()
+            aligner.run(marker_after_loss(line, lost, end))
+            self.assertEqual(aligner.losses[0], lost + 1, "marker ending at bit %d" % end)
+            if taken:
+                self.assertEqual(aligner.locks[1], (lost + 1, (end + 1) % 40))
+            else:
+                self.assertEqual(aligner.locks[1], (frame_base(2), 0))
+
+    def test_lock_flag_at_relock(self):
+        # a marker taken at once, in the cycle of the loss or in the next,
+        # still leaves the lane out of lock for the cycle of the loss
+        line = rm.receive_line(self.frames)
+        lost = frame_base(1) + 200
+        cases = [(marker_after_loss(line, lost, lost * 40 + 44), 0)]
+        base = frame_base(2)
+        line[base + 193] = rm.control_word(rm.HEADER_WINDOW, line[base + 193])
+        line[base + 216] = rm.FRAME_START_WORD
+        bad = [rm.line_bit_index(base + m, 39) for m in range(201, 216)]
+        received = rm.flip_bits(line, bad)
+        cases += [(rm.port_words(received, offset, tail=8), 1) for offset in (0, 5, 39)]
+        for ports, delay in cases:
+            aligner = rm.Aligner()
+            in_lock = aligner.run(ports)
+            first = aligner.locks[0].cycle
+            loss = aligner.losses[0]
+            self.assertEqual(aligner.locks[1].cycle, loss + delay)
+            locked = [False] + [True] * (loss - first) + [False, True]
+            self.assertEqual(in_lock[first - 1:loss + 2], locked)
+
+    def test_marker_tie(self):
+        # FRAME_START words 37 bits apart share 3 bits, so two markers can end
+        # in one port word, and the earlier one on the line is taken
+        line = [rm.IDLE_WORD] * 40
+        for r in range(3):
+            bits = rm.line_bits(line)
+            first = 30 * 40 + r - 39
+            for start in (first, first + 37):
+                put_bits(bits, start - 23 * 40, rm.HEADER_WINDOW, 8)
+                put_bits(bits, start, rm.FRAME_START_WORD, 40)
+            aligner = rm.Aligner()
+            aligner.run(bits_to_ports(bits))
+            self.assertEqual(aligner.locks, [(30, r + 1)], "bit %d" % r)
 
     def test_invalid_sync_limit(self):
         for count, lost in ((15, False), (16, True)):
@@ -517,6 +629,28 @@ class PathTest(unittest.TestCase):
                          [frames[1], frames[3]])
         self.assertEqual(receiver.counters.skew_fault, 0)
         self.assertEqual([f.may_cut for f in receiver.frames], [True, True])
+
+    def test_relock_at_once(self):
+        # lane 0 loses lock in frame 1 and takes a marker in the same cycle.
+        # The deskew sees the lane out of lock for that cycle, the frame in
+        # flight is broken off, and lane 0's next marker restores the pairs.
+        frames = coded_frames(57, 4)
+        line = rm.receive_line(frames)
+        lost = frame_base(1) + 200
+        port0 = marker_after_loss(line, lost, lost * 40 + 44)
+        port1 = rm.port_words(line, 0, tail=8)
+        self.assertEqual(len(port0), len(port1))
+        receiver = rm.Receiver()
+        receiver.run(port0, port1)
+        aligner = receiver.aligners[0]
+        loss = aligner.losses[0]
+        self.assertEqual(aligner.locks[1].cycle, loss)
+        self.assertEqual(receiver.locked[0][loss - 1:loss + 2], [True, False, True])
+        self.assertEqual(receiver.locked[1][loss - 1:loss + 2], [True, True, True])
+        self.assertEqual([f.broken for f in receiver.frames], [True, False, False])
+        self.assertEqual([f.lanes[0].transmit for f in receiver.complete_frames()], frames[2:])
+        self.assertEqual(receiver.counters.lock_loss, [2, 0])
+        self.assertEqual(receiver.counters.skew_fault, 0)
 
     def test_correction_disabled(self):
         frames = coded_frames(61, 3)

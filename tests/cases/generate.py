@@ -167,14 +167,6 @@ def stream_errors(lane, rng):
     return sorted(set(positions))
 
 
-def run_receiver(ports, slip, offset):
-    receiver = rm.Receiver(STREAM_DEPTH, slip=slip)
-    for aligner in receiver.aligners:
-        aligner.offset = offset
-    receiver.run(*ports)
-    return receiver
-
-
 def stream():
     rng = random.Random(200)
     frames = [stream_frames(rng), stream_frames(rng)]
@@ -188,15 +180,8 @@ def stream():
                                    tail=TAIL + SKEW - skew))
     assert len(ports[0]) == len(ports[1])
 
-    # the expected frames must not depend on the hunt's direction or start
-    receiver = run_receiver(ports, 1, 0)
-    reference = [(f.start, f.broken, [l.transmit for l in f.lanes]) for f in receiver.frames]
-    for slip in (1, -1):
-        for offset in range(0, 40, 7):
-            other = run_receiver(ports, slip, offset)
-            assert [(f.start, f.broken, [l.transmit for l in f.lanes])
-                    for f in other.frames] == reference
-            assert other.counters.registers() == receiver.counters.registers()
+    receiver = rm.Receiver(STREAM_DEPTH)
+    receiver.run(*ports)
 
     complete = receiver.complete_frames()
     assert len(complete) == len(COMPARED) + 2 == len(receiver.frames)

@@ -16,10 +16,13 @@ module aligner_tb;
   localparam int          START_POSITION  = 279;
   localparam int          WORD_LATENCY    = 5;
   localparam int          WINDOW_LATENCY  = 2;
+  localparam int          LOCK_LATENCY    = 1;
   localparam int          LOSS_LATENCY    = 3;
   localparam int          LOCK_LIMIT      = 2 * FRAME_CYCLES;
   localparam int          CYCLE_LIMIT     = 200000;
   localparam int          BALANCED_SHIFTS [4] = '{5, 17, 29, 38};
+  localparam int          TOP_BIT_SHIFTS [2] = '{28, 12};
+  localparam int          TOP_BIT_RESETS  = 24;
 
   localparam logic [7:0]  START_HEADER    = 8'b10_001101;
   localparam logic [7:0]  WINDOW_HEADER   = 8'b10_010110;
@@ -86,6 +89,7 @@ module aligner_tb;
   bit          flags [FRAME_WORDS];
   bit          random_window = 1'b0;
   bit          balanced_payload = 1'b0;
+  bit          top_bit_payload = 1'b0;
   int          previous_key = -1;
 
   logic [31:0] expected [int];
@@ -100,6 +104,8 @@ module aligner_tb;
   int          burst_length [int];
   bit          slip_before [int];
   bit          force_flag [int];
+  logic [39:0] replace_word [int];
+  bit          cut_after [int];
 
   function automatic int place(int frame, int index);
     return frame * 512 + index;
@@ -134,10 +140,11 @@ module aligner_tb;
     if (position < FRAME_WORDS) begin
       payload = $urandom;
 
-      // scrambled word of 16 ones, sent with flag 0
+      // scrambled word of 16 ones, sent with flag 0, with bit 31 set if asked
       if (balanced_payload) begin
-        payload = '0;
-        ones    = 0;
+        payload     = '0;
+        payload[31] = top_bit_payload;
+        ones        = top_bit_payload ? 1 : 0;
         while (ones < 16) begin
           bit_index = $urandom_range(0, 31);
           if (!payload[bit_index]) begin
@@ -205,6 +212,20 @@ module aligner_tb;
       end
     end
 
+    // whole word replaced, which leaves its payload unchecked
+    if (replace_word.exists(key)) begin
+      word = replace_word[key];
+      if (word_key >= 0) begin
+        unchecked[word_key] = 1'b1;
+      end
+    end
+
+    // the source starts a new frame after this word
+    if (cut_after.exists(key)) begin
+      tag.kind  = START;
+      disparity = 0;
+    end
+
     // one extra line bit moves the word boundary
     if (slip_before.exists(key)) begin
       stream.push_back(1'b0);
@@ -220,7 +241,7 @@ module aligner_tb;
     previous_key = word_key;
 
     position++;
-    if (position == FRAME_CYCLES) begin
+    if ((position == FRAME_CYCLES) || cut_after.exists(key)) begin
       position = 0;
       frame_number++;
     end
@@ -276,6 +297,7 @@ module aligner_tb;
   int losses       = 0;
   int locked_frame = -1;
   int lock_edge    = -1;
+  int loss_edge    = -1;
   int loss_tag_frame;
   int loss_tag_index;
   bit lock_before  = 1'b0;
@@ -331,6 +353,7 @@ module aligner_tb;
     // lock changes
     if (lock_lost) begin
       losses++;
+      loss_edge = n;
       tag = tag_at(n - LOSS_LATENCY);
       loss_tag_frame = tag.frame;
       loss_tag_index = tag.index;
@@ -340,8 +363,19 @@ module aligner_tb;
     end else if (lock_before && !frame_lock) begin
       fail("frame_lock fell without lock_lost");
     end
+
+    // A marker whose FRAME_START word ends in one of the two port words
+    // after the lost word is taken at once. frame_lock then rises at the edge
+    // after lock_lost, earlier than the lock latency allows.
     if (frame_lock && !lock_before) begin
-      tag = tag_at(n - LOSS_LATENCY);
+      tag = tag_at(n - LOCK_LATENCY);
+      if (loss_edge == n - 1) begin
+        for (int back = LOCK_LATENCY + 1; back <= LOSS_LATENCY; back++) begin
+          if (tag_at(n - back).kind == START) begin
+            tag = tag_at(n - back);
+          end
+        end
+      end
       if (tag.kind != START) begin
         fail($sformatf("lock gained on a word of kind %0d", tag.kind));
       end
@@ -368,10 +402,13 @@ module aligner_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic restart(int shift);
+  task automatic restart(int shift, int first_position = -1);
     int reset_edge;
     rst_n = 1'b0;
-    start_stream(shift, int'($urandom_range(0, FRAME_CYCLES - 1)));
+    if (first_position < 0) begin
+      first_position = int'($urandom_range(0, FRAME_CYCLES - 1));
+    end
+    start_stream(shift, first_position);
     cycles(3);
     if (word_valid || frame_lock || lock_lost || window_start) begin
       fail("outputs active in reset");
@@ -403,12 +440,12 @@ module aligner_tb;
     end
   endtask
 
-  // New stream at offset 0, whose first word is sampled at the last edge in reset
-  task automatic reset_stream(int first_position);
+  // New stream whose first port word is sampled at the last edge in reset
+  task automatic reset_stream(int first_position, int shift = 0);
     rst_n = 1'b0;
     cycles(3);
     @(posedge clk);
-    start_stream(0, first_position);
+    start_stream(shift, first_position);
   endtask
 
   task automatic release_reset();
@@ -565,6 +602,19 @@ module aligner_tb;
       fail("one missed frame start lost lock");
     end
 
+    // the first one after acquisition, missed once
+    reset_stream(WINDOW_POSITION - 35, 21);
+    first = frame_number;
+    header_flip[place(first + 1, START_POSITION)] = 8'b0000_0110;
+    losses_before = losses;
+    release_reset();
+    wait_relock(2 * FRAME_CYCLES);
+    wait_delivered(first + 1);
+    wait_delivered(first + 2);
+    if ((locked_frame != first + 1) || (losses != losses_before)) begin
+      fail("first frame start after acquisition, missed once, lost lock");
+    end
+
     // twice in a row, the first with two header bits wrong
     first = next_frame();
     header_flip[place(first, START_POSITION)]     = 8'b0000_0011;
@@ -581,55 +631,58 @@ module aligner_tb;
     $display("frame start missed: %0d errors", errors);
   endtask
 
-  // The word sampled in reset is not judged, so the hunt counts from the next
-  // one. Runs of 32 and 31 payload words before the WINDOW word follow it, and
-  // an invalid sync field in it must not move the offset.
+  // A word that takes bits from the port word sampled in reset is not
+  // judged, and a word made of accepted port words is. The WINDOW word is the
+  // first stream word, sampled in reset, or the one after it, at offset 0 and
+  // at another offset.
   task automatic exact_hunt();
     int first;
     int expected_frame;
-    for (int run = 0; run < 3; run++) begin
-      reset_stream((run == 1) ? WINDOW_POSITION - 32 : WINDOW_POSITION - 33);
+    for (int run = 0; run < 4; run++) begin
+      reset_stream(run[0] ? WINDOW_POSITION - 1 : WINDOW_POSITION, run[1] ? 17 : 0);
       first = frame_number;
-      if (run == 2) begin
-        header_flip[place(first, WINDOW_POSITION - 33)] = 8'b0100_0000;
-      end
       release_reset();
       wait_relock(3 * FRAME_CYCLES);
-      expected_frame = (run == 1) ? first + 2 : first + 1;
+      expected_frame = run[0] ? first + 1 : first + 2;
       if (locked_frame != expected_frame) begin
-        fail($sformatf("hunt run %0d: locked on frame %0d of %0d, expected %0d", run, locked_frame - first,
-                       first, expected_frame - first));
+        fail($sformatf("first word run %0d: locked on frame %0d of %0d, expected %0d", run,
+                       locked_frame - first, first, expected_frame - first));
       end
     end
 
-    // BLOCK_LOCK returns to HUNT at the 16th invalid sync field, so the frame
-    // start after the next 8 payload words is not taken
-    for (int invalid_words = 16; invalid_words >= 15; invalid_words--) begin
-      reset_stream(199);
+    // no marker from a FRAME_START one bit off, header or data, or from a
+    // WINDOW header two bits off
+    for (int run = 0; run < 3; run++) begin
+      reset_stream(WINDOW_POSITION - 35, 9);
       first = frame_number;
-      for (int k = 0; k < invalid_words; k++) begin
-        header_flip[place(first, 232 + k)] = 8'b1000_0000;
-      end
+      case (run)
+        0:       header_flip[place(first, START_POSITION)] = 8'b0000_0001;
+        1:       data_flip[place(first, START_POSITION)]   = 32'h0001_0000;
+        default: header_flip[place(first, WINDOW_POSITION)] = 8'b0001_0001;
+      endcase
       release_reset();
       wait_relock(3 * FRAME_CYCLES);
-      if (locked_frame != ((invalid_words == 16) ? first + 2 : first + 1)) begin
-        fail($sformatf("%0d invalid words in BLOCK_LOCK: locked on frame %0d of %0d", invalid_words,
-                       locked_frame - first, first));
+      if (locked_frame != first + 2) begin
+        fail($sformatf("inexact marker run %0d: locked on frame %0d of %0d", run, locked_frame - first,
+                       first));
       end
     end
     $display("exact hunt: %0d errors", errors);
   endtask
 
-  // An exact FRAME_START word in window cycle 6 reaches the aligner in
-  // BLOCK_LOCK. Only the one that follows a WINDOW header by 23 words, even
-  // with one header bit wrong, starts frame lock.
+  // Exact FRAME_START words fill window cycles 1 to 22. At the lane's own
+  // offset the word 23 before each of them is a payload word, so none is
+  // taken. A WINDOW header with one bit wrong still makes a marker.
   task automatic window_frame_start();
     int first;
-    for (int run = 0; run < 2; run++) begin
-      reset_stream(WINDOW_POSITION - 35);
+    for (int run = 0; run < 4; run++) begin
+      reset_stream(WINDOW_POSITION - 35 + 11 * run, 13 * run);
       first = frame_number;
-      header_flip[place(first, WINDOW_POSITION + 6)] = IDLE_HEADER ^ START_HEADER;
-      data_flip[place(first, WINDOW_POSITION + 6)]   = IDLE_DATA ^ START_DATA;
+      for (int f = first; f <= first + 2; f++) begin
+        for (int m = WINDOW_POSITION + 1; m < START_POSITION; m++) begin
+          replace_word[place(f, m)] = {START_HEADER, START_DATA};
+        end
+      end
       if (run == 1) begin
         header_flip[place(first, WINDOW_POSITION)] = 8'b0000_0100;
       end
@@ -656,46 +709,74 @@ module aligner_tb;
     $display("hunt with every flag 0: %0d errors", errors);
   endtask
 
-  // The two words after the one that loses lock are judged as the hunt would
-  // judge them. Lock is lost at word 223 from FRAME_LOCK and then from
-  // BLOCK_LOCK, and the 32 payload words after it must reach that window's
-  // frame start, which window cycle 1 with sync field 00 keeps from an older
-  // rule. Then word 201 or 202 after a loss at word 200 must move the offset.
+  // Payload word 215 loses lock, and the source starts a new frame with a
+  // FRAME_START word 1, 2 or 3 words later, whose word 23 before carries a
+  // WINDOW header in the payload. That marker is taken, frame_lock is low
+  // only at the edge of lock_lost, and the new frame is delivered whole. With
+  // one line bit slipped ahead of the FRAME_START word the two words are not
+  // at one offset, and the next marker is taken. With the bit slipped ahead
+  // of the WINDOW word instead, the marker lies one bit after the old offset
+  // and is taken at once. In every run the first FRAME_START after the relock
+  // is missed once and lock is kept, because the marker's own FRAME_START is
+  // not judged again.
   task automatic words_after_loss();
     int first;
     int losses_before;
+    int gap;
+    int start_word;
     int expected_frame;
-    for (int run = 0; run < 4; run++) begin
-      restart(run == 0 ? 3 : 26 + run);
-      first = next_frame();
-      if (run < 2) begin
-        for (int m = 208; m <= 223; m++) begin
+    for (int run = 0; run < 5; run++) begin
+      restart((run == 0) ? 3 : 26 + run);
+      first      = next_frame();
+      gap        = (run < 3) ? run + 1 : 1;
+      start_word = 215 + gap;
+
+      if (run < 4) begin
+        // WINDOW header in the word 23 before, from flags 0, 1, 0 and a flip
+        force_flag[place(first, start_word - 25)] = 1'b0;
+        force_flag[place(first, start_word - 24)] = 1'b1;
+        force_flag[place(first, start_word - 23)] = 1'b0;
+        header_flip[place(first, start_word - 23)] = 8'b0100_0000 ^ WINDOW_HEADER ^ 8'b0001_0000;
+        for (int m = 201; m <= 215; m++) begin
           header_flip[place(first, m)] = 8'b1000_0000;
         end
-        header_flip[place(first, WINDOW_POSITION + 1)] = 8'b1000_0000;
       end else begin
-        for (int m = 185; m <= 200; m++) begin
-          header_flip[place(first, m)] = 8'b1000_0000;
+        // At the old offset each word's sync field is bit 0 of the word
+        // before and bit 39 of its own, so words 200 to 215 read 00 and the
+        // others 01. Two flag copies of word 192 are lost with them.
+        slip_before[place(first, 193)]  = 1'b1;
+        unchecked[first * FRAME_WORDS + 192] = 1'b1;
+        replace_word[place(first, 193)] = {WINDOW_HEADER, 32'h0};
+        for (int m = 194; m <= 215; m++) begin
+          replace_word[place(first, m)] = (m < 200) ? {1'b1, 39'h0} : 40'h0;
         end
-        header_flip[place(first, (run == 2) ? 201 : 202)] = 8'b1100_0000;
       end
-      if (run == 1) begin
-        for (int m = 85; m <= 100; m++) begin
-          header_flip[place(first, m)] = 8'b0100_0000;
-        end
+      replace_word[place(first, start_word)] = {START_HEADER, START_DATA};
+      cut_after[place(first, start_word)]    = 1'b1;
+      if (run == 3) begin
+        slip_before[place(first, start_word)] = 1'b1;
       end
+      expected_frame = (run == 3) ? first + 2 : first + 1;
+      header_flip[place(expected_frame, START_POSITION)] = 8'b0000_0110;
+
       losses_before = losses;
       wait_relock(3 * FRAME_CYCLES);
-      expected_frame = (run < 2) ? first + 1 : first + 2;
-      if ((losses != losses_before + 1) || (loss_tag_frame != first)
-          || (loss_tag_index != ((run == 0) ? 223 : (run == 1) ? 100 : 200))) begin
+      if ((losses != losses_before + 1) || (loss_tag_frame != first) || (loss_tag_index != 215)) begin
         fail($sformatf("run %0d: loss at frame %0d word %0d", run, loss_tag_frame, loss_tag_index));
       end
       if (locked_frame != expected_frame) begin
         fail($sformatf("words after a loss, run %0d: relocked on frame %0d of %0d, expected %0d", run,
                        locked_frame - first, first, expected_frame - first));
       end
+      if ((run != 3) && (lock_edge != loss_edge + 1)) begin
+        fail($sformatf("words after a loss, run %0d: frame_lock low for %0d edges", run,
+                       lock_edge - loss_edge));
+      end
       wait_delivered(locked_frame);
+      wait_delivered(locked_frame + 1);
+      if (losses != losses_before + 1) begin
+        fail($sformatf("words after a loss, run %0d: one missed FRAME_START after the relock lost lock", run));
+      end
     end
     $display("words after a loss: %0d errors", errors);
   endtask
@@ -723,6 +804,46 @@ module aligner_tb;
     $display("window bursts: %0d errors", errors);
   endtask
 
+  // Every scrambled word has 16 ones and bit 31 set, so every flag is 0 and
+  // the sync field reads 01 seven bits after the true offset in every payload
+  // word. Resets at many points of the frame must each lock within two
+  // frames. A shift of 28 bits puts the lane at offset 12, and 12 at 28.
+  task automatic top_bit_resets();
+    int reset_edge;
+    int slowest = 0;
+    balanced_payload = 1'b1;
+    top_bit_payload  = 1'b1;
+    for (int k = 0; k < TOP_BIT_RESETS; k++) begin
+      if (k % (TOP_BIT_RESETS / 2) == 0) begin
+        restart(TOP_BIT_SHIFTS[k / (TOP_BIT_RESETS / 2)], 0);
+      end
+      while (position != (k * 47) % FRAME_CYCLES) begin
+        cycles(1);
+      end
+      rst_n = 1'b0;
+      cycles(1 + k % 3);
+      rst_n        = 1'b1;
+      lock_before  = 1'b0;
+      locked_frame = -1;
+      reset_edge   = edge_count;
+      while ((locked_frame < 0) && (edge_count - reset_edge <= LOCK_LIMIT)) begin
+        cycles(1);
+      end
+      if (locked_frame < 0) begin
+        fail($sformatf("no frame lock within %0d cycles of reset %0d at word %0d, shift %0d", LOCK_LIMIT, k,
+                       (k * 47) % FRAME_CYCLES, TOP_BIT_SHIFTS[k / (TOP_BIT_RESETS / 2)]));
+      end else begin
+        if (lock_edge - reset_edge > slowest) begin
+          slowest = lock_edge - reset_edge;
+        end
+        wait_delivered(locked_frame);
+      end
+    end
+    balanced_payload = 1'b0;
+    top_bit_payload  = 1'b0;
+    $display("resets with bit 31 set in every word: lock within %0d cycles, %0d errors", slowest, errors);
+  endtask
+
   task automatic reset_in_traffic();
     int first;
     restart(38);
@@ -746,19 +867,29 @@ module aligner_tb;
   // Run
   // ===========================================================================
 
+  // +test=NAME runs one scenario alone
+  function automatic bit selected(string name);
+    string only;
+    if (!$value$plusargs("test=%s", only)) begin
+      return 1'b1;
+    end
+    return only == name;
+  endfunction
+
   initial begin
     $readmemh("tests/cases/rxfront/frame_keystream.hex", keystream);
-    every_offset();
-    header_flips();
-    bursts();
-    lock_loss();
-    start_missed();
-    exact_hunt();
-    window_frame_start();
-    balanced_hunt();
-    words_after_loss();
-    window_bursts();
-    reset_in_traffic();
+    if (selected("every_offset"))       every_offset();
+    if (selected("header_flips"))       header_flips();
+    if (selected("bursts"))             bursts();
+    if (selected("lock_loss"))          lock_loss();
+    if (selected("start_missed"))       start_missed();
+    if (selected("exact_hunt"))         exact_hunt();
+    if (selected("window_frame_start")) window_frame_start();
+    if (selected("balanced_hunt"))      balanced_hunt();
+    if (selected("words_after_loss"))   words_after_loss();
+    if (selected("window_bursts"))      window_bursts();
+    if (selected("reset_in_traffic"))   reset_in_traffic();
+    if (selected("top_bit_resets"))     top_bit_resets();
     $display("lock losses seen %0d, last edge %0d", losses, edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
