@@ -46,7 +46,7 @@ module rptr_tb;
   // Bench limits and tolerances
   // ===========================================================================
 
-  localparam int  MAX_FRAMES     = 200;
+  localparam int  MAX_FRAMES     = 240;
   localparam int  STREAM_LEAD    = 40;
   localparam int  STARTUP_FRAMES = 4;
   localparam int  ENTRY_CYCLES   = 200;
@@ -104,12 +104,11 @@ module rptr_tb;
   localparam int PLAN_SYNC16_GROUP  = 1 << 12;
   localparam int PLAN_WINDOW_BURST  = 1 << 13;
   localparam int PLAN_LAST_FLAG     = 1 << 14;
-  localparam int PLAN_SYNC16_LATE   = 1 << 15;
+  localparam int PLAN_SYNC16_LAST   = 1 << 15;
   localparam int PLAN_SYNC16_THEN_0 = 1 << 16;
-  localparam int PLAN_GIVE_UP_LATE  = 1 << 17;
-  localparam int PLAN_WINDOW_SYNC0  = 1 << 18;
-  localparam int PLAN_SYNC0_223     = 1 << 19;
-  localparam int PLAN_FALSE_START   = 1 << 20;
+  localparam int PLAN_SYNC0_HUNTED  = 1 << 17;
+  localparam int PLAN_EARLY_MARKER  = 1 << 18;
+  localparam int PLAN_FALSE_START   = 1 << 19;
   localparam int PLAN_LINE_ONLY     = PLAN_HEADER | PLAN_BURST | PLAN_WINDOW_A | PLAN_WINDOW_B | PLAN_WINDOW_BURST;
 
   localparam int FRAME_NEW       = 0;
@@ -197,6 +196,7 @@ module rptr_tb;
   bit          busy_lane1_window    = 1'b0;
   bit          random_flags         = 1'b0;
   bit          balanced_payload     = 1'b0;
+  bit          high_bit_payload     = 1'b0;
   int          watchdog_frames      = 90;
   realtime     no_frames_after      = 1.0e12;
   realtime     lane_blank_until [2] = '{0.0, 0.0};
@@ -323,6 +323,18 @@ module rptr_tb;
     while ($countones(word) != 16) begin
       b = random_below(32);
       if (($countones(word) > 16) == word[b]) word[b] = ~word[b];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] random_balanced_high();
+    logic [31:0] word;
+    int          b;
+    word = random_balanced();
+    if (!word[31]) begin
+      do b = random_below(31); while (!word[b]);
+      word[b]  = 1'b0;
+      word[31] = 1'b1;
     end
     return word;
   endfunction
@@ -557,7 +569,6 @@ module rptr_tb;
   int          frame_plan          [MAX_FRAMES];
   bit          frame_errored       [MAX_FRAMES];
   bit          frame_droppable     [MAX_FRAMES];
-  bit          frame_unpaired      [MAX_FRAMES];
   int          frame_state         [MAX_FRAMES];
   int          frame_variant       [MAX_FRAMES][GROUPS];
   real         frame_latency       [MAX_FRAMES];
@@ -577,7 +588,6 @@ module rptr_tb;
       frame_plan[s]       = 0;
       frame_errored[s]    = 1'b0;
       frame_droppable[s]  = (s < STARTUP_FRAMES);
-      frame_unpaired[s]   = 1'b0;
       frame_state[s]      = FRAME_NEW;
       frame_latency[s]    = 0.0;
       frame_first_time[s] = 0;
@@ -691,34 +701,24 @@ module rptr_tb;
     if (lane == 0 && (plan & PLAN_SYNC16)) for (int m = 100; m < 116; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16_EARLY)) for (int m = 5; m < 21; m++) line_mask[0][m][38] ^= 1'b1;
     if (lane == 0 && (plan & PLAN_SYNC16_GROUP)) for (int m = 114; m < 130; m++) line_mask[0][m][38] ^= 1'b1;
-    if (lane == 0 && (plan & PLAN_SYNC16_LATE)) for (int m = 208; m < 224; m++) line_mask[0][m][39:38] ^= 2'b11;
+    if (lane == 0 && (plan & PLAN_SYNC16_LAST)) for (int m = 240; m < 256; m++) line_mask[0][m][39:38] ^= 2'b11;
     if (lane == 0 && (plan & PLAN_SYNC16_THEN_0)) begin
       for (int m = 185; m < 201; m++) line_mask[0][m][39:38] ^= 2'b11;
       line_mask[0][201][38] ^= 1'b1;
     end
-    if (lane == 0 && (plan & PLAN_GIVE_UP_LATE)) begin
+    if (lane == 0 && (plan & PLAN_SYNC0_HUNTED)) begin
       for (int m = 100; m < 116; m++) line_mask[0][m][39:38] ^= 2'b11;
       for (int m = 208; m < 224; m++) line_mask[0][m][38] ^= 1'b1;
     end
-    if (lane == 0 && (plan & PLAN_SYNC0_223)) line_mask[0][223][38] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_1BIT)) line_mask[1][START_POS][35] ^= 1'b1;
     if (lane == 1 && (plan & PLAN_START_2BIT)) line_mask[1][START_POS][35:33] ^= 3'b101;
   endfunction
 
-  // Lane 0 window content: arbitrary, but never within one bit of FRAME_START and
-  // with at most 8 invalid sync fields, so that a hunting aligner is not held off
-  function automatic logic [39:0] turned_word(inout int invalid_used);
-    logic [7:0] header;
-    bit         done;
-    done = 1'b0;
-    header = '0;
-    while (!done) begin
-      header = 8'(random32());
-      if (valid_window || invalid_used >= 8) header[7:6] = random32() & 32'h1 ? 2'b01 : 2'b10;
-      done = ($countones(header ^ FRAME_START_HEADER) > 1);
-    end
-    if (header[7:6] == 2'b00 || header[7:6] == 2'b11) invalid_used++;
-    return {header, random32()};
+  // Lane 0 window content: random bits, or IDLE and random words with sync field 01
+  function automatic logic [39:0] turned_word();
+    if (!valid_window) return {8'(random32()), random32()};
+    if (random32() & 32'h1) return IDLE_WORD;
+    return {2'b01, 6'(random32()), random32()};
   endfunction
 
   function automatic void build_lane(int s, int lane);
@@ -730,7 +730,6 @@ module rptr_tb;
     bit           flag [FRAME_WORDS];
     int           disparity;
     int           d;
-    int           invalid_used;
     int           corrected;
     int           uncorrectable;
 
@@ -745,6 +744,24 @@ module rptr_tb;
         end
         continue;
       end
+
+      // Balanced message words with bit 31 set, and the parity that the code gives
+      if (high_bit_payload) begin
+        for (int j = 0; j < codeword_count; j++) work_codeword[j] = '0;
+        for (int w = 0; w < group_size; w++) begin
+          scrambled = (w < MESSAGE_WORDS) ? random_balanced_high() : random32();
+          clean[g * GROUP_WORDS + w] = scrambled ^ keystream[g * GROUP_WORDS + w];
+          for (int b = 0; b < word_bits; b++)
+            work_codeword[b % 4][504 - 8 * w + b / 4] = clean[g * GROUP_WORDS + w][b];
+        end
+        for (int j = 0; j < codeword_count; j++) begin
+          clean_codeword[g][j] = {work_codeword[j][511:30], parity_of(work_codeword[j])};
+          work_codeword[j] = clean_codeword[g][j];
+        end
+        for (int w = 0; w < group_size; w++) clean[g * GROUP_WORDS + w] = group_word(w);
+        continue;
+      end
+
       for (int j = 0; j < codeword_count; j++) begin
         for (int k = 0; k < 4 * codeword_count; k++) random_codeword[32 * k +: 32] = random32();
         clean_codeword[g][j] = {random_codeword[511:30], parity_of(random_codeword)};
@@ -766,15 +783,19 @@ module rptr_tb;
                                3'b000, flag[m] ? ~scrambled : scrambled};
     end
     line_word[s][lane][WINDOW_POS] = window_word(flag[254], flag[255]);
-    invalid_used = 0;
     for (int pos = WINDOW_POS + 1; pos < START_POS; pos++)
-      line_word[s][lane][pos] = (lane == 0 || busy_lane1_window) ? turned_word(invalid_used) : IDLE_WORD;
+      line_word[s][lane][pos] = (lane == 0 || busy_lane1_window) ? turned_word() : IDLE_WORD;
 
     // An exact FRAME_START word in window cycle 6, among words with sync field 01
     if (lane == 0 && (frame_plan[s] & PLAN_FALSE_START))
       for (int pos = WINDOW_POS + 1; pos < START_POS; pos++)
         line_word[s][lane][pos] = (pos == WINDOW_POS + 6) ? FRAME_START_WORD : {2'b01, 6'(random32()), random32()};
-    if (lane == 0 && (frame_plan[s] & PLAN_WINDOW_SYNC0)) line_word[s][lane][WINDOW_POS + 1][39:38] = 2'b00;
+
+    // A marker one word ahead of the true one, from a WINDOW header on word 255
+    if (lane == 0 && (frame_plan[s] & PLAN_EARLY_MARKER)) begin
+      line_word[s][lane][FRAME_WORDS - 1][39:32] = WINDOW_HEADER;
+      line_word[s][lane][START_POS - 1] = FRAME_START_WORD;
+    end
     line_word[s][lane][START_POS] = FRAME_START_WORD;
     for (int pos = 0; pos < PERIOD_WORDS; pos++) line_word[s][lane][pos] ^= line_mask[lane][pos];
 
@@ -1299,8 +1320,6 @@ module rptr_tb;
     if (!tx_after_window && tx_last_frame >= 0 && found == tx_last_frame + 1 && !tx_last_cut && $realtime > gap_allowed_until)
       fail($sformatf("transmitter went idle between frames %0d and %0d", tx_last_frame, found));
     for (int s = tx_last_frame + 1; s < found; s++) skip_frame(s);
-    if (frame_unpaired[found])
-      fail($sformatf("frame %0d sent, although lane 0 cannot be in frame lock at the FRAME_START before it", found));
     if (first_armed && $realtime >= first_from) begin
       first_armed = 1'b0;
       first_frame   = found;
@@ -2318,91 +2337,111 @@ module rptr_tb;
     end
   endtask
 
-  localparam int RELOCK_SHORT       = 0;
-  localparam int RELOCK_FULL        = 1;
-  localparam int RELOCK_FALSE_START = 2;
-  localparam int RELOCK_BALANCED    = 3;
+  localparam int RELOCK_WINDOW_IN_RESET = 0;
+  localparam int RELOCK_WINDOW_FIRST    = 1;
+  localparam int RELOCK_FALSE_START     = 2;
+  localparam int RELOCK_BALANCED        = 3;
+  localparam int RELOCK_HIGH_BIT        = 4;
 
   function automatic string relock_label(int kind);
     case (kind)
-      RELOCK_SHORT:       return "31 payload words before the WINDOW word";
-      RELOCK_FULL:        return "sync 00 in the last word sampled in reset";
-      RELOCK_FALSE_START: return "FRAME_START in window cycle 6";
-      default:            return "every flag 0";
+      RELOCK_WINDOW_IN_RESET: return "WINDOW word sampled in reset";
+      RELOCK_WINDOW_FIRST:    return "WINDOW word first out of reset";
+      RELOCK_FALSE_START:     return "FRAME_START in window cycle 6";
+      RELOCK_BALANCED:        return "every flag 0";
+      default:                return "message words balanced with bit 31 set";
     endcase
   endfunction
 
-  // rx resets released against the line, one of four kinds:
-  //   RELOCK_SHORT        Lane 0 comes back at bit offset 0, the offset that the
-  //                       reset restores, and the first word that HUNT may judge
-  //                       is payload word 225. Only 31 payload words come before
-  //                       the WINDOW word, so the lane cannot lock at the next
-  //                       FRAME_START.
-  //   RELOCK_FULL         The same from word 224, so the lane locks there, although
-  //                       word 223, sampled in reset, carries sync field 00.
-  //   RELOCK_FALSE_START  Lane 0 enters BLOCK_LOCK at word 254, and window cycle 6
-  //                       of this and the next frames carries an exact FRAME_START
-  //                       word among words with sync field 01. Only the FRAME_START
-  //                       that follows the WINDOW word by 23 words may end the hunt.
-  //   RELOCK_BALANCED     Every scrambled payload word holds 16 ones, so every flag
-  //                       is 0. The reset lasts 1 to 40 cycles at a random place and
-  //                       the lanes come back at random bit offsets. Both LOCK bits
-  //                       must be set for a STATUS read whose COMMAND byte is
-  //                       sampled two frames plus the snapshot bound after rx
-  //                       leaves reset.
-  // The PHY keeps sending line words through each of these resets.
+  // rx resets released against the line, one of five kinds:
+  //   RELOCK_WINDOW_IN_RESET  Lane 0 comes back at bit offset 0, the offset that the
+  //                           reset restores, and the first word that HUNT may judge
+  //                           is window cycle 1. The WINDOW word was sampled in reset,
+  //                           so the lane cannot lock at the next FRAME_START.
+  //   RELOCK_WINDOW_FIRST     The same from the WINDOW word, so the lane locks there.
+  //                           Word 255, sampled in reset, carries a WINDOW header and
+  //                           window cycle 22 an exact FRAME_START, which would make a
+  //                           marker one word early if that word were judged.
+  //   RELOCK_FALSE_START      Lane 0 comes back at word 222, and window cycle 6 of this
+  //                           and the next frames carries an exact FRAME_START word
+  //                           among words with sync field 01. The word 23 before it is
+  //                           a payload word, so only the FRAME_START that follows the
+  //                           WINDOW word by 23 words ends the hunt.
+  //   RELOCK_BALANCED         Every scrambled payload word holds 16 ones, so every flag
+  //                           is 0. The reset lasts 1 to 40 cycles at a random place and
+  //                           the lanes come back at random bit offsets.
+  //   RELOCK_HIGH_BIT         Every scrambled message word holds 16 ones and has bit 31
+  //                           set, so seven bits below the lane's offset the reserved
+  //                           bit 32 and payload bit 31 read as sync field 01 in nearly
+  //                           every word. Lane 1 comes back at bit offset 28 with an
+  //                           IDLE window and no lane skew, lane 0 at a random offset
+  //                           with IDLE and sync field 01 in its window cycles. The
+  //                           reset is placed as for RELOCK_BALANCED.
+  // In the last two, both LOCK bits must be set for a STATUS read whose COMMAND byte
+  // is sampled two frames plus the snapshot bound after rx leaves reset. The PHY
+  // keeps sending line words through each of these resets.
   task automatic relock_from_reset(input int kind, input int number);
     int          s;
     int          position;
     int          hold;
     int          offset [2];
+    int          delay [2];
     int          exchange;
     int          release_edge;
     int          last_droppable;
+    bit          random_place;
     realtime     held;
     realtime     left;
     logic [31:0] value;
     string       label;
 
+    random_place = (kind == RELOCK_BALANCED || kind == RELOCK_HIGH_BIT);
     label = {"rx reset, ", relock_label(kind)};
     if (capture) label = {"rx reset in capture, ", relock_label(kind)};
-    if (kind == RELOCK_BALANCED) label = $sformatf("%s, reset %0d", label, number);
+    if (random_place) label = $sformatf("%s, reset %0d", label, number);
     balanced_payload = (kind == RELOCK_BALANCED);
+    high_bit_payload = (kind == RELOCK_HIGH_BIT);
+    valid_window     = (kind == RELOCK_HIGH_BIT);
     go_clean();
     s = frames_generated + 1;
-    position  = (kind == RELOCK_SHORT) ? 225 : 224;
+    position  = (kind == RELOCK_WINDOW_IN_RESET) ? WINDOW_POS + 1 : WINDOW_POS;
     hold      = 6;
     offset[0] = 0;
     offset[1] = 0;
-    if (kind == RELOCK_FULL) frame_plan[s] = PLAN_SYNC0_223;
+    delay     = lane_delay;
+    if (kind == RELOCK_WINDOW_FIRST) frame_plan[s] = PLAN_EARLY_MARKER;
     if (kind == RELOCK_FALSE_START) begin
       for (int k = s; k < s + 4; k++) frame_plan[k] = PLAN_FALSE_START;
       position = WINDOW_POS + 6 - 40;
     end
-    if (kind == RELOCK_BALANCED) begin
+    if (random_place) begin
       position  = random_below(PERIOD_WORDS);
       hold      = 1 + random_below(40);
       offset[0] = random_below(40);
       offset[1] = random_below(40);
+    end
+    if (kind == RELOCK_HIGH_BIT) begin
+      offset[1] = 28;
+      delay     = '{0, 0};
+    end
 
-      // A bit offset delays a lane by that many bits, so the lane that is behind
-      // takes the smaller offset to keep the skew within 80 words
-      if ((lane_delay[0] > lane_delay[1] && offset[0] > offset[1]) ||
-          (lane_delay[1] > lane_delay[0] && offset[1] > offset[0])) begin
-        exchange  = offset[0];
-        offset[0] = offset[1];
-        offset[1] = exchange;
-      end
+    // A bit offset delays a lane by that many bits, so the lane that is behind
+    // takes the smaller offset to keep the skew within 80 words
+    if ((delay[0] > delay[1] && offset[0] > offset[1]) || (delay[1] > delay[0] && offset[1] > offset[0])) begin
+      exchange  = offset[0];
+      offset[0] = offset[1];
+      offset[1] = exchange;
     end
 
     // rx_rst_n rises so that the first edge out of reset samples the port word that
     // completes lane 0's word at this position
     line_in_reset = 1'b1;
-    release_edge = STREAM_LEAD + PERIOD_WORDS * s + position + lane_delay[0] + ((offset[0] > 0) ? 1 : 0) - reset_edges;
+    release_edge = STREAM_LEAD + PERIOD_WORDS * s + position + delay[0] + ((offset[0] > 0) ? 1 : 0) - reset_edges;
     wait_rx_edge(release_edge - hold);
     #(0.3 * rx_period);
     rx_rst_n = 1'b0;
     lane_offset = offset;
+    lane_delay  = delay;
     held = $realtime;
     arm_rx_reset();
     wait_rx_edge(release_edge);
@@ -2410,8 +2449,8 @@ module rptr_tb;
     rx_rst_n = 1'b1;
     last_droppable = arm_rx_relock(label, held, release_edge);
 
-    if (kind != RELOCK_BALANCED) begin
-      first_low  = (kind == RELOCK_SHORT) ? s + 2 : s + 1;
+    if (!random_place) begin
+      first_low  = (kind == RELOCK_WINDOW_IN_RESET) ? s + 2 : s + 1;
       first_high = first_low;
       $display("%s: first frame must be %0d", label, first_low);
     end else begin
@@ -2424,6 +2463,8 @@ module rptr_tb;
     expect_rx_relock(label, last_droppable);
     line_in_reset    = 1'b0;
     balanced_payload = 1'b0;
+    high_bit_payload = 1'b0;
+    valid_window     = 1'b0;
   endtask
 
   task automatic tx_reset_in_traffic(input string label, input int hold_cycles, input bit read_during, input int fill,
@@ -2631,8 +2672,7 @@ module rptr_tb;
     expect_register(REG_STATUS, STATUS_RUNNING, "STATUS");
   endtask
 
-  // Lane skew at the limit of pairing, then rx resets with every flag 0 and window
-  // cycles with valid sync fields
+  // Lane skew at the limit of pairing, then rx resets with every flag 0
   task automatic run_skew();
     start_traffic();
     error_mode = ERRORS_RANDOM;
@@ -2642,7 +2682,6 @@ module rptr_tb;
     expect_register(REG_STATUS, STATUS_RUNNING, "STATUS");
     expect_steady_latency(tx_first_delivered + 1, tx_last_delivered, LATENCY_SLACK, "skew");
 
-    valid_window = 1'b1;
     for (int n = 1; n <= 8; n++) relock_from_reset(RELOCK_BALANCED, n);
     error_mode = ERRORS_RANDOM;
     back_enqueue(12);
@@ -2764,22 +2803,17 @@ module rptr_tb;
   endtask
 
   localparam int HUNT_AFTER_LOSS     = 0;
-  localparam int HUNT_AFTER_GIVE_UP  = 1;
+  localparam int HUNT_OVER_SYNC0     = 1;
   localparam int HUNT_AFTER_BAD_SYNC = 2;
 
-  // Returns to HUNT, one of three kinds:
-  //   HUNT_AFTER_LOSS      Lane 0 loses frame lock at its word 223, with exactly 32
-  //                        payload words left in the frame. The lane is in
-  //                        BLOCK_LOCK for the WINDOW word and relocks at the next
-  //                        FRAME_START.
-  //   HUNT_AFTER_GIVE_UP   Lane 0 loses frame lock at word 115, is in BLOCK_LOCK
-  //                        again after word 147 and gives it up at word 223 after
-  //                        16 sync fields 00. It relocks at the next FRAME_START.
+  // Returns to HUNT, one of three kinds, each relocked at the next FRAME_START:
+  //   HUNT_AFTER_LOSS      Lane 0 loses frame lock at its word 255, so the WINDOW
+  //                        word is the first word that HUNT judges.
+  //   HUNT_OVER_SYNC0      Lane 0 loses frame lock at word 115, and words 208 to 223
+  //                        carry sync field 00 while it hunts.
   //   HUNT_AFTER_BAD_SYNC  Lane 0 loses frame lock at word 200, and word 201 carries
-  //                        sync field 00. HUNT moves the offset at word 201, so the
-  //                        lane cannot lock at the next FRAME_START.
-  // Window cycle 1 carries sync field 00 in the first two, which breaks any count
-  // that reaches into the window.
+  //                        sync field 00.
+  // The hunt looks for the frame marker alone, so no sync field delays it.
   task automatic hunt_after_loss(input int kind);
     int    s;
     int    loss;
@@ -2788,13 +2822,13 @@ module rptr_tb;
     s = frames_generated + 1;
     case (kind)
       HUNT_AFTER_LOSS: begin
-        label = "frame lock lost at word 223";
-        frame_plan[s] = PLAN_SYNC16_LATE | PLAN_WINDOW_SYNC0;
-        loss = 223;
+        label = "frame lock lost at word 255";
+        frame_plan[s] = PLAN_SYNC16_LAST;
+        loss = 255;
       end
-      HUNT_AFTER_GIVE_UP: begin
-        label = "BLOCK_LOCK given up at word 223";
-        frame_plan[s] = PLAN_GIVE_UP_LATE | PLAN_WINDOW_SYNC0;
+      HUNT_OVER_SYNC0: begin
+        label = "sync 00 at words 208 to 223 in HUNT";
+        frame_plan[s] = PLAN_SYNC0_HUNTED;
         loss = 115;
       end
       default: begin
@@ -2805,16 +2839,10 @@ module rptr_tb;
     endcase
     frame_word_limit[s] = groups_out_before(loss - lane_delay[1]);
     expect_lock_loss[0]++;
-    if (kind == HUNT_AFTER_BAD_SYNC) begin
-      mark_droppable(s - 1, s + 1);
-      frame_unpaired[s + 1] = 1'b1;
-      wait_delivered(s + 2);
-    end else begin
-      mark_droppable(s - 1, s);
-      wait_delivered(s + 1);
-      if (frame_state[s + 1] != FRAME_DELIVERED)
-        fail($sformatf("%s: frame %0d not sent, lane 0 did not relock at the FRAME_START after the loss", label, s + 1));
-    end
+    mark_droppable(s - 1, s);
+    wait_delivered(s + 1);
+    if (frame_state[s + 1] != FRAME_DELIVERED)
+      fail($sformatf("%s: frame %0d not sent, lane 0 did not relock at the FRAME_START after the loss", label, s + 1));
     error_mode = ERRORS_RANDOM;
     wait_frames(1);
   endtask
@@ -2949,7 +2977,10 @@ module rptr_tb;
     expect_register(REG_CONFIG, 32'h0000_0200, "CONFIG written with rx_clk stopped");
 
     // relock from the first word out of reset
-    for (int kind = RELOCK_SHORT; kind <= RELOCK_FALSE_START; kind++) relock_from_reset(kind, 0);
+    for (int kind = RELOCK_WINDOW_IN_RESET; kind <= RELOCK_FALSE_START; kind++) relock_from_reset(kind, 0);
+
+    // relock of a lane whose payload reads sync field 01 seven bits below its offset
+    for (int n = 1; n <= 8; n++) relock_from_reset(RELOCK_HIGH_BIT, n);
     error_mode = ERRORS_LIGHT;
     back_enqueue(12);
     wait_frames(2);
@@ -3021,10 +3052,8 @@ module rptr_tb;
 
   // Capture cycles with test_mode 1 and scan_en 0. Each reset alone in traffic is
   // released without a synchronizer and followed by an access at the first edge
-  // out of reset. From here the window cycles carry valid sync fields, for the rx
-  // relock bound.
+  // out of reset.
   task automatic run_capture();
-    valid_window = 1'b1;
     test_mode    = 1'b1;
     capture      = 1'b1;
     reset_edges  = 0;
@@ -3049,7 +3078,7 @@ module rptr_tb;
     rx_reset_in_traffic("one-cycle rx reset in capture", 1, 1'b0, AT_RECEIVED, 30, WRITE_NONE, 0);
     error_mode = ERRORS_LIGHT;
     wait_frames(1);
-    for (int kind = RELOCK_SHORT; kind <= RELOCK_FULL; kind++) relock_from_reset(kind, 0);
+    for (int kind = RELOCK_WINDOW_IN_RESET; kind <= RELOCK_WINDOW_FIRST; kind++) relock_from_reset(kind, 0);
     error_mode = ERRORS_LIGHT;
     wait_frames(1);
 
@@ -3180,7 +3209,7 @@ module rptr_tb;
       "lockloss":    begin lane_delay = '{0, 60}; lane_offset = '{17, 1};  watchdog_frames = 90;  end
       "backchannel": begin lane_delay = '{0, 80}; lane_offset = '{34, 12}; watchdog_frames = 65;  end
       "ring":        begin lane_delay = '{0, 7};  lane_offset = '{5, 17};  watchdog_frames = 75;  end
-      "rxreset":     begin lane_delay = '{0, 12}; lane_offset = '{19, 2};  watchdog_frames = 140; end
+      "rxreset":     begin lane_delay = '{0, 12}; lane_offset = '{19, 2};  watchdog_frames = 195; end
       "txreset":     begin lane_delay = '{20, 0}; lane_offset = '{11, 25}; watchdog_frames = 90;  end
       "ringreset":   begin lane_delay = '{0, 5};  lane_offset = '{29, 6};  watchdog_frames = 130; end
       "offset":      begin lane_delay = '{3, 0};  lane_offset = '{7, 33};  watchdog_frames = 110; end
@@ -3191,7 +3220,6 @@ module rptr_tb;
         $finish;
       end
     endcase
-    valid_window      = (test_name == "rxreset");
     busy_lane1_window = (test_name == "errors");
     random_flags      = (test_name == "errors");
   endtask
