@@ -39,8 +39,9 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. The last complete build, r29, is the first of
-main's RTL: `make signoff` on a fresh clone of commit fcb85f2, resumed in the same clone after the fixes of
+Main holds the design, flow and tests meant for release 1.2. The last complete build, r29, has the RTL
+from before the frame marker hunt (commit 1b662b4); r32, the build of the marker hunt, is not complete.
+r29 is `make signoff` on a fresh clone of commit fcb85f2, resumed in the same clone after the fixes of
 commits 2a9dc4b and 0a012db, with its last rounds and sign-off at 5da262a (runs/r29_release_build.rst). It
 read SIGNOFF FAIL. r30, the same flow run once on a fresh clone of 5da262a, read SIGNOFF FAIL on the same
 checks (setup +2.820 ns, hold +0.060 ns, clock-pin slew 121.0 ps; bcu_data[2] at 3.743 ns, one met3
@@ -60,12 +61,16 @@ the current release, and its views are still the committed ones. Main differs fr
   in the abandon run found it, and the RTL change is commit f0b3e10, the first since 7f9abc0.
 - `make test` checks the clock route's violation filter on planted cases, with a planted fault.
 - The receive path changed in the specification, the reference model and the RTL (commits 4fbab4d and
-  da476ed, the first RTL change since f0b3e10): word 255's flag travels in WINDOW data bits 31 and 0, so
-  any two copies of a flag lie at least 31 bits apart; the hunt counts only payload sync fields;
-  acquisition takes an exact FRAME_START only 23 words after a WINDOW header; the word sampled in reset is
-  never judged; and on a return to HUNT the words in the barrel are judged. The bench checks each of the
-  five in its errors, rxreset, skew80, ringreset and lockloss runs (commit e66775e), and the aligner's
-  unit bench has a case for each (runs/r29_release_build.rst).
+  da476ed): word 255's flag travels in WINDOW data bits 31 and 0, so any two copies of a flag lie at least
+  31 bits apart, and no word sampled in reset is judged. The bench checks both in its errors, rxreset and
+  ringreset runs (commit e66775e), and the aligner's unit bench has a case for each.
+- The frame aligner hunts for the frame marker, an exact FRAME_START word 23 words after a WINDOW header
+  at the same offset, at all 40 offsets at once (commits 1b662b4 and 4b8c668). The time to frame lock no
+  longer depends on payload: the first marker after a reset or a loss of lock is at most one frame and 23
+  words away. The search keeps a 23-deep history of 40 WINDOW-header flags in each lane, which adds about
+  41,000 um2 of cells, so the die at 45% utilization is over its goal (see Open). The model, the aligner's
+  unit bench and the bench check the new rules, with a case for payload whose every scrambled word is
+  balanced and has bit 31 at 1, which the old hunt trapped at a wrong offset.
 - The repair rounds put a clkbuf_16 beside the leaf cell of each leaf net whose routed wire leaves a clock
   pin over 0.185 ns at ss (0.22 ns keeps 150 ps at tt by the Liberty's ratio of the two corners, and the
   rest is margin for the round's own reroute), and the slew rounds repair the SRAM address and mask pins
@@ -174,6 +179,10 @@ Open, with their figures in `signoff/pending`:
   r30; cause not found).
 - Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off; +0.060 ns in r30), since the
   leaves that those rounds split move clock arrivals and no later round repairs hold.
+- Die area: the frame marker hunt adds about 41,000 um2 of cells, and r32's floorplan at 45% utilization
+  is 3,442,614 um2 against the goal of at most 3,350,000 um2 (r30: 3,346,009 um2).
+- Layout of the marker hunt: r32, the build of commit 4b8c668, had not finished when this was written
+  (record r32), so no sign-off of main's current RTL exists.
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
@@ -199,8 +208,9 @@ Open, with their figures in `signoff/pending`:
 - The timing models are for functional mode only, and their outputs carry the latest clock-to-output.
 - The receiver takes only 24-cycle windows, so two blocks of this design cannot be chained (see the
   specification, section Frames and windows).
-- With arbitrary content in lane 0's window cycles, the time to frame lock is not bounded (interface
-  description, Receive line); the two-frame bound holds when the window cycles carry valid sync fields.
+- A line that carries a frame marker at another bit offset, in its payload or in lane 0's window cycles,
+  can take the aligner to that offset (interface description, Receive line). A receiver cannot tell such
+  a marker from the real one.
 - Several simple tables of the specification, interface description and integration notes wrap text in
   their first column, which a reStructuredText renderer reads as extra rows with empty cells; the plain
   text reads right.
