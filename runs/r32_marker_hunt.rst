@@ -90,9 +90,14 @@ global route (19:07)                         0 overflow
 route (20:30)                                4 met1 shorts held from about the 14th iteration to the
                                              64th, all against the frozen clock net rx_clk_trunk_7_net
                                              near (2377.9, 126.3) um, as in r29
+first repair round (21:39)                   5 cells under frozen met1 shapes freed, 193 leaf nets
+                                             split, 0 violations after routing; setup +1.601 ns, hold
+                                             +0.009 ns; rx_clk 2.421 to 3.473 ns (skew 1.052 ns), tx_clk
+                                             1.785 to 2.560 ns (0.775 ns) at ss; slew over 1.5 ns on
+                                             place4093/A (2.47 ns), left to the slew rounds
 ===========================================  ==========================================================
 
-The first repair round, which moves cells whose pins lie under a frozen met1 clock shape, had started at
-20:30. The die is over its goal of 3,350,000 um2 (signoff/pending, rptr:goals:die_area_um2). The rx_clk
-skew at the clock route, 0.561 ns, is above r29's 0.424 ns with the same flow. No sign-off of this design
+The second repair round had started at 21:39. The die is over its goal of 3,350,000 um2 (signoff/pending, rptr:goals:die_area_um2). The rx_clk
+skew at the clock route, 0.561 ns, is above r29's 0.424 ns with the same flow, and 1.052 ns after
+the first repair round against r29's 0.884 ns. No sign-off of this design
 exists yet.
