@@ -289,6 +289,10 @@ module rptr_tb;
     return word;
   endfunction
 
+  function automatic void place_word(int w, logic [31:0] word);
+    for (int b = 0; b < word_bits; b++) work_codeword[b % 4][504 - 8 * w + b / 4] = word[b];
+  endfunction
+
   function automatic logic [39:0] window_word(logic flag_254, logic flag_255);
     return {WINDOW_HEADER, flag_255, flag_254, 29'd0, flag_255};
   endfunction
@@ -499,7 +503,6 @@ module rptr_tb;
   // Bench model against the specification's figures
   function automatic void check_bench_model();
     logic [511:0] codeword;
-    logic [31:0]  clean;
     if (keystream[0] !== 32'hFFFF_FE00 || keystream[1] !== 32'h007C_001F) fail("bench keystream differs from the specification");
     error_total = 30;
     for (int e = 0; e < 30; e++) error_degree[e] = e;
@@ -522,8 +525,7 @@ module rptr_tb;
     for (int j = 0; j < codeword_count; j++) work_codeword[j] = '0;
     for (int w = 0; w < group_size; w++) begin
       if ($countones(balanced_word[w]) != 16) fail($sformatf("bench balanced word %0d is not balanced", w));
-      clean = balanced_word[w] ^ keystream[(GROUPS - 1) * GROUP_WORDS + w];
-      for (int b = 0; b < word_bits; b++) work_codeword[b % 4][504 - 8 * w + b / 4] = clean[b];
+      place_word(w, balanced_word[w] ^ keystream[(GROUPS - 1) * GROUP_WORDS + w]);
     end
     for (int j = 0; j < codeword_count; j++)
       if (parity_of(work_codeword[j]) !== work_codeword[j][29:0]) fail("bench balanced group is not a codeword");
@@ -750,9 +752,7 @@ module rptr_tb;
         for (int j = 0; j < codeword_count; j++) work_codeword[j] = '0;
         for (int w = 0; w < group_size; w++) begin
           scrambled = (w < MESSAGE_WORDS) ? random_balanced_high() : random32();
-          clean[g * GROUP_WORDS + w] = scrambled ^ keystream[g * GROUP_WORDS + w];
-          for (int b = 0; b < word_bits; b++)
-            work_codeword[b % 4][504 - 8 * w + b / 4] = clean[g * GROUP_WORDS + w][b];
+          place_word(w, scrambled ^ keystream[g * GROUP_WORDS + w]);
         end
         for (int j = 0; j < codeword_count; j++) begin
           clean_codeword[g][j] = {work_codeword[j][511:30], parity_of(work_codeword[j])};
