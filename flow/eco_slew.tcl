@@ -59,6 +59,32 @@ foreach line [split [read $file] "\n"] {
 close $file
 utl::info FLW 840 "[dict size $targets] signal nets over the slew or capacitance limit."
 
+# The SRAM outputs may drive 0.02756 pF (Liberty). On r32's eco_hold
+# database the extraction here gave u_deskew/u_sram_lane0/u_macro/dout1[0]
+# 0.0285 pF, as sign-off did, yet the report above left the pin out, and
+# the miss reached sign-off. Each SRAM output net is therefore also taken
+# when its capacitance at either corner exceeds 90% of that limit.
+set sram_output_limit [expr {0.9 * 0.02756e-12}]
+set sram_nets 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} continue
+        set cap 0.0
+        foreach scene [sta::scenes] {
+            set cap [expr {max($cap, [$net capacitance $scene max])}]
+        }
+        if {$cap <= $sram_output_limit} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {![dict exists $targets [$db_net getName]]} {
+            dict set targets [$db_net getName] $db_net
+            incr sram_nets
+        }
+    }
+}
+utl::info FLW 847 "$sram_nets more SRAM output nets over 90% of their capacitance limit."
+
 # Nets that the antenna passes of the last round could not mend carry a
 # long run on one layer, which a diode a pass does not cover. They are
 # split in the same way.
