@@ -41,7 +41,8 @@ r27s   bf323c9     4         detailed route (trial)       n/a       n/a       n/
 r28    d5f0a1c     4         detailed route (stopped)     n/a       n/a       n/a       0         n/a     n/a
 r29    0a012db     4         repair rounds, sign-off      +2.646    0.000     +0.001    0         2       1,519,150
 r30    5da262a     4         clean clone, sign-off        +2.820    0.000     +0.060    0         1       1,518,860
-r32    4b8c668     4         repair round (stopped)       +1.601    0.000     +0.009    0         0       1,468,027
+r32    50c40f5     4         repair rounds, sign-off      +2.023    0.000     +0.087    0         0       1,578,260
+r33    e810c6e     4         floorplan trials             -2.479    -11.595   ideal     n/a       n/a     1,437,368
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -92,12 +93,15 @@ first floorplan for r02. The records are:
   clone after fixes in its tree stage and first repair round, and its sign-off (SIGNOFF FAIL; report lines
   in r29_report_excerpts.txt), and r30, the same flow run once from a fresh clone (SIGNOFF FAIL).
 - r32_marker_hunt.rst: the frame aligner's hunt changed to a search for the frame marker at every offset,
-  its tests, and r32, the build of that RTL, which had finished its first repair round when the session
-  ended.
+  its tests, and r32, the build of that RTL (a fresh clone of 4b8c668, resumed in the same clone at e810c6e
+  and at 50c40f5), its first sign-off (r32a), the SRAM output fix of the slew rounds and the sign-off after
+  it (r32b; SIGNOFF FAIL; report lines in r32_report_excerpts.txt).
+- r33_die_area_trials.rst: the die of the marker hunt against its goal: synthesis mappings and a smaller
+  marker search, at the floorplan, and the smallest mapping at detailed placement.
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
-flow's own, on the routed database extracted with the kit's max and min RC rules. r32 has no sign-off: its
-WNS, hold and DRC count are the flow's after its first repair round, and its area the instance area at the
-floorplan. The figures of the last
+flow's own, on the routed database extracted with the kit's max and min RC rules. r32's row is r32b's
+sign-off. r33's WNS and TNS are trial s2's at detailed placement with ideal clocks, and its area the
+smallest instance area at the floorplan (trial s4). The figures of the last
 full run stand in runs/signoff.csv, written by ``signoff run --record``.

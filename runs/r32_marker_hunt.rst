@@ -73,7 +73,12 @@ r32
 
 r32 is ``make signoff FLOW_CORES=8`` on a fresh clone of commit 4b8c668 (the flow is 3a1e91e's), started at
 17:21. A first start on 1b662b4 was stopped in global placement when the frame_lock fix of 4b8c668 was made.
-The session ended before the run did, so this section holds the stages that had finished.
+The session that started it ended in the third repair round (eco-hold). At 23:21 the clone was fast-forwarded
+to e810c6e, whose changes since 4b8c668 are in the bench, model, tests, runs and documents only, and ``make
+signoff`` was started again in it: the stages up to the second repair round found their inputs unchanged,
+and the run went on from the third round to its sign-off (r32a below). That sign-off found an SRAM output
+over its capacitance limit. Commit 50c40f5 changed the slew rounds for it, and the clone, fast-forwarded to
+50c40f5, ran again from the first slew round (r32b below).
 
 ===========================================  ==========================================================
 Stage                                        Figures (flow's own reports)
@@ -95,9 +100,98 @@ first repair round (21:39)                   5 cells under frozen met1 shapes fr
                                              +0.009 ns; rx_clk 2.421 to 3.473 ns (skew 1.052 ns), tx_clk
                                              1.785 to 2.560 ns (0.775 ns) at ss; slew over 1.5 ns on
                                              place4093/A (2.47 ns), left to the slew rounds
+second repair round (22:14)                  36 cells resized, 21 hold buffers; 0 violations after
+                                             routing; setup +1.595 ns, hold +0.051 ns; rx_clk skew
+                                             1.048 ns, tx_clk 0.791 ns at ss
+third repair round, hold (00:04)             16 hold buffers (175 endpoints under the margin), 109
+                                             diodes in three antenna passes, 9 nets over the antenna
+                                             ratio left to the slew rounds; setup +1.406 ns, hold
+                                             +0.086 ns; rx_clk skew 1.080 ns, tx_clk 0.779 ns
+r32a first slew round                        14 nets over the slew or capacitance limit and 9 over the
+                                             antenna ratio, 5 leaf nets split, 57 buffers on 21 long
+                                             wires, 18 drivers resized, 5 buffers after registers and
+                                             SRAM outputs; 0 pins over a limit after routing, setup
+                                             +1.407 ns, hold +0.087 ns, rx_clk skew 1.089 ns
+r32a second slew round                       nothing over a limit, nothing changed; setup +1.494 ns on
+                                             its own extraction
+r32a final                                   17,726 clock wire shapes above the leaves, 0 of 453 nets
+                                             changed since the clock route (FLW-0901)
+r32b first slew round (01:51)                as r32a's, and the deskew SRAM's lane 0 dout1[0] net taken
+                                             at 0.0285 pF (FLW-0847): 6 buffers after registers and SRAM
+                                             outputs; 0 pins over a limit after routing, setup +1.406
+                                             ns, hold +0.087 ns, rx_clk skew 1.087 ns, tx_clk 0.785 ns
+r32b second slew round (02:00)               nothing over a limit, nothing changed; setup +1.496 ns on
+                                             its own extraction
+r32b final, GDS (02:04)                      0 of 453 clock nets above the leaves changed since the
+                                             clock route (FLW-0901)
 ===========================================  ==========================================================
 
-The second repair round had started at 21:39. The die is over its goal of 3,350,000 um2 (signoff/pending, rptr:goals:die_area_um2). The rx_clk
-skew at the clock route, 0.561 ns, is above r29's 0.424 ns with the same flow, and 1.052 ns after
-the first repair round against r29's 0.884 ns. No sign-off of this design
-exists yet.
+Sign-off r32a
+=============
+
+``make signoff`` at e810c6e ran the sign-off on r32a's final database (SIGNOFF FAIL: 24 passed; failed:
+routing, drc; open: mutants, electrical, rebuilt, goals). Routing and DRC had 0 violations, so their
+pending rows (r29's met3 spacing) failed as stale. The electrical check found one pin over a limit, in
+func and shift:
+
+.. code-block:: text
+
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_deskew/u_sram_lane0/u_macro/dout1[0] 28.52 fF (at most 27.56)
+   fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_deskew/u_sram_lane0/u_macro/dout1[0] 27.85 fF (at most 27.56)
+
+r29's two output ports over their slew limit were gone: the slew rounds now take block ports. The flow's
+own extraction of the eco_hold database gave that net 0.0285 pF as well (a probe that read that database, with
+``$net capacitance`` at each corner), yet ``report_check_types -max_capacitance -violators`` did not list
+the pin, while it listed lane 1's dout1[0] at 0.0314 pF, which the first slew round buffered. The cause of
+the omission in the report was not found. Commit 50c40f5 makes the slew rounds also take every SRAM output
+net whose capacitance at either corner exceeds 90% of the Liberty's 0.02756 pF; the probe found two such
+nets on the eco_hold database, the two deskew dout1[0] nets.
+
+Setup was +2.023 ns (func, ss), hold +0.087 ns (ff), and the skew report read rx_clk 1.089 ns at ss and
+0.604 ns at tt, tx_clk 0.785 ns at ss.
+
+Sign-off r32b
+=============
+
+The clone, fast-forwarded to 50c40f5, ran ``make signoff FLOW_CORES=8`` again: the stages up to the hold
+round found their inputs unchanged, and the two slew rounds, the final stage, the GDS, the views and the
+sign-off ran again. The sign-off read SIGNOFF FAIL: 24 passed; failed: routing, drc, electrical; open:
+mutants, rebuilt, goals. Routing, DRC and electrical passed every item and failed only on their pending
+rows, which are removed.
+
+=====================================  ==============================================================
+Item                                   r32b
+=====================================  ==============================================================
+Setup at ss                            +2.023 ns (func), +5.077 ns (shift)
+Hold at ff                             +0.087 ns (both modes)
+Clock-pin slew at tt                   117.8 ps (clocks 22 of 22)
+Routing, DRC                           0 router violations, 0 DRC violations (density not checked)
+LVS, antennas                          pass (SRAMs as black boxes)
+Slew and capacitance                   0 pins over at every corner, both modes
+IR drop, power                         0.72% (13.0 mV), 95.3 mW at tt on the workload
+Bench, coverage, gate-level            17 of 17, 99.4% lines and branches, 24 of 24
+Faults                                 7 of 7
+Die                                    3,442,614 um2 against at most 3,350,000 (open)
+Mutants                                25 of 30, control 19 of 20, the same survivors (open)
+Rebuilt                                release 1.1's views committed (open)
+=====================================  ==============================================================
+
+The project's own reports on the same build (``make signoff``):
+
+- rules report: reserved tracks, padding, signal layers and utilization (48.30%) pass; clock layers fail,
+  225 segments (2,055.8 um) of clock nets above the leaves off met4 and met5 beyond pin access: 71 on the
+  short nets from a leaf cell to its split buffer, 84 in pin gcells, 5 under met4 straps, 65 elsewhere
+  (r29: 198 segments).
+- skew report: rx_clk 1.087, 0.603 and 0.392 ns at ss, tt and ff; tx_clk 0.785, 0.445 and 0.293 ns; limit
+  0.6 ns, so 3 of 6 pass; polarity passes on all three clocks.
+- reset checks on the RTL and on the final netlist, the scan flush of all eight chains (1,154 to 1,155
+  flops on each rx_clk chain, 581 and 582 on tx_clk, 198 on ring_clk) and the timing-model check (881
+  figures a corner, 0 misses within 2 ps): pass.
+
+The die is over its goal (signoff/pending, rptr:goals:die_area_um2, and record r33). The rx_clk skew at
+the clock route, 0.561 ns, is above r29's 0.424 ns with the same flow, and 1.087 ns at sign-off against
+r29's 0.937 ns; the first repair round, which split 193 leaves, is where it rose (0.561 to 1.052 ns on the
+flow's extraction), as in r29. The report lines are in r32_report_excerpts.txt and the layout picture is
+images/r32_routed.png (the final database).
+
+Not run: the release run (``--release``), density fill, ATPG, and the bench at interleave depths 2 and 8.

@@ -39,14 +39,11 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. The last complete build, r29, has the RTL
-from before the frame marker hunt (commit 1b662b4); r32, the build of the marker hunt, is not complete.
-r29 is `make signoff` on a fresh clone of commit fcb85f2, resumed in the same clone after the fixes of
-commits 2a9dc4b and 0a012db, with its last rounds and sign-off at 5da262a (runs/r29_release_build.rst). It
-read SIGNOFF FAIL. r30, the same flow run once on a fresh clone of 5da262a, read SIGNOFF FAIL on the same
-checks (setup +2.820 ns, hold +0.060 ns, clock-pin slew 121.0 ps; bcu_data[2] at 3.743 ns, one met3
-spacing violation, skew 0.860 and 0.753 ns at ss). There is no release 1.2 yet: release 1.1 above stays
-the current release, and its views are still the committed ones. Main differs from release 1.1 as follows.
+Main holds the design, flow and tests meant for release 1.2. The last complete build is r32
+(runs/r32_marker_hunt.rst), the build of the frame marker hunt: `make signoff` on a fresh clone of commit
+4b8c668, resumed in the same clone at e810c6e (bench, model and documents only) and at 50c40f5 (the slew
+rounds), whose flow and RTL main still has. It read SIGNOFF FAIL (see below). There is no release 1.2
+yet: release 1.1 above stays the current release, and its views are still the committed ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -77,35 +74,35 @@ the current release, and its views are still the committed ones. Main differs fr
   to the SDC's 1.5 ns like every other pin.
 - The tree stage keeps the clock cells that it moves off the met4 straps within their rows, and the first
   repair round moves cells whose pins lie under a frozen met1 clock shape.
-- After r29: the slew rounds also repair block ports over their limits, and the sign-off's planted polarity
-  fault runs the skew report's polarity part alone (`make skew-polarity`), so that it no longer depends on
-  the skew figure. Each was run on a copy of r29 (record r29), but neither is in a complete build yet.
+- Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
+  90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
+  report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure. In
+  r32 the electrical check passed and the faults check passed 7 of 7.
 
-r29's sign-off passed 23 checks, among them setup (+2.646 ns), hold (+0.001 ns at ff), the clock checks
-with a clock-pin slew of 119.7 ps at tt (r27: 342 ps), LVS, antennas, IR drop (0.71%), equivalence,
-crossings and gate-level simulation; the project's reset checks, scan flush and timing-model check passed
-on the same build, and r27's 874 met3 areas and its SRAM pin over its slew limit are gone. It missed:
+r32's sign-off (at 50c40f5) passed 24 checks, among them setup (+2.023 ns in func, +5.077 ns in shift,
+at ss), hold (+0.087 ns at ff; r29: +0.001 ns), the clock checks with a clock-pin slew of 117.8 ps at tt,
+routing and DRC with 0 violations, LVS, antennas, slew and capacitance at every corner, IR drop (0.72%), equivalence,
+crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the planted faults (7 of
+7). The project's reset checks on the RTL and on the final netlist, the scan flush of all eight chains and
+the timing-model check passed on the same build. It missed:
 
-- clocks and faults, as checks: the clock items all passed, but the pending row of r27's clock-pin slew was
-  still listed (now removed); and the planted polarity fault could not run, because its clean run of the
-  skew report failed on the skew (changed on main since, see above; with the change the faults check
-  passed 7 of 7 on r29's database).
-- electrical: the output ports bcu_data[2] and bcu_data[5] at 2.237 and 1.837 ns at ss against 1.5 ns; each
-  runs 2.4 mm to the left edge, and the slew rounds did not take ports (a fix is on main, tried on a copy
-  of r29's rounds, not yet in a complete build).
-- routing and drc: two met3 spacing violations beside two clock-gate output nets in u_turnaround, which the
-  flow's router did not report; cause not found.
-- The rules report's clock layers: 198 segments (1,679 um) on the 248 short nets from a leaf cell to its
-  split buffer. Such a net clocks no register, so the specification counts it above the leaf level, but
-  the repair rounds route it with the signals.
-- The skew report: rx_clk 0.937 ns and tx_clk 0.804 ns at ss against 0.6 ns (r27: 0.803 and 0.858).
+- routing, drc and electrical, as checks only: each passed its items, but the pending rows of r29's misses
+  (two met3 spacing violations, two output ports over their slew limit) were still listed; they are
+  removed. r32's first sign-off (r32a, before 50c40f5) had missed electrical on one SRAM output, 0.96 fF
+  over its capacitance limit.
+- goals: the die, 3,442,614 um2 against at most 3,350,000 um2, after three attempts (records r32 and r33).
 - mutants (25 of 30) and rebuilt (release 1.1's views), as before.
+- The rules report's clock layers: 225 segments (2,055.8 um) of clock nets above the leaves off met4 and
+  met5 beyond pin access (r29: 198 segments, 1,679 um): 71 on the short nets from a leaf cell to its split
+  buffer, 84 in pin gcells, 5 under met4 straps and 65 elsewhere.
+- The skew report: rx_clk 1.087 ns at ss and 0.603 ns at tt, tx_clk 0.785 ns at ss, against 0.6 ns (r29:
+  0.937 and 0.804 ns at ss); the other three figures and the polarity of all three clocks pass.
 
 These stand in `signoff/pending` with their causes and attempts, except the clock-layer miss, which is the
-project's own report and is listed under Open below. The pictures of r29 are runs/images/r29_routed.png
-and r29_rx_clk_tree.png, r29_tx_clk_tree.png and r29_ring_clk_tree.png, and its report lines are in
-runs/r29_report_excerpts.txt. The figures of the table below come from r15 and describe release 1.1, not
-main.
+project's own report and is listed under Open below. The layout picture of r32 is
+runs/images/r32_routed.png, and its report lines are in runs/r32_report_excerpts.txt. The pictures of r29
+(runs/images/r29_*.png) and its excerpts stay for comparison. The figures of the table below come from r15
+and describe release 1.1, not main.
 
 ## Targets and results
 
@@ -142,7 +139,7 @@ row names another run. The release 1.0 figure of a row that changed is given in 
 | Timing models | match the block's STA | 881 figures a corner, 0 misses within 2 ps | r15, model check |
 | Sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL (30 pass; mutants fails); `make signoff`: rebuilt failed on the release 1.0 views, mutants open | r15, `--release` with the r15 views |
 
-The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r29, which `signoff run --record`
+The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r32, which `signoff run --record`
 wrote in that build.
 
 ## Closed and open
@@ -168,21 +165,17 @@ Open, with their figures in `signoff/pending`:
 
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
-- Skew at ss: rx_clk 0.717 ns in r15, 0.803 ns in r27 and 0.937 ns in r29, tx_clk 0.443, 0.858 and
-  0.804 ns, against 0.6 ns, after ten attempts; the route-first plan reached 0.424 and 0.311 ns at the end
-  of r29's clock route and lost it in the repair rounds, where the signals are routed beside the clock
-  wires and the leaf split adds a buffer to some leaves (records r26 and r29).
-- Clock nets above the leaves on met4 and met5: met in r27 (0 segments), missed in r29 by the 248 nets
-  from a leaf cell to its split buffer (198 segments, 1,679 um); release 1.1 has 1,742 segments.
-- From r29 and r30: two output ports over their slew limit (a fix on main, not yet in a complete build),
-  and met3 spacing violations beside clock nets that the flow's router did not report (two in r29, one in
-  r30; cause not found).
-- Hold after the slew rounds: +0.001 ns at ff in r29 (flow and sign-off; +0.060 ns in r30), since the
-  leaves that those rounds split move clock arrivals and no later round repairs hold.
-- Die area: the frame marker hunt adds about 41,000 um2 of cells, and r32's floorplan at 45% utilization
-  is 3,442,614 um2 against the goal of at most 3,350,000 um2 (r30: 3,346,009 um2).
-- Layout of the marker hunt: r32, the build of commit 4b8c668, had not finished when this was written
-  (record r32), so no sign-off of main's current RTL exists.
+- Skew: rx_clk at ss 0.717 ns in r15, 0.803 ns in r27, 0.937 ns in r29 and 1.087 ns in r32 (0.603 ns at
+  tt in r32), tx_clk at ss 0.443, 0.858, 0.804 and 0.785 ns, against 0.6 ns, after ten attempts; the
+  route-first plan reached 0.424 and 0.311 ns at the end of r29's clock route (0.561 and 0.350 ns in r32)
+  and lost it in the repair rounds, where the signals are routed beside the clock wires and the leaf split
+  adds a buffer to some leaves (records r26, r29 and r32).
+- Clock nets above the leaves on met4 and met5: met in r27 (0 segments), missed in r29 (198 segments,
+  1,679 um) and r32 (225 segments, 2,056 um; 155 of them on the nets from a leaf cell to its split buffer
+  or in pin gcells); release 1.1 has 1,742 segments.
+- Die area: the frame marker hunt adds about 41,000 um2 of cells, and r32's die at 45% utilization is
+  3,442,614 um2 against the goal of at most 3,350,000 um2 (r30: 3,346,009 um2). Neither the synthesis
+  mapping nor a smaller search with a weaker rule brought it under the goal (record r33).
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
