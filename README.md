@@ -77,7 +77,7 @@ yet: release 1.1 above stays the current release, and its views are still the co
 - Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
   report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure. In
-  r32 the electrical check passed and the faults check passed 7 of 7.
+  r32 every item of the electrical check passed and the faults check passed 7 of 7.
 
 r32's sign-off (at 50c40f5) passed 24 checks, among them setup (+2.023 ns in func, +5.077 ns in shift,
 at ss), hold (+0.087 ns at ff; r29: +0.001 ns), the clock checks with a clock-pin slew of 117.8 ps at tt,
