@@ -43,7 +43,8 @@ Main holds the design, flow and tests meant for release 1.2. The last complete b
 (runs/r32_marker_hunt.rst), the build of the frame marker hunt: `make signoff` on a fresh clone of commit
 4b8c668, resumed in the same clone at e810c6e (bench, model and documents only) and at 50c40f5 (the slew
 rounds), whose flow and RTL main still has. It read SIGNOFF FAIL (see below). There is no release 1.2
-yet: release 1.1 above stays the current release, and its views are still the committed ones. Main differs from release 1.1 as follows.
+yet: release 1.1 above stays the current release, and its views are still the committed ones. Main
+differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -76,15 +77,14 @@ yet: release 1.1 above stays the current release, and its views are still the co
   repair round moves cells whose pins lie under a frozen met1 clock shape.
 - Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
-  report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure. In
-  r32 every item of the electrical check passed and the faults check passed 7 of 7.
+  report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure.
 
 r32's sign-off (at 50c40f5) passed 24 checks, among them setup (+2.023 ns in func, +5.077 ns in shift,
 at ss), hold (+0.087 ns at ff; r29: +0.001 ns), the clock checks with a clock-pin slew of 117.8 ps at tt,
-routing and DRC with 0 violations, LVS, antennas, slew and capacitance at every corner, IR drop (0.72%), equivalence,
-crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the planted faults (7 of
-7). The project's reset checks on the RTL and on the final netlist, the scan flush of all eight chains and
-the timing-model check passed on the same build. It missed:
+routing and DRC with 0 violations, LVS, antennas, slew and capacitance at every corner, IR drop (0.72%),
+equivalence, crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the planted
+faults (7 of 7). The project's reset checks on the RTL and on the final netlist, the scan flush of all
+eight chains and the timing-model check passed on the same build. It missed:
 
 - routing, drc and electrical, as checks only: each passed its items, but the pending rows of r29's misses
   (two met3 spacing violations, two output ports over their slew limit) were still listed; they are
