@@ -98,8 +98,8 @@ eight chains and the timing-model check passed on the same build. It missed:
 - The skew report: rx_clk 1.087 ns at ss and 0.603 ns at tt, tx_clk 0.785 ns at ss, against 0.6 ns (r29:
   0.937 and 0.804 ns at ss); the other three figures and the polarity of all three clocks pass.
 
-These stand in `signoff/pending` with their causes and attempts, except the clock-layer miss, which is the
-project's own report and is listed under Open below. The layout picture of r32 is
+These stand in `signoff/pending` with their causes and attempts; the clock-layer miss, from the
+project's own rules report, has a row of its own there (rules_report:clock_layers). The layout picture of r32 is
 runs/images/r32_routed.png, and its report lines are in runs/r32_report_excerpts.txt. The pictures of r29
 (runs/images/r29_*.png) and its excerpts stay for comparison. The figures of the table below come from r15
 and describe release 1.1, not main.
