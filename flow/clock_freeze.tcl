@@ -51,6 +51,68 @@ proc net_ids {nets} {
 # Freeze and restore
 # --------------------------------------------------------------------------
 
+# Point and layer in force at entry idx of a wire's code, found by walking
+# back as odb's own decoder does (getPrevPoint): the last x, the last y and
+# the layer of the last path start or via, following junctions to the entry
+# that they name. Opcodes are the low five bits of odb's wire code: path 0,
+# short 1, junction 2, x 4, y 5, via 7, tech via 8, rect 14, virtual wire
+# 13; bit 7 of a via marks an exit through its top layer.
+proc wire_point_before {wire idx} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set x ""
+    set y ""
+    set layer ""
+    while {$x eq "" || $y eq "" || $layer eq ""} {
+        if {$idx < 0} {
+            utl::error FLW 673 "No point before a patch in the wire of [[$wire getNet] getName]."
+        }
+        set op [$wire getOpcode $idx]
+        set data [$wire getData $idx]
+        switch [expr {$op & 0x1f}] {
+            0 {
+                if {$layer eq ""} { set layer [odb::dbTechLayer_getTechLayer $tech $data] }
+            }
+            1 - 13 {
+                utl::error FLW 674 "Opcode [expr {$op & 0x1f}] in the wire of [[$wire getNet] getName] is not read here."
+            }
+            2 {
+                set idx $data
+                continue
+            }
+            4 { if {$x eq ""} { set x $data } }
+            5 { if {$y eq ""} { set y $data } }
+            7 - 8 {
+                if {$layer eq ""} {
+                    set via [expr {($op & 0x1f) == 7 ? [odb::dbVia_getVia $block $data] : [odb::dbTechVia_getTechVia $tech $data]}]
+                    set layer [expr {$op & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+                }
+            }
+        }
+        incr idx -1
+    }
+    return [list $x $y $layer]
+}
+
+# The router's patches of a wire (RECT entries, which the path walk leaves
+# out) as {layer x1 y1 x2 y2}. Each is stored as four offsets from the point
+# before it, on that point's layer.
+proc wire_patches {wire} {
+    set patches {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        lassign [wire_point_before $wire [expr {$i - 1}]] x y layer
+        lassign [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}] dx1 dy1 dx2 dy2
+        lappend patches [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+            [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+    return $patches
+}
+
+# The special wire holds every shape of the wire, the router's patches
+# too, since a router pass keeps other nets clear only of the shapes that
+# it reads. The patches fill the met3 landings of the via stacks.
 proc freeze_nets {nets} {
     set block [ord::get_db_block]
     set shapes 0
@@ -75,6 +137,10 @@ proc freeze_nets {nets} {
                 }
                 incr shapes
             }
+        }
+        foreach patch [wire_patches $wire] {
+            odb::dbSBox_create $swire {*}$patch NONE
+            incr shapes
         }
         $net clearGuides
         odb::dbIntProperty_create $net clock_frozen [$wire getId]
