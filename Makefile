@@ -15,7 +15,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 CI_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model unit unit-decoder unit-rxfront unit-tx unit-ring function early cases
-.PHONY: reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report skew-polarity scan-flush scan-flush-fault signoff
+.PHONY: patch-clearance reset-check reset-check-fault reset-check-netlist reset-check-netlist-fault rules-report rules-report-faults skew-report skew-polarity scan-flush scan-flush-fault signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -87,6 +87,12 @@ rules-report:
 
 rules-report-faults:
 	bash $(ROOT)/scripts/rules_report.sh --faults $(FLOW_BUILD)/6_detail.odb
+
+# Other nets on or beside the shapes of the frozen clock wires, their
+# patches included (diagnostic; not part of the sign-off)
+PATCH_ODB ?= $(FLOW_BUILD)/6_final.odb
+patch-clearance:
+	PATCH_ODB=$(PATCH_ODB) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -no_splash $(ROOT)/scripts/patch_clearance.tcl
 
 SKEW_ODB  ?= $(FLOW_BUILD)/6_final.odb
 SKEW_SPEF ?=
