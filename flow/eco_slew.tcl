@@ -146,8 +146,14 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
 }
+# Runs of at most 70 um between buffers keep any gate under met1's
+# side-area ratio of 400 even where the router lays a run along its
+# estimate all on met1: 0.7 um2 of side a micron (0.35 um thick) over the
+# library's smallest gate area, 0.126 um2, allows 72 um. The antenna
+# passes' diodes do not mend such a run when the router joins them to it
+# through met2, since met1 alone then carries the run to the gate.
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 200
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 70
 foreach net $held { $net setDoNotTouch 0 }
 
 # Short nets that were routed long look clean on estimated wires, so the
