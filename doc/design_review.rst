@@ -309,8 +309,17 @@ F14    The leaf cells are frozen at sizes chosen on the placement   serious   No
        estimate of the leaf nets, which carry up to 0.122 pF once             with a slow sink edge was tried on r27's       pins over 150 ps at tt),
        routed beside the signals (0.026 pF estimated).                        first repair round (worst edge at ss 0.931     open
                                                                               to 0.296 ns) and not kept.
+F15    The special wire of a frozen clock net held the segments     serious   The special wire also holds each RECT entry    record r34 (patch clearance on
+       and vias of its wire but not the router's patches, so the              of the wire, read from odb's wire code at the  r34's and r35's databases),
+       router could lay other nets on or beside them unseen (r34's            point and layer before it (commit d32c3a9).    sign-off routing, drc and lvs
+       route stage: two signal wires 0.2 um from met3 patches). A                                                            of r35
+       clean build of fa4e80d made elsewhere had a met3 short and
+       a met3 spacing violation against frozen clock nets, and r30
+       one such spacing violation that its router had not
+       reported.
 =====  ===========================================================  ========  =============================================  ==============================
 
-F12 to F14 are not findings of that review: F12 comes from a probe of a copy of r25's first repair round on
+F12 to F15 are not findings of that review: F12 comes from a probe of a copy of r25's first repair round on
 r25's routed database, which compared each cell of the violating nets with its place before the round, and
-F13 and F14 from the sign-off of r27 and probes of its databases.
+F13 and F14 from the sign-off of r27 and probes of its databases, and F15 from a clean build's sign-off
+made elsewhere and probes of r34's databases.

@@ -43,6 +43,8 @@ r29    0a012db     4         repair rounds, sign-off      +2.646    0.000     +0
 r30    5da262a     4         clean clone, sign-off        +2.820    0.000     +0.060    0         1       1,518,860
 r32    50c40f5     4         repair rounds, sign-off      +2.023    0.000     +0.087    0         0       1,578,260
 r33    e810c6e     4         floorplan trials             -2.479    -11.595   ideal     n/a       n/a     1,437,368
+r34    fa4e80d     4         final stage, no sign-off     n/a       n/a       n/a       0         n/a     n/a
+r35    ccfcba2     4         fix, sign-off                +2.097    0.000     +0.065    0         0       1,578,728
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -98,10 +100,15 @@ first floorplan for r02. The records are:
   it (r32b; SIGNOFF FAIL; report lines in r32_report_excerpts.txt).
 - r33_die_area_trials.rst: the die of the marker hunt against its goal: synthesis mappings and a smaller
   marker search, at the floorplan, and the smallest mapping at detailed placement.
+- r34_frozen_clock_patches.rst: a met3 short and a met3 spacing violation against frozen clock nets in a
+  clean build of fa4e80d made elsewhere; the frozen wires' missing patches as their cause; r34, the clean
+  build of fa4e80d on this machine, and r35, the build of the fix from r34's tree stage on, whose first
+  sign-off (r35a) failed antenna on one net and whose second (r35b, after the slew rounds' 70 um split)
+  failed no check (report lines in r35_report_excerpts.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the
 flow's own, on the routed database extracted with the kit's max and min RC rules. r32's row is r32b's
-sign-off. r33's WNS and TNS are trial s2's at detailed placement with ideal clocks, and its area the
+sign-off, and r35's r35b's. r33's WNS and TNS are trial s2's at detailed placement with ideal clocks, and its area the
 smallest instance area at the floorplan (trial s4). The figures of the last
 full run stand in runs/signoff.csv, written by ``signoff run --record``.

@@ -39,12 +39,13 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. The last complete build is r32
-(runs/r32_marker_hunt.rst), the build of the frame marker hunt: `make signoff` on a fresh clone of commit
-4b8c668, resumed in the same clone at e810c6e (bench, model and documents only) and at 50c40f5 (the slew
-rounds), whose flow and RTL main still has. It read SIGNOFF FAIL (see below). There is no release 1.2
-yet: release 1.1 above stays the current release, and its views are still the committed ones. Main
-differs from release 1.1 as follows.
+Main holds the design, flow and tests meant for release 1.2. The last complete build is r35
+(runs/r34_frozen_clock_patches.rst): `make signoff FLOW_CORES=8` on a fresh clone of commit ace27fd, whose
+build folder started from that of r34 (a fresh clone of fa4e80d) up to the tree stage, the stages before the
+clock route being unchanged by the fix, and which ran again in the same clone at ccfcba2 from the first
+slew round (r35b). Main has its flow and RTL. It read SIGNOFF OPEN, not signed off (see below). There is no
+release 1.2 yet: release 1.1 above stays the current release, and its views are still the committed ones.
+Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -78,31 +79,36 @@ differs from release 1.1 as follows.
 - Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
   report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure.
+- Since r32: the frozen copy of each clock wire above the leaves holds the router's patches too (commit
+  d32c3a9). Without them the router could lay other nets on or beside them unseen: a clean build of
+  fa4e80d made elsewhere failed routing, LVS and DRC on a met3 short and a met3 spacing violation against
+  frozen clock nets, and r34's route stage had two signal wires 0.2 um from met3 patches. The slew rounds
+  split the nets that they take into runs of at most 70 um (commit ccfcba2), since a longer run all on met1
+  can break met1's antenna ratio where diodes cannot mend it (r35a: one net, ratio 599.75 against 400).
+  `make patch-clearance` lists the shapes of other nets beside the frozen clock wires and their patches
+  (a diagnostic, not part of the sign-off).
 
-r32's sign-off (at 50c40f5) passed 24 checks, among them setup (+2.023 ns in func, +5.077 ns in shift,
-at ss), hold (+0.087 ns at ff; r29: +0.001 ns), the clock checks with a clock-pin slew of 117.8 ps at tt,
-routing and DRC with 0 violations, LVS, antennas, slew and capacitance at every corner, IR drop (0.72%),
-equivalence, crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the planted
-faults (7 of 7). The project's reset checks on the RTL and on the final netlist, the scan flush of all
-eight chains and the timing-model check passed on the same build. It missed:
+r35b's sign-off (at ccfcba2) read SIGNOFF OPEN: 27 checks passed and none failed, among them setup
+(+2.097 ns in func, +5.290 ns in shift, at ss), hold (+0.065 ns at ff), the clock checks with a clock-pin
+slew of 120.8 ps at tt, routing, DRC and LVS, antennas, slew and capacitance at every corner, IR drop
+(0.72%), equivalence, crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the
+planted faults (7 of 7). The project's reset checks on the RTL and on the final netlist, the scan flush of
+all eight chains and the timing-model check passed on the same build. Open or missed:
 
-- routing, drc and electrical, as checks only: each passed its items, but the pending rows of r29's misses
-  (two met3 spacing violations, two output ports over their slew limit) were still listed; they are
-  removed. r32's first sign-off (r32a, before 50c40f5) had missed electrical on one SRAM output, 0.96 fF
-  over its capacitance limit.
 - goals: the die, 3,442,614 um2 against at most 3,350,000 um2, after three attempts (records r32 and r33).
 - mutants (25 of 30) and rebuilt (release 1.1's views), as before.
-- The rules report's clock layers: 225 segments (2,055.8 um) of clock nets above the leaves off met4 and
-  met5 beyond pin access (r29: 198 segments, 1,679 um): 71 on the short nets from a leaf cell to its split
-  buffer, 84 in pin gcells, 5 under met4 straps and 65 elsewhere.
-- The skew report: rx_clk 1.087 ns at ss and 0.603 ns at tt, tx_clk 0.785 ns at ss, against 0.6 ns (r29:
-  0.937 and 0.804 ns at ss); the other three figures and the polarity of all three clocks pass.
+- The rules report's clock layers: 218 segments (1,765.1 um) of clock nets above the leaves off met4 and
+  met5 beyond pin access (r32: 225 segments, 2,055.8 um).
+- The skew report: rx_clk 1.022 ns and tx_clk 0.741 ns at ss, against 0.6 ns (r32: 1.087 and 0.785 ns);
+  the tt and ff figures (rx_clk 0.570 and 0.368 ns, tx_clk 0.418 and 0.276 ns) and the polarity of all
+  three clocks pass.
 
 These stand in `signoff/pending` with their causes and attempts; the clock-layer miss, from the
-project's own rules report, has a row of its own there (rules_report:clock_layers). The layout picture of r32 is
-runs/images/r32_routed.png, and its report lines are in runs/r32_report_excerpts.txt. The pictures of r29
-(runs/images/r29_*.png) and its excerpts stay for comparison. The figures of the table below come from r15
-and describe release 1.1, not main.
+project's own rules report, has a row of its own there (rules_report:clock_layers). r35's first sign-off
+(r35a, at ace27fd) had failed antenna on one net, which ccfcba2 mends. The layout picture of r35 is
+runs/images/r35_routed.png, and its report lines are in runs/r35_report_excerpts.txt. The pictures and
+excerpts of r29 and r32 stay for comparison. The figures of the table below come from r15 and describe
+release 1.1, not main.
 
 ## Targets and results
 
