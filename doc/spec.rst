@@ -824,8 +824,8 @@ is routed again as above. Two such rounds are run, each followed by its repair p
 From then on no step resizes, moves or adds a cell on a clock net above the leaves or changes one of their
 wires. For every later router pass those nets are special nets whose shapes are fixed, so the router routes
 around them and cannot rip them up. The special wire of a net holds every shape of its wire, the router's
-patches included: a pass keeps other nets clear only of the shapes that it reads. The leaf nets and the signals are routed on met1 to met4, so met5 carries
-clock wire only. Timing repair can still reach a clock gate, so at the global route and in every repair
+patches included: a pass keeps other nets clear only of the shapes that it reads. The leaf nets and the
+signals are routed on met1 to met4, so met5 carries clock wire only. Timing repair can still reach a clock gate, so at the global route and in every repair
 round any change to a cell on those nets is undone before legalization, and every such cell is fixed (FIRM)
 again, since a clock gate that legalization moves leaves its frozen wire open. The antenna repair
 legalizes on its own and moves such gates too, so the undo also runs right after it. Every legalization from the

@@ -30,13 +30,15 @@ Cause
 For each router pass after the clock route, ``freeze_nets`` (flow/clock_freeze.tcl) detaches the wire of
 every clock net above the leaves and puts copies of its shapes in a special wire, which the router treats
 as fixed. It took the shapes from odb's path walk, which returns the segments and vias of a wire but not
-its RECT entries: the router's patches, which fill the met3 (and met4) landings of the via stacks. The
+its RECT entries: the router's patches, which fill the landings of the via stacks (r35b's final database:
+961 on met3, 34 on met4 and 116 on met5 among the clock nets above the leaves). The
 router therefore saw each frozen net without its patches and could lay another net on or beside one
 without a violation in its report; the restored wire has its patches again, and so does the GDS.
 
-- A wire built by odb's encoder with patches after a segment, after a via and after a junction: the path
-  walk returned the segment alone, and odb's wire code held the patches as RECT entries with four offsets
-  from the point before them, as write_def prints them.
+- A wire built by odb's encoder with one patch after a segment: the path walk returned the segment alone,
+  and odb's wire code held the patch as a RECT entry with four offsets from the point before it. A second
+  wire with patches after a segment, after a via and after a junction: ``wire_patches`` gave the rectangles
+  that write_def prints for them.
 - r34's route stage (below): ``make patch-clearance`` on its database found two signal wires 0.200 um from
   met3 patches of clock nets (m3.2 asks 0.3 um), which the router's report did not list:
 
