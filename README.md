@@ -80,13 +80,11 @@ Main differs from release 1.1 as follows.
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
   report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure.
 - Since r32: the frozen copy of each clock wire above the leaves holds the router's patches too (commit
-  d32c3a9). Without them the router could lay other nets on or beside them unseen: a clean build of
-  fa4e80d made elsewhere failed routing, LVS and DRC on a met3 short and a met3 spacing violation against
-  frozen clock nets, and r34's route stage had two signal wires 0.2 um from met3 patches. The slew rounds
-  split the nets that they take into runs of at most 70 um (commit ccfcba2), since a longer run all on met1
-  can break met1's antenna ratio where diodes cannot mend it (r35a: one net, ratio 599.75 against 400).
-  `make patch-clearance` lists the shapes of other nets beside the frozen clock wires and their patches
-  (a diagnostic, not part of the sign-off).
+  d32c3a9), so that no router pass lays another net on or beside one unseen. The slew rounds split the
+  nets that they take into runs of at most 70 um (commit ccfcba2), which keeps a run laid all on met1
+  along its estimate under met1's antenna ratio even at the library's smallest gate. `make
+  patch-clearance` lists the shapes of other nets on or beside the frozen clock wires and their patches (a
+  diagnostic, not part of the sign-off). Record r34 gives the reasons.
 
 r35b's sign-off (at ccfcba2) read SIGNOFF OPEN: 27 checks passed and none failed, among them setup
 (+2.097 ns in func, +5.290 ns in shift, at ss), hold (+0.065 ns at ff), the clock checks with a clock-pin
@@ -104,8 +102,7 @@ all eight chains and the timing-model check passed on the same build. Open or mi
   three clocks pass.
 
 These stand in `signoff/pending` with their causes and attempts; the clock-layer miss, from the
-project's own rules report, has a row of its own there (rules_report:clock_layers). r35's first sign-off
-(r35a, at ace27fd) had failed antenna on one net, which ccfcba2 mends. The layout picture of r35 is
+project's own rules report, has a row of its own there (rules_report:clock_layers). The layout picture of r35 is
 runs/images/r35_routed.png, and its report lines are in runs/r35_report_excerpts.txt. The pictures and
 excerpts of r29 and r32 stay for comparison. The figures of the table below come from r15 and describe
 release 1.1, not main.
