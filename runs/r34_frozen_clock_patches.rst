@@ -75,13 +75,13 @@ r34: the flow before the fix
 ============================
 
 r34 is ``make cts FLOW_CORES=8`` and then ``make final FLOW_CORES=8`` on a fresh clone of fa4e80d with an
-empty build folder, started at 03:57 (tree stage done at 04:10, final at 06:36). It did not give the reported layout. Its placement
-matches by name (net4789 runs to place4770/A, with place4770 at (2753.56, 669.12) um), but
-u_turnaround/g_entry[8].gated_clk spans x = 2571.9 to 2607.7 um and does not reach the reported short at
-x = 2554.26 um. Its clock route has 17,726 shapes above the leaves, as r32's had, and the clock-route stage
-run again from r34's tree database (r34rep, same clone and flow, 8 threads) wrote a database equal to r34's
-byte for byte. This machine thus repeats the clock route, and the reported build's differs from it; why
-was not found.
+empty build folder, started at 03:57 (tree stage done at 04:10, final at 06:36). It did not give the reported
+layout. Its placement matches by name (net4789 runs to place4770/A, with place4770 at (2753.56, 669.12) um),
+but u_turnaround/g_entry[8].gated_clk spans x = 2571.9 to 2607.7 um and does not reach the reported short at x
+= 2554.26 um. Its clock route has 17,726 shapes above the leaves, as r32's had, and the clock-route stage run
+again from r34's tree database (r34rep, same clone and flow, 8 threads) wrote a database equal to r34's byte
+for byte. This machine thus repeats the clock route, and the reported build's differs from it; why was not
+found.
 
 ``make patch-clearance`` on each of r34's stage databases: route 4 pairs (2 beside patches, above);
 first, second and third repair rounds, both slew rounds and the final database none. The rounds rerouted
@@ -94,12 +94,14 @@ r35 is ``make signoff FLOW_CORES=8`` on a fresh clone of ace27fd. Its build fold
 r34's up to the tree stage (the stages before the clock route hash no file that the fix changed; each
 reported "inputs unchanged"). Clock route 04:11 to 04:35, route 05:23, final 06:46, sign-off to 07:12.
 
-- The clock route went as r34's up to the third repair pass after its first sizing round, where it found a met4
-  short between u_turnaround/g_entry[2].gated_clk_copy1 and g_entry[6].gated_clk_copy1 that r34's same
+- The clock route went as r34's up to the third repair pass after its first sizing round, where it found a
+  met4 short between u_turnaround/g_entry[2].gated_clk_copy1 and g_entry[6].gated_clk_copy1 that r34's same
   pass did not report; the next pass mended it. 17,612 shapes above the leaves.
 - Route: the same four met1 shorts against rx_clk_trunk_7_net as r34; patch-clearance found those two
-  nets and none beside a patch. Every later round ended with 0 violations in the router's report and
-  patch-clearance passed on every later database. FLW-0901: 0 of 453 nets changed since the clock route.
+  nets and none beside a patch. Every later round ended with 0 violations in the router's report, and
+  patch-clearance passed on the three repair rounds' databases, on r35a's first slew round's and on the
+  final databases of r35a and r35b (it was not run on the others). FLW-0901: 0 of 453 nets changed since
+  the clock route.
 
 Sign-off r35a
 -------------
@@ -111,13 +113,13 @@ and LVS (10 of 10) passed. Antenna:
 
    fail nets: 1 nets break an antenna rule: net5398 on met1 at u_reframe/u_sram_lane0/write_data_q[4]$_DFF_P_/D (ratio 599.75, at most 400.00)
 
-net5398 ran 187 um from wire5407, a buf_8 that the first slew round's repair had put on a long net, to
-that flop, in seven met1 runs of about 175 um in all. The second slew round took it as a net over the
-antenna ratio, but repair did not split it (187 um, under the wire-length limit of 200 um) and the driver
-was a buf_8 already; its three antenna passes then added three diodes beside the flop, which the router joined through
-met2, so none stood on the gate's met1 island. Commit ccfcba2 sets the limit to 70 um: a run all on met1
-has 0.7 um2 of side a micron (0.35 um thick), and the library's smallest gate area, 0.126 um2, allows 72 um
-at met1's ratio of 400. Only the rounds' target nets are open to that repair.
+net5398 ran 187 um from wire5407, a buf_8 that the first slew round's repair had put on a long net, to that
+flop, in seven met1 runs of about 175 um in all. The second slew round took it as a net over the antenna
+ratio, but repair did not split it (187 um, under the wire-length limit of 200 um) and the driver was a buf_8
+already; its three antenna passes then added three diodes beside the flop, which the router joined through
+met2, so none stood on the gate's met1 island. Commit ccfcba2 sets the limit to 70 um: a run all on met1 has
+0.7 um2 of side a micron (0.35 um thick), and the library's smallest gate area, 0.126 um2, allows 72 um at
+met1's ratio of 400. Only the rounds' target nets are open to that repair.
 
 Sign-off r35b
 -------------
@@ -126,10 +128,10 @@ The clone, fast-forwarded to ccfcba2, ran ``make signoff FLOW_CORES=8`` again fr
 (every earlier stage "inputs unchanged"). The first slew round found 10 long wires and put 92 buffers on
 them (r35a: 30), and its antenna passes ended after the second with 0 violating pins.
 
-Its second slew round took one net over a limit, put 7 buffers on it and resized one driver; every round ended with 0
-violations in the router's report, patch-clearance passed on the final database, and FLW-0901 read 0 of
-453 nets changed since the clock route (17,612 shapes). The sign-off read SIGNOFF OPEN (not signed off):
-27 passed; open: mutants, rebuilt, goals. No check failed.
+Its second slew round took one net over a limit, put 7 buffers on it and resized one driver. Every round ended
+with 0 violations in the router's report, patch-clearance passed on the final database, and FLW-0901 read 0 of
+453 nets changed since the clock route (17,612 shapes). The sign-off read SIGNOFF OPEN (not signed off): 27
+passed; open: mutants, rebuilt, goals. No check failed.
 
 =====================================  ==============================================================
 Item                                   r35b
