@@ -112,7 +112,7 @@ proc wire_patches {wire} {
 
 # The special wire holds every shape of the wire, the router's patches
 # too, since a router pass keeps other nets clear only of the shapes that
-# it reads. The patches fill the met3 landings of the via stacks.
+# it reads. The patches fill the landings of the via stacks, on met3 to met5.
 proc freeze_nets {nets} {
     set block [ord::get_db_block]
     set shapes 0

@@ -41,11 +41,12 @@ runs/r13_clean_clone.rst.
 
 Main holds the design, flow and tests meant for release 1.2. The last complete build is r35
 (runs/r34_frozen_clock_patches.rst): `make signoff FLOW_CORES=8` on a fresh clone of commit ace27fd, whose
-build folder started from that of r34 (a fresh clone of fa4e80d) up to the tree stage, the stages before the
-clock route being unchanged by the fix, and which ran again in the same clone at ccfcba2 from the first
-slew round (r35b). Main has its flow and RTL. It read SIGNOFF OPEN, not signed off (see below). There is no
-release 1.2 yet: release 1.1 above stays the current release, and its views are still the committed ones.
-Main differs from release 1.1 as follows.
+build folder started from that of r34 (a fresh clone of fa4e80d) up to the tree stage, the stages before
+the clock route being unchanged by the fix, and which ran again in the same clone at ccfcba2 from the
+first slew round (r35b). Main has its flow and RTL (flow/clock_freeze.tcl differs from r35's in one
+comment). It read SIGNOFF OPEN, not signed off (see below). There is no release 1.2 yet: release 1.1 above
+stays the current release, and its views are still the committed ones. Main differs from release 1.1 as
+follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
