@@ -21,7 +21,7 @@ CI_CHECKS   ?= lock,design,bench,mutants,coverage
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-test: model unit function reset-check reset-check-fault flow-ci window-filter-check window-filter-check-fault reset-check-netlist reset-check-netlist-fault flow-check-fault early
+test: model unit function reset-check reset-check-fault flow-ci window-filter-check window-filter-check-fault strap-clearance-check strap-clearance-check-fault reset-check-netlist reset-check-netlist-fault flow-check-fault early
 	@echo "test: every stage passed"
 
 # ------------------------------------------------------------------------------

@@ -49,7 +49,11 @@ if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
     # The resized cells are legalized first with every other cell locked,
     # then moved clear of the straps, where they can land on other cells,
     # which are then legalized around the fixed clock cells.
-    foreach inst $resized { $inst setPlacementStatus PLACED }
+    set origins [dict create]
+    foreach inst $resized {
+        $inst setPlacementStatus PLACED
+        dict set origins $inst [$inst getLocation]
+    }
     set resized_ids [dict create {*}[concat {*}[lmap inst $resized {list [$inst getId] 1}]]]
     set others [dict create]
     foreach inst [$block getInsts] {
@@ -61,7 +65,12 @@ if {[info exists ::env(CLOCK_SWAPS)] && $::env(CLOCK_SWAPS) ne ""} {
     apply_padding
     detailed_placement
     check_placement -verbose
-    utl::info FLW 661 "[llength $resized] clock cells resized, $moved moved off the straps by up to [ord::dbu_to_microns $longest] um."
+    set farthest 0
+    dict for {inst location} $origins {
+        lassign [$inst getLocation] x y
+        set farthest [expr {max($farthest, abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]))}]
+    }
+    utl::info FLW 661 "[llength $resized] clock cells resized, $moved moved off the straps by up to [ord::dbu_to_microns $longest] um, [llength $under_straps] left under a strap; the farthest moved [ord::dbu_to_microns $farthest] um in all."
     set upper_ids [net_ids $upper]
     foreach inst $resized {
         foreach iterm [$inst getITerms] {

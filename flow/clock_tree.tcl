@@ -342,31 +342,39 @@ proc strap_spans {} {
     return $spans
 }
 
-# Moves each cell along its row, within the row's ends, to the nearest
-# site where no met4 strap comes within margin of it and no fixed cell or
-# other clock cell lies. Returns the cells left under a strap, the cells
-# moved and the longest move in dbu.
-proc clear_of_straps {insts margin} {
+# Moves each cell to the nearest site, by x and y distance together and at
+# most reach_um away, where no met4 strap comes within margin of it and no
+# fixed cell or other clock cell lies. The site may lie in the cell's own
+# row segment or in a row segment above or below; a cell that changes rows
+# takes the row's orientation. A cell with no such site within reach stays
+# where it is. Returns the cells left under a strap, the cells moved and
+# the longest move in dbu.
+proc clear_of_straps {insts margin {reach_um 20.0}} {
+    set reach [ord::microns_to_dbu $reach_um]
     set block [ord::get_db_block]
-    set row [lindex [$block getRows] 0]
-    set site [[$row getSite] getWidth]
-    set origin [lindex [$row getOrigin] 0]
+    set first_row [lindex [$block getRows] 0]
+    set site [[$first_row getSite] getWidth]
+    set origin [lindex [$first_row getOrigin] 0]
     set spans [strap_spans]
+    # Row segments by their lower edge: {x_min x_max orientation}
+    set row_segments [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set row_ys [lsort -integer [dict keys $row_segments]]
+    # Occupied x ranges by row: fixed cells, then the clock cells
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
     set boxes [dict create]
     foreach inst $insts {
         set box [$inst getBBox]
         dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set row_spans [dict create]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-    set fixed [dict create]
-    foreach inst [$block getInsts] {
-        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        if {![$inst isFixed]} { dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst] }
     }
     set left {}
     set moved 0
@@ -374,49 +382,75 @@ proc clear_of_straps {insts margin} {
     foreach inst $insts {
         lassign [dict get $boxes $inst] x_min y_min x_max y_max
         set width [expr {$x_max - $x_min}]
-        set blocked {}
-        foreach span $spans {
-            lassign $span low high bottom top
-            if {$top <= $y_min || $bottom >= $y_max} continue
-            lappend blocked [list [expr {$low - $margin - $width}] [expr {$high + $margin}]]
-        }
-        set candidates [list $x_min]
-        foreach range $blocked {
-            lassign $range low high
-            lappend candidates [expr {$origin + int(floor(double($low - $origin) / $site)) * $site}]
-            lappend candidates [expr {$origin + int(ceil(double($high - $origin) / $site)) * $site}]
-        }
+        set height [expr {$y_max - $y_min}]
         set best ""
-        foreach x [lsort -integer -unique $candidates] {
-            set free 1
-            foreach range $blocked {
-                if {$x > [lindex $range 0] && $x < [lindex $range 1]} { set free 0; break }
+        set best_cost ""
+        set low_index [lsearch -sorted -integer -bisect $row_ys [expr {$y_min - $reach - 1}]]
+        foreach y [lrange $row_ys [expr {$low_index + 1}] end] {
+            if {$y > $y_min + $reach} break
+            set room [expr {$reach - abs($y - $y_min)}]
+            set window_low [expr {$x_min - $room}]
+            set window_high [expr {$x_min + $room}]
+            # x ranges that the cell's origin must not enter (open intervals)
+            set blocked {}
+            foreach span $spans {
+                lassign $span low high bottom top
+                if {$top <= $y || $bottom >= $y + $height} continue
+                if {$high + $margin < $window_low || $low - $margin - $width > $window_high} continue
+                lappend blocked [list [expr {$low - $margin - $width}] [expr {$high + $margin}]]
             }
-            if {!$free} continue
-            set in_row 0
-            foreach range [expr {[dict exists $row_spans $y_min] ? [dict get $row_spans $y_min] : {}}] {
-                if {[lindex $range 0] <= $x && [lindex $range 1] >= $x + $width} { set in_row 1; break }
-            }
-            if {!$in_row} continue
-            dict for {other box} $boxes {
-                if {$other eq $inst} continue
-                lassign $box other_x_min other_y_min other_x_max other_y_max
-                if {$other_y_min < $y_max && $other_y_max > $y_min && $other_x_min < $x + $width && $other_x_max > $x} { set free 0; break }
-            }
-            if {$free && [dict exists $fixed $y_min]} {
-                foreach range [dict get $fixed $y_min] {
-                    if {[lindex $range 0] < $x + $width && [lindex $range 1] > $x} { set free 0; break }
+            if {[dict exists $occupied $y]} {
+                foreach range [dict get $occupied $y] {
+                    lassign $range low high other
+                    if {$other eq $inst} continue
+                    if {$high < $window_low || $low - $width > $window_high} continue
+                    lappend blocked [list [expr {$low - $width}] $high]
                 }
             }
-            if {$free && ($best eq "" || abs($x - $x_min) < abs($best - $x_min))} { set best $x }
+            foreach segment [dict get $row_segments $y] {
+                lassign $segment segment_low segment_high orientation
+                set low [expr {max($segment_low, $window_low)}]
+                set high [expr {min($segment_high - $width, $window_high)}]
+                if {$low > $high} continue
+                # The nearest free site lies at the cell's own x, at an end
+                # of the segment or at an edge of a blocked range.
+                set candidates [list $x_min $segment_low [expr {$segment_high - $width}]]
+                foreach range $blocked {
+                    lassign $range range_low range_high
+                    lappend candidates [expr {$origin + int(floor(double($range_low - $origin) / $site)) * $site}]
+                    lappend candidates [expr {$origin + int(ceil(double($range_high - $origin) / $site)) * $site}]
+                }
+                foreach x $candidates {
+                    if {$x < $low || $x > $high} continue
+                    if {$x < $segment_low || $x + $width > $segment_high} continue
+                    set cost [expr {abs($x - $x_min) + abs($y - $y_min)}]
+                    if {$best_cost ne "" && $cost >= $best_cost} continue
+                    set free 1
+                    foreach range $blocked {
+                        if {$x > [lindex $range 0] && $x < [lindex $range 1]} { set free 0; break }
+                    }
+                    if {$free} {
+                        set best [list $x $y $orientation]
+                        set best_cost $cost
+                    }
+                }
+            }
         }
         if {$best eq ""} {
             lappend left $inst
-        } elseif {$best != $x_min} {
-            $inst setLocation $best [lindex [$inst getLocation] 1]
-            dict set boxes $inst [list $best $y_min [expr {$best + $width}] $y_max]
+        } elseif {$best_cost > 0} {
+            lassign $best x y orientation
+            # Its entry in the occupied ranges moves with it
+            set entries [dict get $occupied $y_min]
+            set index [lsearch -exact -index 2 $entries $inst]
+            if {$index >= 0} { dict set occupied $y_min [lreplace $entries $index $index] }
+            if {$y != $y_min} { $inst setOrient $orientation }
+            $inst setLocation $x $y
+            set box [$inst getBBox]
+            dict set boxes $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
             incr moved
-            set longest [expr {max($longest, abs($best - $x_min))}]
+            set longest [expr {max($longest, $best_cost)}]
         }
     }
     return [list $left $moved $longest]

@@ -26,7 +26,7 @@ ORFS_VARIANT ?= base
 
 export RPTR_ROOT RPTR_VIEWS RPTR_INTERLEAVE_DEPTH RPTR_RTL_FILES FLOW_BUILD FLOW_CORES PDK_ROOT
 
-.PHONY: synth floorplan pdn scan global detail place cts clock-route global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault window-filter-check window-filter-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
+.PHONY: synth floorplan pdn scan global detail place cts clock-route global-route route eco eco-fix eco-hold eco-slew eco-slew2 final gds flow-ci flow-check floorplan-check flow-check-fault window-filter-check window-filter-check-fault strap-clearance-check strap-clearance-check-fault synth-trials flow-picture flow-congestion clock-pictures clock-levels
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -260,6 +260,31 @@ window-filter-check-fault: floorplan
 	  echo "fault near: caught on the case beside the track and the counts alone"; \
 	else \
 	  echo "fault near: not caught as expected (exit $$status, $$misses FAIL lines)"; exit 1; \
+	fi
+
+# --------------------------------------------------------------------------
+# Moves of the clock cells off the met4 straps
+# --------------------------------------------------------------------------
+
+# Planted clock cells on the straps of the power-grid database; the fault
+# lifts the reach of the moves to 2000 um, and the check must then fail on
+# the case with no free site within the reach, and on nothing else.
+STRAP_RUN = RPTR_ROOT=$(RPTR_ROOT) CHECK_PDN_ODB=$(FLOW_BUILD)/3_pdn.odb \
+	$(OPENROAD) -exit -no_init -no_splash $(RPTR_ROOT)/scripts/strap_clearance_check.tcl
+
+strap-clearance-check: pdn
+	$(STRAP_RUN)
+
+strap-clearance-check-fault: pdn
+	@mkdir -p $(FLOW_BUILD)/strap_clearance_fault
+	@status=0; log=$(FLOW_BUILD)/strap_clearance_fault/check.log; \
+	STRAP_FAULT=far $(STRAP_RUN) > $$log 2>&1 || status=$$?; \
+	grep '^FAIL' $$log; \
+	misses=$$(grep -c '^FAIL' $$log || true); \
+	if [ $$status -ne 0 ] && [ "$$misses" -eq 1 ] && grep -q '^FAIL  strap/boxed ' $$log; then \
+	  echo "fault far: caught on the boxed case alone"; \
+	else \
+	  echo "fault far: not caught as expected (exit $$status, $$misses FAIL lines)"; exit 1; \
 	fi
 
 # --------------------------------------------------------------------------
