@@ -47,6 +47,7 @@ mkdir -p "$work"
 
 cases=(
   "track|^FAIL  tracks +[1-9][0-9]* of"
+  "track_patch|^FAIL  tracks +1 of [0-9]+ met3 shapes on 1 of [0-9]+ reserved tracks \\(one in 4\\): 1 patch"
   "padding|^FAIL  padding .* [1-9][0-9]* with a neighbour"
   "clock_bad|^FAIL  clock_layers +1 of 1 clock nets above the leaf level routed, [1-9]"
   "clock_good|^PASS  clock_layers +1 of 1 clock nets above the leaf level routed, 0"

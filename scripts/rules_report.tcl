@@ -21,6 +21,10 @@ set root  $::env(RPTR_ROOT)
 set kit   $::env(PDK_ROOT)/sky130A/libs.ref
 set sram  sky130_sram_1kbyte_1rw1r_32x256_8
 
+# wire_patches reads the router's patches (RECT entries of a wire), which
+# odb's path walk leaves out
+source $root/flow/clock_freeze.tcl
+
 read_db $::env(RULES_ODB)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -109,6 +113,19 @@ if {[info exists ::env(RULES_PLANT)]} {
         track {
             lassign [band_row_middle] x y
             draw_wire [first_signal_net] [list met3 [expr {$x + 20000}] $y met3 [expr {$x + 40000}] $y]
+        }
+        track_patch {
+            # A met3 wire two tracks (1.36 um) below the reserved track at
+            # the row middle, and a router patch from it up across the track
+            lassign [band_row_middle] x y
+            set low [expr {$y - 1360}]
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create [first_signal_net]]
+            $encoder newPath [$tech findLayer met3] ROUTED
+            $encoder addPoint [expr {$x + 20000}] $low
+            $encoder addPoint [expr {$x + 40000}] $low
+            $encoder addRect -140 -140 140 1500
+            $encoder end
         }
         padding {
             # The right neighbour of a padded scan flop is moved up against it
@@ -264,7 +281,9 @@ proc via_of {shape} {
     return $via
 }
 
-# Routing wires and vias
+# Routing wires and vias, and the router's patches, which the later items
+# read again from net_patches
+set net_patches [dict create]
 set paths [odb::dbWirePathItr]
 set path  [odb::dbWirePath]
 set step  [odb::dbWirePathShape]
@@ -283,6 +302,12 @@ foreach net [$block getNets] {
                 check_box wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
             }
         }
+    }
+    set patches [wire_patches $wire]
+    if {[llength $patches]} { dict set net_patches [$net getName] $patches }
+    foreach patch $patches {
+        lassign $patch patch_layer x1 y1 x2 y2
+        if {[$patch_layer getName] eq $reserved_layer} { check_box patch $x1 $y1 $x2 $y2 }
     }
 }
 
@@ -486,20 +511,39 @@ foreach net [$block getNets] {
     }
 }
 
-proc segment_cause {shape areas span} {
+proc segment_cause {x1 y1 x2 y2 areas span} {
     if {$span <= 2 * $::gcell} { return short_net }
     foreach area $areas {
         lassign $area ax1 ay1 ax2 ay2
-        if {[$shape xMin] >= $ax1 - $::gcell && [$shape yMin] >= $ay1 - $::gcell &&
-            [$shape xMax] <= $ax2 + $::gcell && [$shape yMax] <= $ay2 + $::gcell} { return pin_gcell }
+        if {$x1 >= $ax1 - $::gcell && $y1 >= $ay1 - $::gcell &&
+            $x2 <= $ax2 + $::gcell && $y2 <= $ay2 + $::gcell} { return pin_gcell }
     }
     foreach column $::strap_columns {
         lassign $column cx1 cx2
-        foreach x [list [$shape xMin] [$shape xMax]] {
+        foreach x [list $x1 $x2] {
             if {$x >= $cx1 - $::gcell / 4 && $x <= $cx2 + $::gcell / 4} { return under_strap }
         }
     }
     return other
+}
+
+# Whether the box lies inside one of the pin neighbourhoods
+proc inside_area {x1 y1 x2 y2 areas} {
+    foreach area $areas {
+        lassign $area ax1 ay1 ax2 ay2
+        if {$x1 >= $ax1 && $y1 >= $ay1 && $x2 <= $ax2 && $y2 <= $ay2} { return 1 }
+    }
+    return 0
+}
+
+# Counts one off-layer segment or patch, by cause
+proc off_layer_shape {x1 y1 x2 y2 areas span} {
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    set cause [segment_cause $x1 $y1 $x2 $y2 $areas $span]
+    dict incr ::cause_count $cause
+    dict incr ::cause_length $cause $length
+    incr ::off_segments
+    incr ::off_length $length
 }
 
 set cause_count  [dict create short_net 0 pin_gcell 0 under_strap 0 other 0]
@@ -508,6 +552,7 @@ set cause_length [dict create short_net 0 pin_gcell 0 under_strap 0 other 0]
 set trunk_count 0
 set trunk_routed 0
 set off_segments 0
+set off_patches 0
 set off_length 0
 set off_nets {}
 dict for {name entry} $clock_nets {
@@ -556,23 +601,21 @@ dict for {name entry} $clock_nets {
             }
             set level [[$shape getTechLayer] getRoutingLevel]
             if {$level >= $low_level && $level <= [tcl::mathfunc::max {*}$trunk_levels]} continue
-            set inside 0
-            foreach area $areas {
-                lassign $area ax1 ay1 ax2 ay2
-                if {[$shape xMin] >= $ax1 && [$shape yMin] >= $ay1 && [$shape xMax] <= $ax2 && [$shape yMax] <= $ay2} {
-                    set inside 1
-                    break
-                }
-            }
+            set inside [inside_area [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas]
             if {$level > [tcl::mathfunc::max {*}$trunk_levels] || !$inside} {
-                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-                set cause [segment_cause $shape $areas $span]
-                dict incr cause_count $cause
-                dict incr cause_length $cause $length
+                off_layer_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas $span
                 incr bad
-                incr off_segments
-                incr off_length $length
             }
+        }
+    }
+    foreach patch [expr {[dict exists $net_patches $name] ? [dict get $net_patches $name] : {}}] {
+        lassign $patch patch_layer x1 y1 x2 y2
+        set level [$patch_layer getRoutingLevel]
+        if {$level >= $low_level && $level <= [tcl::mathfunc::max {*}$trunk_levels]} continue
+        if {$level > [tcl::mathfunc::max {*}$trunk_levels] || ![inside_area $x1 $y1 $x2 $y2 $areas]} {
+            off_layer_shape $x1 $y1 $x2 $y2 $areas $span
+            incr bad
+            incr off_patches
         }
     }
     if {$bad} { lappend off_nets $name }
@@ -584,8 +627,8 @@ if {$trunk_count == 0} {
     judge 0 clock_layers "not routed: $trunk_count clock nets above the leaf level carry no wire"
 } else {
     judge [expr {$trunk_routed == $trunk_count && $off_segments == 0}] clock_layers \
-        [format "%d of %d clock nets above the leaf level routed, %d segments (%.1f um) off %s beyond pin access%s" \
-            $trunk_routed $trunk_count $off_segments [um $off_length] [join $trunk_layers " and "] \
+        [format "%d of %d clock nets above the leaf level routed, %d segments (%.1f um, %d of them patches) off %s beyond pin access%s" \
+            $trunk_routed $trunk_count $off_segments [um $off_length] $off_patches [join $trunk_layers " and "] \
             [expr {[llength $off_nets] ? ": [join [lrange $off_nets 0 2] { }]" : ""}]]
     puts [format "  causes: short nets %d (%.1f um), pin gcells %d (%.1f um), under met4 straps %d (%.1f um), other %d (%.1f um)" \
         {*}[concat {*}[lmap cause {short_net pin_gcell under_strap other} {
@@ -628,6 +671,10 @@ foreach net [$block getNets] {
             }
             if {$level == 0 || $level > $signal_high} { incr bad; incr outside }
         }
+    }
+    foreach patch [expr {[dict exists $net_patches [$net getName]] ? [dict get $net_patches [$net getName]] : {}}] {
+        set level [[lindex $patch 0] getRoutingLevel]
+        if {$level < $signal_low || $level > $signal_high} { incr bad; incr outside }
     }
     if {$bad} { lappend outside_nets [$net getName] }
 }
