@@ -708,7 +708,8 @@ power, fill, or a cell's met3) blocks a reserved track when it comes within half
 minimum spacing of the track's centre line. A padded cell violates its padding when another cell other
 than fill or decap lies within one site of it, and well taps count as neighbours. A clock net above the leaf
 level is one that clocks no register or SRAM directly, and only its pin-access wires within 2.72 um of its
-cells may use layers below met4.
+cells may use layers below met4. Each item reads every shape of a wire: its segments, its vias and the
+router's patches.
 
 Power grid
 ----------
@@ -762,10 +763,13 @@ about 0.6 pF at ss_100C_1v60, with a 0.8 ns output slew, and the spine drivers t
 only the taps of its own stretch of the span. An inverter of the same size drives a long wire faster than
 a buffer, because it has one stage.
 
-Every clock cell stands clear of the met4 power straps. After each legalization that moves clock cells, a
-cell that comes within 0.5 um of a strap moves along its row to the nearest site clear of straps, well taps
-and other clock cells, and the other cells are then legalized around it. No strap then lies over a clock
-cell, so the met4 tracks above it are free. The reserved met3 track runs through the middle of every row,
+Clock cells stand clear of the met4 power straps. After each legalization that moves clock cells, a cell
+that comes within 0.5 um of a strap moves to the nearest site clear of straps, well taps and other clock
+cells, in its own row segment or in a row segment above or below, at most 20 um away by x and y distance
+together, and the other cells are then legalized around it. A cell with no such site within 20 um stays
+under the strap, and the stage logs how many do. No strap then lies over a moved clock cell, so the met4
+tracks above it are free, and no move takes a cell across an SRAM or far from its driver and its sinks,
+which the tree was sized for. The reserved met3 track runs through the middle of every row,
 where the input pins of the clock cells lie, so a via stack from such a pin reaches met4 through a met1 or
 met2 jog of about 1 um to the next free met3 track. That jog is pin access, within 2.72 um of the cell.
 

@@ -73,18 +73,16 @@ foreach row [$block getRows] {
     lappend segments [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient]]
 }
 set core [$block getCoreArea]
-set macro_low ""
-set macro_high ""
+set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$macro_low eq "" || [$box yMin] < $macro_low} { set macro_low [$box yMin] }
-    if {$macro_high eq "" || [$box yMax] > $macro_high} { set macro_high [$box yMax] }
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
-if {$macro_low eq ""} {
+if {[llength $macro_boxes] == 0} {
     puts "FAIL  strap/macros             no macro in $::env(CHECK_PDN_ODB)"
     exit 1
 }
+set macro_low [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box yMin}]]
+set macro_high [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]
 
 # The first strap that crosses the segment with room for the cell on it
 proc strap_in {segment width} {
