@@ -317,9 +317,20 @@ F15    The special wire of a frozen clock net held the segments     serious   Th
        a met3 spacing violation against frozen clock nets, and r30
        one such spacing violation that its router had not
        reported.
+F16    Moving a clock cell off the met4 straps had no bound: it     serious   A cell moves to the nearest strap-clear site   strap-clearance check in make
+       took the nearest candidate in any row segment at the                   in its own row segment or one above or below,  test (planted cells); record
+       cell's y. A clean build of 3204794 made elsewhere moved two            at most 20 um away, or stays (commit           r36 (moves of r35 and r36),
+       rx_clk cells about 550 um across an SRAM, which broke the              fa4c8a7).                                      sign-off clocks and
+       clock-pin slew (174.72 ps) and a tap's capacitance, and put                                                           electrical of r36
+       rx_clk's skew at ss to 2.392 ns. r35 moved cells by up to
+       169.74 um.
+F17    The rules report read each wire by odb's path walk, which    moderate  Each item also reads the wire's RECT entries   rules-report faults
+       leaves out the router's patches, so a met3 patch on a                  (commit 22beb31).                              (track_patch), record r36
+       reserved track passed.
 =====  ===========================================================  ========  =============================================  ==============================
 
-F12 to F15 are not findings of that review: F12 comes from a probe of a copy of r25's first repair round on
+F12 to F17 are not findings of that review: F12 comes from a probe of a copy of r25's first repair round on
 r25's routed database, which compared each cell of the violating nets with its place before the round, and
-F13 and F14 from the sign-off of r27 and probes of its databases, and F15 from a clean build's sign-off
-made elsewhere and probes of r34's databases.
+F13 and F14 from the sign-off of r27 and probes of its databases, F15 from a clean build's sign-off
+made elsewhere and probes of r34's databases, and F16 and F17 from another such sign-off, of 3204794, and a
+planted patch in a copy of a route-stage database.

@@ -45,6 +45,7 @@ r32    50c40f5     4         repair rounds, sign-off      +2.023    0.000     +0
 r33    e810c6e     4         floorplan trials             -2.479    -11.595   ideal     n/a       n/a     1,437,368
 r34    fa4e80d     4         final stage, no sign-off     n/a       n/a       n/a       0         n/a     n/a
 r35    ccfcba2     4         fix, sign-off                +2.097    0.000     +0.065    0         0       1,578,728
+r36    fa4c8a7     4         clean clone, sign-off        +1.502    0.000     +0.031    0         0       1,577,401
 =====  ==========  ========  ===========================  ========  ========  ========  ========  ======  ============
 
 Area is the standard-cell area after synthesis for r01, and all instance area (cells, taps, macros) at the
@@ -105,6 +106,10 @@ first floorplan for r02. The records are:
   build of fa4e80d on this machine, and r35, the build of the fix from r34's tree stage on, whose first
   sign-off (r35a) failed antenna on one net and whose second (r35b, after the slew rounds' 70 um split)
   failed no check (report lines in r35_report_excerpts.txt).
+- r36_strap_moves.rst: clock cells moved about 550 um across an SRAM in a clean build of 3204794 made
+  elsewhere, and a rules report that did not read the router's patches; the bounded moves off the straps,
+  the patches in the rules report and their planted cases; r36, the clean build of the fix from an empty
+  folder (SIGNOFF OPEN, no check failed; report lines in r36_report_excerpts.txt).
 
 From r03 on, the area is all instance area over the core after routing (from r04 on, the sign-off's cell and macro
 area), and WNS, hold and DRC are sign-off's. r07 stopped before any repair round, so its WNS and hold are the

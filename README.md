@@ -39,14 +39,12 @@ runs/r13_clean_clone.rst.
 
 ## Work toward release 1.2
 
-Main holds the design, flow and tests meant for release 1.2. The last complete build is r35
-(runs/r34_frozen_clock_patches.rst): `make signoff FLOW_CORES=8` on a fresh clone of commit ace27fd, whose
-build folder started from that of r34 (a fresh clone of fa4e80d) up to the tree stage, the stages before
-the clock route being unchanged by the fix, and which ran again in the same clone at ccfcba2 from the
-first slew round (r35b). Main has its flow and RTL (flow/clock_freeze.tcl differs from r35's in one
-comment). It read SIGNOFF OPEN, not signed off (see below). There is no release 1.2 yet: release 1.1 above
-stays the current release, and its views are still the committed ones. Main differs from release 1.1 as
-follows.
+Main holds the design, flow and tests meant for release 1.2. The last complete build is r36
+(runs/r36_strap_moves.rst): `make signoff FLOW_CORES=8` on a fresh clone of commit fa4c8a7 from an empty
+build folder, fast-forwarded during its clock-route stage to 063d6c1, whose commits change the rules report,
+a check and the specification but no file that a flow stage reads. Main has its flow and RTL. It read
+SIGNOFF OPEN, not signed off (see below). There is no release 1.2 yet: release 1.1 above stays the current
+release, and its views are still the committed ones. Main differs from release 1.1 as follows.
 
 - The clock nets above the leaves are routed first, alone and in detail, sized on the extraction of those
   wires and frozen for every later stage (the specification's Clocks section, flow/clock_route.sh). In r27
@@ -75,7 +73,8 @@ follows.
   pin over 0.185 ns at ss (0.22 ns keeps 150 ps at tt by the Liberty's ratio of the two corners, and the
   rest is margin for the round's own reroute), and the slew rounds repair the SRAM address and mask pins
   to the SDC's 1.5 ns like every other pin.
-- The tree stage keeps the clock cells that it moves off the met4 straps within their rows, and the first
+- A clock cell that the tree or clock-route stage moves off the met4 straps goes to the nearest free site
+  in its own row segment or one above or below, at most 20 um away, or stays (commit fa4c8a7); the first
   repair round moves cells whose pins lie under a frozen met1 clock shape.
 - Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
@@ -86,65 +85,69 @@ follows.
   along its estimate under met1's antenna ratio even at the library's smallest gate. `make
   patch-clearance` lists the shapes of other nets on or beside the frozen clock wires and their patches (a
   diagnostic, not part of the sign-off). Record r34 gives the reasons.
+- Since r35: a clock cell moved off the met4 straps goes at most 20 um, to a free site in its own row
+  segment or one above or below, or stays (commit fa4c8a7); `make strap-clearance-check` in `make test`
+  judges the moves on planted cells. The rules report reads every shape of a wire, the router's patches
+  included, in its tracks, clock-layer and signal-layer items (commit 22beb31), with a planted patch on a
+  reserved track among its fault cases. Record r36 gives the reasons.
 
-r35b's sign-off (at ccfcba2) read SIGNOFF OPEN: 27 checks passed and none failed, among them setup
-(+2.097 ns in func, +5.290 ns in shift, at ss), hold (+0.065 ns at ff), the clock checks with a clock-pin
-slew of 120.8 ps at tt, routing, DRC and LVS, antennas, slew and capacitance at every corner, IR drop
-(0.72%), equivalence, crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the
-planted faults (7 of 7). The project's reset checks on the RTL and on the final netlist, the scan flush of
-all eight chains and the timing-model check passed on the same build. Open or missed:
+r36's sign-off read SIGNOFF OPEN: 27 checks passed and none failed, among them setup (+1.502 ns in func,
++5.261 ns in shift, at ss), hold (+0.031 ns at ff), the clock checks with a clock-pin slew of 117.9 ps at
+tt, routing, DRC and LVS, antennas, slew and capacitance at every corner, IR drop (0.72%), equivalence,
+crossings, the bench (17 of 17), coverage, gate-level simulation (24 of 24) and the planted faults (7 of
+7). The project's reset checks on the RTL and on the final netlist, the scan flush of all eight chains and
+the timing-model check passed on the same build. Open or missed:
 
 - goals: the die, 3,442,614 um2 against at most 3,350,000 um2, after three attempts (records r32 and r33).
 - mutants (25 of 30) and rebuilt (release 1.1's views), as before.
-- The rules report's clock layers: 218 segments (1,765.1 um) of clock nets above the leaves off met4 and
-  met5 beyond pin access (r32: 225 segments, 2,055.8 um).
-- The skew report: rx_clk 1.022 ns and tx_clk 0.741 ns at ss, against 0.6 ns (r32: 1.087 and 0.785 ns);
-  the tt and ff figures (rx_clk 0.570 and 0.368 ns, tx_clk 0.418 and 0.276 ns) and the polarity of all
+- The rules report's clock layers: 203 segments (1,766.4 um) of clock nets above the leaves off met4 and
+  met5 beyond pin access, none of them a patch (r35b: 218 segments, 1,765.1 um).
+- The skew report: rx_clk 1.057 ns and tx_clk 0.893 ns at ss, against 0.6 ns (r35b: 1.022 and 0.741 ns);
+  the tt and ff figures (rx_clk 0.591 and 0.382 ns, tx_clk 0.478 and 0.316 ns) and the polarity of all
   three clocks pass.
 
-These stand in `signoff/pending` with their causes and attempts; the clock-layer miss, from the
-project's own rules report, has a row of its own there (rules_report:clock_layers). The layout picture of r35 is
-runs/images/r35_routed.png, and its report lines are in runs/r35_report_excerpts.txt. The pictures and
-excerpts of r29 and r32 stay for comparison. The figures of the table below come from r15 and describe
-release 1.1, not main.
+These stand in `signoff/pending` with their causes and attempts; the clock-layer miss, from the project's
+own rules report, has a row of its own there (rules_report:clock_layers). The layout picture of r36 is
+runs/images/r36_routed.png, and its report lines are in runs/r36_report_excerpts.txt. The pictures and
+excerpts of r29, r32 and r35 stay for comparison.
 
 ## Targets and results
 
-Every figure below comes from run r15 (flow and tests of commit 1fea68e, RTL of commit 7f9abc0) unless the
-row names another run. The release 1.0 figure of a row that changed is given in parentheses.
+Every figure below comes from run r36 (flow of commit fa4c8a7, sign-off and reports at 063d6c1, RTL of
+commit 4b8c668) unless the row names another run. The figure of release 1.1 (r15) is given in parentheses
+where it differs.
 
 | Target | Requirement | Result | Run, commit |
 |---|---|---|---|
-| Setup | 80 MHz rx_clk and tx_clk, 10 MHz ring_clk, ss_100C_1v60, 5% OCV, 0.4 ns | +2.242 ns (func), +4.261 ns (shift) (r12: +2.273, +4.108) | r15 |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | +0.099 ns, both modes (r12: +0.090) | r15 |
-| Throughput | one payload word per lane per cycle outside windows | 1000 words per 1,000 cycles | r15, bench workload |
-| Decode latency | at most 98 rx_clk cycles at depth 4 | 86 cycles | r15, bench workload |
-| Cells | about 36,000 (the size check allows 1.5 times) | 33,462 after synthesis (31,979 without buffers and ties) | r15 |
-| Die area | at most 3,350,000 um2 (goal) | 3,335,599 um2 (3832.26 x 870.40 um) | r15 |
-| Utilization | 45% at the first floorplan | 45.01% (47.91% after routing) | floorplan check in CI at 1fea68e; r15 rules report |
-| Reserved met3 tracks | no block shape on every fourth track beside the macros | 0 shapes on 165 tracks | r15, rules report |
-| Padding | one site each side of cells with 4+ inputs | 6,320 cells, 0 violations | r15, rules report |
-| Clock layers | clock nets above the leaf level on met4 and met5 | fails: 1,742 segments (16.5 mm) of 412 nets on met1 to met3 beyond pin access (r12: 1,729, 16.0 mm) | r15, rules report |
-| Signal layers | met1 to met4 | 0 shapes outside | r15, rules report |
-| Skew | 0.6 ns within rx_clk and tx_clk at ss, tt, ff | 5 of 6 pass; rx_clk 0.717 / 0.377 / 0.234 ns, tx_clk 0.443 / 0.264 / 0.190 ns (r12: rx_clk 0.701 / 0.399 / 0.280) | r15, skew report |
-| Clock polarity | every clock pin sees the port's edge | pass on all three clocks | r15, skew report |
-| Clock-pin slew | 150 ps at tt | pass, worst 128.4 ps | r15, sign-off clocks |
-| Static IR drop | 3% per rail, fed at the strap ends | 0.666% (12.0 mV) at 83.8 mW | r15, sign-off ir |
-| Power | on the workload | 83.8 mW at tt | r15, sign-off power |
-| DRC, LVS, routing | clean | clean (density not checked) | r15, sign-off drc, lvs, routing |
-| Antennas | clean | 0 nets | r15, sign-off antenna |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | r15, sign-off electrical |
-| Scan | eight chains, balanced within each domain | 782 x 5 (rx_clk), 581 and 582 (tx_clk), 198 (ring_clk); flush passes on all eight | r15, scan flush |
-| Reset | known outputs after each domain's reset alone | pass on the RTL and on the final netlist | r15, reset checks |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 | r15, sign-off gatesim |
-| Equivalence, RTL match, crossings | proved | pass | r15, sign-off equiv, rtl, crossings |
-| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 (r12: 23 of 30) | r15, sign-off mutants |
-| Coverage | 90% lines and branches | 100% lines, 100% branches, no exclusion | r15, sign-off coverage |
-| Timing models | match the block's STA | 881 figures a corner, 0 misses within 2 ps | r15, model check |
-| Sign-off | SIGNOFF PASS | `--release`: SIGNOFF FAIL (30 pass; mutants fails); `make signoff`: rebuilt failed on the release 1.0 views, mutants open | r15, `--release` with the r15 views |
+| Setup | 80 MHz rx_clk and tx_clk, 10 MHz ring_clk, ss_100C_1v60, 5% OCV, 0.4 ns | +1.502 ns (func), +5.261 ns (shift) (r15: +2.242, +4.261) | r36 |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | +0.031 ns, both modes (r15: +0.099) | r36 |
+| Throughput | one payload word per lane per cycle outside windows | 1000 words per 1,000 cycles | r36, bench workload |
+| Decode latency | at most 98 rx_clk cycles at depth 4 | 86 cycles | r36, bench workload |
+| Cells | about 36,000 (the size check allows 1.5 times) | 37,319 after synthesis (35,768 without buffers and ties) (r15: 33,462 and 31,979) | r36 |
+| Die area | at most 3,350,000 um2 (goal) | misses: 3,442,614 um2 (3894.36 x 884.00 um) (r15: 3,335,599 um2) | r36 |
+| Utilization | 45% at the first floorplan | 45.00% (48.28% after routing) | floorplan check in CI at 22beb31; r36 rules report |
+| Reserved met3 tracks | no block shape on every fourth track beside the macros | 0 shapes on 170 tracks, the router's patches included (r15: 0 on 165) | r36, rules report |
+| Padding | one site each side of cells with 4+ inputs | 8,392 cells, 0 violations (r15: 6,320) | r36, rules report |
+| Clock layers | clock nets above the leaf level on met4 and met5 | fails: 203 segments (1,766.4 um) on met1 to met3 beyond pin access (r15: 1,742 segments, 16.5 mm) | r36, rules report |
+| Signal layers | met1 to met4 | 0 shapes outside | r36, rules report |
+| Skew | 0.6 ns within rx_clk and tx_clk at ss, tt, ff | 4 of 6 pass; rx_clk 1.057 / 0.591 / 0.382 ns, tx_clk 0.893 / 0.478 / 0.316 ns (r15: 5 of 6; rx_clk 0.717 / 0.377 / 0.234 ns, tx_clk 0.443 / 0.264 / 0.190 ns) | r36, skew report |
+| Clock polarity | every clock pin sees the port's edge | pass on all three clocks | r36, skew report |
+| Clock-pin slew | 150 ps at tt | pass, worst 117.9 ps (r15: 128.4 ps) | r36, sign-off clocks |
+| Static IR drop | 3% per rail, fed at the strap ends | 0.72% (13.0 mV) at 95.0 mW (r15: 0.666% at 83.8 mW) | r36, sign-off ir |
+| Power | on the workload | 95.0 mW at tt (r15: 83.8 mW) | r36, sign-off power |
+| DRC, LVS, routing | clean | clean (density not checked) | r36, sign-off drc, lvs, routing |
+| Antennas | clean | 0 nets | r36, sign-off antenna |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | r36, sign-off electrical |
+| Scan | eight chains, balanced within each domain | 1,154 and 4 x 1,155 (rx_clk), 581 and 582 (tx_clk), 198 (ring_clk); flush passes on all eight (r15: 782 x 5 on rx_clk) | r36, scan flush |
+| Reset | known outputs after each domain's reset alone | pass on the RTL and on the final netlist | r36, reset checks |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 | r36, sign-off gatesim |
+| Equivalence, RTL match, crossings | proved | pass | r36, sign-off equiv, rtl, crossings |
+| Mutants | 26 of 30 and 14 of 20 | 25 of 30 and 19 of 20 | r36, sign-off mutants |
+| Coverage | 90% lines and branches | 99.38% lines (965 of 971), 99.43% branches (350 of 352), no exclusion (r15: 100% and 100%) | r36, sign-off coverage |
+| Timing models | match the block's STA | 881 figures a corner, 0 misses within 2 ps | r36, model check |
+| Sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF OPEN, not signed off (27 pass; open: mutants, rebuilt, goals) (r15 with its views, `--release`: SIGNOFF FAIL, 30 pass, mutants fails) | r36 |
 
-The figures of r15's sign-off were in `runs/signoff.csv`; it now holds those of r32, which `signoff run --record`
-wrote in that build.
+`runs/signoff.csv` holds r36's figures, which `signoff run --record` wrote in that build.
 
 ## Closed and open
 
@@ -169,20 +172,26 @@ Open, with their figures in `signoff/pending`:
 
 - Mutants, 25 of 30 against 26, after five attempts; each of the five survivors is argued in the pending
   row.
-- Skew: rx_clk at ss 0.717 ns in r15, 0.803 ns in r27, 0.937 ns in r29 and 1.087 ns in r32 (0.603 ns at
-  tt in r32), tx_clk at ss 0.443, 0.858, 0.804 and 0.785 ns, against 0.6 ns, after ten attempts; the
-  route-first plan reached 0.424 and 0.311 ns at the end of r29's clock route (0.561 and 0.350 ns in r32)
-  and lost it in the repair rounds, where the signals are routed beside the clock wires and the leaf split
-  adds a buffer to some leaves (records r26, r29 and r32).
+- Skew: rx_clk at ss 0.717 ns in r15, 0.803 ns in r27, 0.937 ns in r29, 1.087 ns in r32, 1.022 ns in r35b
+  and 1.057 ns in r36, tx_clk at ss 0.443, 0.858, 0.804, 0.785, 0.741 and 0.893 ns, against 0.6 ns, after
+  ten attempts; the route-first plan reached 0.424 and 0.311 ns at the end of r29's clock route (0.516 and
+  0.360 ns predicted at the end of r36's) and lost it in the repair rounds, where the signals are routed
+  beside the clock wires and the leaf split adds a buffer to some leaves (records r26, r29, r32 and r36).
 - Clock nets above the leaves on met4 and met5: met in r27 (0 segments), missed in r29 (198 segments,
-  1,679 um) and r32 (225 segments, 2,056 um; 155 of them on the nets from a leaf cell to its split buffer
-  or in pin gcells); release 1.1 has 1,742 segments.
-- Die area: the frame marker hunt adds about 41,000 um2 of cells, and r32's die at 45% utilization is
-  3,442,614 um2 against the goal of at most 3,350,000 um2 (r30: 3,346,009 um2). Neither the synthesis
-  mapping nor a smaller search with a weaker rule brought it under the goal (record r33).
+  1,679 um), r32 (225 segments, 2,056 um) and r36 (203 segments, 1,766 um; 150 of them on the nets from a
+  leaf cell to its split buffer or in pin gcells); release 1.1 has 1,742 segments.
+- Die area: the frame marker hunt adds about 41,000 um2 of cells, and the die at 45% utilization is
+  3,442,614 um2 in r32, r35b and r36 against the goal of at most 3,350,000 um2 (r30: 3,346,009 um2).
+  Neither the synthesis mapping nor a smaller search with a weaker rule brought it under the goal (record
+  r33).
 - Release 1.2 itself: no build of main has passed sign-off.
 
 ## Known limits of the checks and of the design
+
+- The clock route differs between machines from the same placement (records r34 and r36), so a build
+  elsewhere can give other figures than those above. The moves off the met4 straps are bounded at 20 um
+  for whatever sizes the clock route picks, but the legalization of a resized clock cell before that move
+  has no bound of its own (37.18 um at most in r36), and nothing sizes the tree again after either.
 
 - The skew report and the sign-off read the block flat at each corner with 5% derates on both sides, so
   on-chip variation adds 0.05 times the sum of the shortest and longest latency to the spread (0.27 ns for
@@ -227,8 +236,9 @@ sky130_sram_macros and the sky130_fd_pr SPICE models).
 signoff/rptr.toml --only lock,design,bench,mutants,coverage`, the four-state reset check of the RTL and of
 the synthesized netlist with their planted faults, the flow from synthesis through global placement with
 the floorplan check and its planted faults, the check of the clock route's violation filter on planted
-violations beside a reserved track of the floorplan, with its planted fault, and `signoff run --early` on
-the placed database.
+violations beside a reserved track of the floorplan, with its planted fault, the check of the moves that
+take clock cells off the met4 straps, on cells planted in the power-grid database (`make
+strap-clearance-check`), with its planted fault, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds everything from the RTL to GDS and the hand-off views (`make views`: abstract LEF,
 Liberty at three corners with each corner's own RC rules, netlist, SPEF, SDC per mode, scan chain
@@ -239,8 +249,8 @@ detailed routing are three repair rounds on the routed database (`eco`, `eco-fix
 rounds that repair the nets still over their slew, capacitance or antenna limits (`eco-slew`, `eco-slew2`).
 Between the clock tree and the global route, the `clock-route` stage routes the clock nets above the leaves
 alone, sizes the tree on their wires and freezes them (flow/clock_route.sh). Its run time depends on the
-machine (about 2 h 10 min on 8 threads of a 15-core machine for run r13, before the clock-route stage, and
-several hours elsewhere), so it runs outside CI.
+machine (3 h 15 min for run r36 on 8 threads of a 15-core machine, from an empty folder to the end of the
+project's reports), so it runs outside CI.
 
 ## Layout of the repository
 
