@@ -73,9 +73,7 @@ release, and its views are still the committed ones. Main differs from release 1
   pin over 0.185 ns at ss (0.22 ns keeps 150 ps at tt by the Liberty's ratio of the two corners, and the
   rest is margin for the round's own reroute), and the slew rounds repair the SRAM address and mask pins
   to the SDC's 1.5 ns like every other pin.
-- A clock cell that the tree or clock-route stage moves off the met4 straps goes to the nearest free site
-  in its own row segment or one above or below, at most 20 um away, or stays (commit fa4c8a7); the first
-  repair round moves cells whose pins lie under a frozen met1 clock shape.
+- The first repair round moves cells whose pins lie under a frozen met1 clock shape.
 - Since r29: the slew rounds also repair block ports over their limits and take every SRAM output net over
   90% of its capacitance limit (commit 50c40f5), and the sign-off's planted polarity fault runs the skew
   report's polarity part alone (`make skew-polarity`), so that it no longer depends on the skew figure.
@@ -85,9 +83,9 @@ release, and its views are still the committed ones. Main differs from release 1
   along its estimate under met1's antenna ratio even at the library's smallest gate. `make
   patch-clearance` lists the shapes of other nets on or beside the frozen clock wires and their patches (a
   diagnostic, not part of the sign-off). Record r34 gives the reasons.
-- Since r35: a clock cell moved off the met4 straps goes at most 20 um, to a free site in its own row
-  segment or one above or below, or stays (commit fa4c8a7); `make strap-clearance-check` in `make test`
-  judges the moves on planted cells. The rules report reads every shape of a wire, the router's patches
+- Since r35: a clock cell that the tree or clock-route stage moves off the met4 straps goes to the nearest
+  free site in its own row segment or one above or below, at most 20 um away, or stays (commit fa4c8a7);
+  `make strap-clearance-check` in `make test` judges the moves on planted cells. The rules report reads every shape of a wire, the router's patches
   included, in its tracks, clock-layer and signal-layer items (commit 22beb31), with a planted patch on a
   reserved track among its fault cases. Record r36 gives the reasons.
 
