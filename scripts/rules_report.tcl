@@ -284,6 +284,9 @@ proc via_of {shape} {
 # Routing wires and vias, and the router's patches, which the later items
 # read again from net_patches
 set net_patches [dict create]
+proc patches_of {name} {
+    return [expr {[dict exists $::net_patches $name] ? [dict get $::net_patches $name] : {}}]
+}
 set paths [odb::dbWirePathItr]
 set path  [odb::dbWirePath]
 set step  [odb::dbWirePathShape]
@@ -492,6 +495,7 @@ while {[llength $queue]} {
 
 set trunk_levels [lmap name $trunk_layers {[$tech findLayer $name] getRoutingLevel}]
 set low_level [tcl::mathfunc::min {*}$trunk_levels]
+set high_level [tcl::mathfunc::max {*}$trunk_levels]
 set reach [expr {round($pin_reach_um * $dbu)}]
 
 # Off-layer segments are sorted by cause: nets too short to leave the pin
@@ -536,14 +540,18 @@ proc inside_area {x1 y1 x2 y2 areas} {
     return 0
 }
 
-# Counts one off-layer segment or patch, by cause
-proc off_layer_shape {x1 y1 x2 y2 areas span} {
+# Counts a segment or patch of a trunk net on the given routing level when it
+# lies off the trunk layers beyond pin access; returns whether it counted
+proc off_layer_shape {level x1 y1 x2 y2 areas span} {
+    if {$level >= $::low_level && $level <= $::high_level} { return 0 }
+    if {$level < $::low_level && [inside_area $x1 $y1 $x2 $y2 $areas]} { return 0 }
     set length [expr {max($x2 - $x1, $y2 - $y1)}]
     set cause [segment_cause $x1 $y1 $x2 $y2 $areas $span]
     dict incr ::cause_count $cause
     dict incr ::cause_length $cause $length
     incr ::off_segments
     incr ::off_length $length
+    return 1
 }
 
 set cause_count  [dict create short_net 0 pin_gcell 0 under_strap 0 other 0]
@@ -596,24 +604,16 @@ dict for {name entry} $clock_nets {
             if {[$shape isVia]} {
                 set via [via_of $shape]
                 set level [[$via getTopLayer] getRoutingLevel]
-                if {$level > [tcl::mathfunc::max {*}$trunk_levels]} { incr bad; incr off_segments }
+                if {$level > $high_level} { incr bad; incr off_segments }
                 continue
             }
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level >= $low_level && $level <= [tcl::mathfunc::max {*}$trunk_levels]} continue
-            set inside [inside_area [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas]
-            if {$level > [tcl::mathfunc::max {*}$trunk_levels] || !$inside} {
-                off_layer_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas $span
-                incr bad
-            }
+            if {[off_layer_shape [[$shape getTechLayer] getRoutingLevel] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas $span]} { incr bad }
         }
     }
-    foreach patch [expr {[dict exists $net_patches $name] ? [dict get $net_patches $name] : {}}] {
+    foreach patch [patches_of $name] {
         lassign $patch patch_layer x1 y1 x2 y2
-        set level [$patch_layer getRoutingLevel]
-        if {$level >= $low_level && $level <= [tcl::mathfunc::max {*}$trunk_levels]} continue
-        if {$level > [tcl::mathfunc::max {*}$trunk_levels] || ![inside_area $x1 $y1 $x2 $y2 $areas]} {
-            off_layer_shape $x1 $y1 $x2 $y2 $areas $span
+        if {[off_layer_shape [$patch_layer getRoutingLevel] $x1 $y1 $x2 $y2 $areas $span]} {
             incr bad
             incr off_patches
         }
@@ -672,7 +672,7 @@ foreach net [$block getNets] {
             if {$level == 0 || $level > $signal_high} { incr bad; incr outside }
         }
     }
-    foreach patch [expr {[dict exists $net_patches [$net getName]] ? [dict get $net_patches [$net getName]] : {}}] {
+    foreach patch [patches_of [$net getName]] {
         set level [[lindex $patch 0] getRoutingLevel]
         if {$level < $signal_low || $level > $signal_high} { incr bad; incr outside }
     }

@@ -21,22 +21,8 @@ source $::env(RPTR_ROOT)/flow/clock_tree.tcl
 # The fault: the reach is 2000 um instead of 20, and the check must then
 # fail on the boxed case alone
 if {[info exists ::env(STRAP_FAULT)] && $::env(STRAP_FAULT) eq "far"} {
-    set arguments [info args clear_of_straps]
-    if {[lindex $arguments end] ne "reach_um" || ![info default clear_of_straps reach_um default_reach]} {
-        puts "FAIL  strap/fault              clear_of_straps has no reach_um argument with a default"
-        exit 1
-    }
-    set formal {}
-    foreach name $arguments {
-        if {$name eq "reach_um"} {
-            lappend formal {reach_um 2000.0}
-        } elseif {[info default clear_of_straps $name value]} {
-            lappend formal [list $name $value]
-        } else {
-            lappend formal $name
-        }
-    }
-    proc clear_of_straps $formal [info body clear_of_straps]
+    rename clear_of_straps clear_of_straps_bounded
+    proc clear_of_straps {insts margin} { clear_of_straps_bounded $insts $margin 2000.0 }
 }
 
 read_db $::env(CHECK_PDN_ODB)
